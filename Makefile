@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------
+# Makefile : build, test and sign-off entry points
+# ------------------------------------------------------------------
+
+SHELL    := /bin/bash
+BUILD    := build
+CONFIG   := signoff/cluster_splitter.toml
+PYTHON   ?= python3
+
+.PHONY: all ci test test-cells test-model check-cases cases bench bench-ci signoff clean
+
+all: test
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci: test bench-ci flow-ci
+
+test: test-cells test-model check-cases
+
+# ------------------------------------------------------------------
+# Model and test cases
+# ------------------------------------------------------------------
+
+test-model:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+# Generated cases must match the committed ones
+check-cases:
+	rm -rf $(BUILD)/cases-check
+	$(PYTHON) model/generate_cases.py --out $(BUILD)/cases-check
+	diff -r tests/cases $(BUILD)/cases-check
+
+# ------------------------------------------------------------------
+# Bench through sign-off
+# ------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
+
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+# ------------------------------------------------------------------
+# Sign-off of the whole block
+# ------------------------------------------------------------------
+
+signoff:
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*
+
+include flow/cells.mk flow/flow.mk

@@ -1,0 +1,61 @@
+..
+   ------------------------------------------------------------------
+   design_review.rst : review findings and their coverage
+   ------------------------------------------------------------------
+
+===============================
+Design review of the plan
+===============================
+
+The plan was reviewed before design work by readings that worked concrete
+cases through it. Each finding below was fixed in the plan or in the
+specification (the interface specification and the block specification), and
+each names the test or run that covers it. Bench runs are listed in the
+verification plan. The table holds every finding.
+
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+ID     Failing case                                                        Severity  Fix                                                                 Covered by
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+R1     Sixteen seeds of one module fill the candidate window while a       serious   Look-ahead at the seed queue head counts as evidence for dispatch,  Bench run ``limits`` (16 and 17 or more seeds of one module,
+       window of that module waits and the next seed has a later module.             and a full window of one module evicts its oldest entry when the    then a later module and a marker), ``EVICTED_SEEDS`` read back
+       Nothing retires or dispatches, and the block hangs.                           head has the same module.
+R2     With the seed stream an event ahead, retirement by module removes   serious   Matching, retirement and dispatch within one event. Markers carry   Bench run ``markers`` (seed stream a full event ahead, one marker
+       the next event's seeds, and a lost marker shifts every later                  an 8-bit event number, are paired by number, and the stream that    dropped on each stream), ``MISMATCHED_EVENTS`` and
+       event.                                                                        is behind is discarded up to its next marker.                       ``DISCARDED_*`` read back
+R3     A remainder piece needs module, origin, count, charge and two sums  serious   A cluster word goes ahead of each cluster's pieces, and the piece   Every bench run compares every output word of every kind. The
+       in one 64-bit word (73 to 85 bits).                                           word keeps exact sums relative to the origin.                       latency run measures to the first piece word.
+R4     A toggle-based done signal gives a stale acknowledge after a core   serious   Level four-phase handshake. Each reset is synchronized into the     Bench runs ``reset_core``, ``reset_reg`` and ``reset_both`` at
+       reset, and an early acknowledge after a register-port reset.                  other domain and clears both sides' handshake registers.            the minimum reset length, with an access in the first cycle
+                                                                                                                                                     after each reset and a reset in each cycle of a transfer
+R5     A load-enable register maps to ``edfxtp``, whose only scan twin     serious   ``edfxtp`` and ``edfxbp`` are kept out of synthesis, and a check    Test of the cell-list script, and the scan check after the swap,
+       ``sedfxtp`` is off the approved list, so it stays unscanned.                  after the scan swap fails on any flip-flop that is not a scan one.  seen to fail on a netlist with a plain flip-flop
+R6     The platform's adder map brings in ``fa_1`` and ``ha_1``, and the   serious   Empty adder map, and ``set_dont_use`` in a hook of every OpenROAD   Off-list count per stage in CI and in the full flow, seen to
+       stock floorplan repair can size a buffer up to ``buf_16``.                    step, the floorplan included.                                       fail on a netlist with an off-list cell
+R7     Keeping only the residual loses a claimed pixel's original charge   minor     A charge register beside the residual, an owner map, and a copy of  Bench run ``limits`` and ``split`` (claimed pixels whose residual
+       before the sums.                                                              both to the sum stage.                                              differs from their charge)
+R8     With six matches, the first four in window order are sent instead   minor     Matches are ranked by momentum and the four highest are sent.       Bench run ``limits`` (six matches in reverse momentum order),
+       of the four of highest momentum.                                                                                                                  ``OVERFLOW_SEEDS`` read back
+R9     At three engines a full window needs 12 input cycles against a      minor     No fix at the interface. At three engines the rate holds for        The workload run states its cluster-size distribution
+       10.7-cycle target.                                                            clusters of at most 54 pixels.
+R10    All banks upright put about 150 pins of read and write data into    minor     Upper bank row mirrored (MX), a 90 um middle channel that opens     Placement and global-route run records with the congestion map
+       one 67 um channel, and no read bus leaves east.                               east between the engines, write ports facing outward.
+R11    Drawn macro top edges miss the 0.8 um offset above the 6.9 um grid  minor     The floorplan script computes each macro's position from the rule.  The floorplan check in CI holds each macro's top-edge offset
+       that routed.
+S1     A lost seed marker leaves stored event parities opposite for every  serious   No stored parity. The candidate window holds one event, markers     Bench run ``markers`` (lost seed marker, lost cluster marker,
+       later event, and a core reset in mid-traffic does the same, so the            pair by event number only, and a mismatch discards the stream that  streams resumed in different events after a core reset in
+       streams never realign.                                                        is behind up to its next marker.                                    ``reset_core``)
+S2     One parity bit confuses events two apart: with events 10 and 11     serious   No seed behind a held seed marker is loaded until that marker       Bench run ``markers`` (events without seeds between events with
+       empty, a seed of event 12 joins a window of event 10.                         retires, so the candidate window never holds two events.            seeds, seed stream ahead)
+S3     A pixel below threshold where a seed predicts no charge is given    serious   A seed marks only unowned, nonempty pixels with a nonzero           Bench run ``split`` (a pixel of charge 2 outside every footprint,
+       to that seed, empty pixels are counted, and a below-threshold                 prediction whose new residual is below threshold. Every other       a below-threshold pixel at another seed's crossing), and the
+       pixel outside every footprint is lost from all pieces.                        unowned, nonempty pixel is a leftover.                              model's directed tests
+S4     A reset of one domain clears the other domain's handshake           serious   Each reset enters the other domain through a two-flop synchronizer  Clock-domain crossing check of the netlist (synchronizer
+       registers asynchronously, so a register write can capture some                on both edges and acts as a synchronous clear of the handshake      structure), and bench run ``reset_reg`` (a written register
+       bits and not others.                                                          only. Address and write-data holding registers have no reset.       holds the whole old or the whole new value)
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+
+Checked by reading and found sound: the outline arithmetic, the pins per
+edge, the residual loop estimate, the SRAM read paths, the static IR estimate,
+the idle power floor, the latency walk and the engine occupancy at two
+engines. These are estimates from reading, and the run records replace them
+with measured figures.

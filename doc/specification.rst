@@ -1,0 +1,208 @@
+..
+   ------------------------------------------------------------------
+   specification.rst : block specification and physical plan
+   ------------------------------------------------------------------
+
+======================================
+Cluster splitter block specification
+======================================
+
+1. Design
+=========
+
+The cluster splitter ``cluster_splitter`` is one flat hard block of the
+tracker trigger processor, which carries four of them, one per detector
+sector. It takes merged pixel clusters from the inner-layer cluster finder and
+track seeds from the outer-layer seeding block, joins them by module and
+position, splits every cluster that two or more seeds cross, and sends the
+pieces to the track fitter. The block is built on sky130 with the high-density
+library (sky130hd), restricted to the experiment's approved cell list, and
+holds seven SRAM macros. The core clock ``clk`` runs at 80.16 MHz (12.475 ns)
+at the slow corner (ss, 1.60 V, 100 C). Everything seen at the ports and
+registers is given in the interface specification, which is the reference for
+verification.
+
+The block is implemented flat. The split engines are identical, but
+hardening them separately would add abstract views, timing models for each
+corner and a shared IR budget for little gain at this size, and the shared
+pixel buffer feeds every engine on met1 to met4.
+
+2. Units
+========
+
+The block is divided into the units below. Each is one module, and every
+SRAM, clock gate and synchronizer sits behind a wrapper.
+
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+``cluster_ingest``     Unpacks pixel words into a 64-pixel staging register and writes the window
+                       to the pixel buffer (four rows per cycle, two cycles) and the header to the
+                       header store
+``pixel_buffer``       Four 512x32 macros, one per row pair. One word is one row of eight 4-bit
+                       charges, and 256 windows form a circular buffer
+``header_store``       One 256x32 macro with the module, origin and flags of each buffered window
+``seed_queue``         Two 512x32 macros (low and high half of a seed), a 512-entry circular FIFO
+                       with a look-ahead register at its head
+``seed_matcher``       16-entry candidate window in flip-flops, module and position compare,
+                       ranking of the matches by momentum, dispatch to a free engine, marker
+                       pairing
+``split_engine``       Window load, footprint prediction, residual update, leftover
+                       reassignment and piece sums; ``SPLIT_ENGINES`` copies
+``piece_output``       Drains the engines in dispatch order and inserts event-end words
+``register_block``     Register port, handshake crossing, register file and counters
+=====================  ==========================================================================
+
+The number of engines is the parameter ``SPLIT_ENGINES`` (1 to 3, set to 2).
+Throughput is one cluster with up to four seeds every ``32 / SPLIT_ENGINES``
+cycles, so an engine may be busy for at most 32 cycles a cluster.
+
+3. Pipeline and latency
+=======================
+
+Latency is counted from the cycle in which the last word of a cluster is
+accepted, for an idle block whose seed queue already holds the seeds and a
+later module or marker, with the output ready. The plan below allots the
+44-cycle limit.
+
+==============================================  ======  =============
+Step                                            Cycles  Running total
+==============================================  ======  =============
+Staging and two buffer writes                   3       3
+Match, select, dispatch                         3       6
+Window load (two reads, data after the fall)    3       9
+Predictor fill                                  2       11
+Residual updates, four seeds of four rows       16      27
+Leftover reassignment, two rows per cycle       4       31
+Piece sums, three pipeline stages               3       34
+Output FIFO, output register and cluster word   3       37
+==============================================  ======  =============
+
+This leaves 7 cycles of the 44. An engine is busy for about 26 cycles a
+cluster, because the sums and output of one cluster overlap the load of the
+next, so two engines sustain one cluster every 16 cycles.
+
+The residual update (read, subtract, saturate, compare, write back) closes in
+one cycle, because the next seed may update the same row in the next cycle.
+Predictions are computed one row ahead, so the loop holds only a row select, a
+4-bit subtraction with saturation, a 4-bit compare and the write enables.
+
+4. Memories
+===========
+
+The seven macros are the kit's dual-port memories, with port 0 used for
+writes and port 1 for reads. Read data appears after the falling clock edge
+and is registered on the next rising edge before any logic. A window slot is
+never read and written in the same cycle, because a window becomes readable
+only after its last write.
+
+=======================  ========================================  =============  ===========
+Instance                 Macro                                     Port 0         Port 1
+=======================  ========================================  =============  ===========
+Pixel buffer banks 0-3   ``sky130_sram_2kbyte_1rw1r_32x512_8``     ingest write   engine load
+Header store             ``sky130_sram_1kbyte_1rw1r_32x256_8``     ingest write   matcher
+Seed queue low and high  ``sky130_sram_2kbyte_1rw1r_32x512_8``     seed write     matcher
+=======================  ========================================  =============  ===========
+
+The macros have typical Liberty only, so they are timed with a 10% derate.
+Their 0.04 ns slew limit on address and mask pins is met by no cell of the
+kit, so those pins are held to the constraints' own maximum transition and
+listed as a timing case with that reason.
+
+5. Clocks, resets and modes
+===========================
+
+``clk`` and ``reg_clk`` are asynchronous. The only crossings are the register
+handshake and the resets. The registered request level crosses into ``clk``
+through a two-flop synchronizer, the acknowledge level crosses back the same
+way, and address, direction, write data and read data are qualified by those
+levels. Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. Each is also synchronized on both edges into
+the other domain, where it clears the handshake registers synchronously.
+
+=========  ===========  ===================================================
+Mode       Clocks       Settings
+=========  ===========  ===================================================
+``func``   12.475 ns,   ``scan_en`` = 0, ``scan_mode`` = 0
+           50 ns
+``shift``  50 ns,       ``scan_en`` = 1, ``scan_mode`` = 1
+           50 ns
+=========  ===========  ===================================================
+
+Every flip-flop is a scan flip-flop. Eight chains are stitched by location
+after global placement, with the ``reg_clk`` registers alone on chain 7,
+because the approved list has no lockup latch. No chain ends on a
+synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and
+opens every clock gate.
+
+Clock gates use ``sky130_fd_sc_hd__sdlclkp`` behind one wrapper. Each unit has
+a unit gate near the clock root, and the wide register groups have bank gates
+below it. With no traffic only the gates' enable logic, the handshake
+registers and the register port toggle, which is what the idle power target of
+15% needs.
+
+6. Physical plan
+================
+
+The outline is a 3:2 rectangle, wide east-west, sized for 45% utilization,
+counted as standard-cell area with taps plus macro area over core area.
+
+6.1 Outline
+-----------
+
+The six 512x32 macros take 6 x 683.1 x 416.5 um = 1.707 mm2 and the 256x32
+macro 479.8 x 397.5 um = 0.191 mm2, so the macros take 1.898 mm2. With the
+planned 0.42 mm2 of standard cells the core needs
+(1.898 + 0.42) / 0.45 = 5.15 mm2, which at 3:2 is about 2,780 x 1,855 um.
+
+6.2 Placement of regions
+------------------------
+
+The floorplan follows the data flow from west to east, as in the table.
+
+==================  ==================================================  ============================================================
+Region              Place                                               Reason
+==================  ==================================================  ============================================================
+Cluster ingest      West strip, above the pixel buffer                  ``cl_`` pins on the west edge, next to the buffer's write ports
+Pixel buffer banks  2 x 2 array, lower west, lower row R0, upper row    Both rows' read data face a 90 um middle channel that opens
+                    MX                                                  east between the engines, and write ports face outward
+Header store        North-west, below a 95 um strip, MX                 Read data faces the matcher
+Seed queue          North, below a 95 um strip, MX                      Write port faces the seed logic, read data the matcher
+Seed matcher        Centre north                                        Shortest seed broadcast to the 16 comparators
+Split engines       East of the pixel buffer, engine 0 above engine 1   The banks' read bus leaves the middle channel between them
+Piece output        East edge, centre                                   ``pc_`` pins on the east edge
+Register block      South, centre                                       ``rg_`` and ``scan_`` pins on the south edge
+==================  ==================================================  ============================================================
+
+Channels between macros are at least 60 um wide, with soft placement
+blockages in them, and every macro keeps a 10 um halo. Each macro's top edge
+lies 0.8 um above a multiple of 6.9 um, which routed on this kit where other
+offsets overflowed. Signals use met1 to met4. The power grid is met1
+followpins, met4 vertical straps and met5 horizontal straps, which cross the
+macros and join their met4 supply rings. Static IR drop is at most 3% per
+rail, counting 5 mW for each macro. Clock and reset pins sit at the south
+edge centre, so the root of the tree is central.
+
+7. Approved cells
+=================
+
+A script derives the approved list from the kit's transistor netlists at
+build time. It removes full and half adders, three-input XOR and XNOR, every
+cell with four series transistors between a rail and an output, drive-16
+cells except ``clkbuf_16``, and latches except the integrated clock gates. It
+also keeps ``edfxtp`` and ``edfxbp`` out of synthesis, because their only
+scan twin has four series transistors, so every flip-flop has an approved
+scan twin. Synthesis and every repair and clock-tree step use the resulting
+dont-use list, and the platform's adder map is empty. A count after every
+stage shows zero off-list instances.
+
+8. Verification and sign-off
+============================
+
+The reference model follows the interface specification bit for bit. The
+self-checking testbench compares every output word with the model and reads
+back the counters. Its runs are listed in the verification plan. Sign-off is
+the installed ``signoff`` command in both modes, with the project's own
+scripts for the scan shift, the four-state reset simulation, the off-list
+count per stage, the idle power ratio, the core clock skew and the floorplan
+and scan targets.
