@@ -96,7 +96,8 @@ window takes 11 pixel words, but a cluster may carry any number of pixel words.
 An end-of-event marker is a header with module 4095 and ``cl_last`` high. Its
 event number is bits ``[50:43]`` (the low byte of the origin row field). Words
 that follow a marker header with ``cl_last`` low are ignored up to and
-including the next word with ``cl_last`` high.
+including the next word with ``cl_last`` high. Every other bit of a marker
+word, on either stream, is ignored.
 
 2.2 Seed stream
 ---------------
@@ -223,7 +224,11 @@ buffer.
 
 One lost marker on either stream therefore costs at most one event, and the
 streams realign at the next pair of equal markers. The same holds when the two
-streams resume in different events after a core reset.
+streams resume in different events after a core reset. While the streams are
+out of step, seeds of two events follow one another without a marker between
+them, so which of them join a window depends on how far the seed side has
+loaded ahead. The outputs of that event and its eviction and overflow counts
+then depend on timing, while the realignment and the discard counts do not.
 
 3.2 Split of one cluster
 ------------------------
@@ -259,9 +264,9 @@ residual is below T. Pixels with a zero prediction are left alone.
 **Leftovers.** Every nonempty pixel without an owner after the last update is a
 leftover, whatever its residual. Its distance to seed ``k`` is
 ``|8r + 4 - rr_k| + |8c + 4 - cc_k|``. It goes to the seed at the smallest
-distance, the lowest ``k`` on a tie, when that distance is at most ``8 * R``,
-and to the remainder piece otherwise. With R = 0 every leftover goes to the
-remainder.
+distance, the lowest ``k`` on a tie, when R is not 0 and that distance is at
+most ``8 * R``, and to the remainder piece otherwise. With R = 0 every leftover
+goes to the remainder.
 
 3.3 Output of one cluster
 -------------------------
