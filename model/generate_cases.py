@@ -757,6 +757,11 @@ def distribution_text(result):
 
 
 def main():
+    global CASES
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASES = Path(sys.argv[2]).resolve()
+    elif len(sys.argv) != 1:
+        sys.exit("usage: generate_cases.py [--out FOLDER]")
     start = time.monotonic()
     if CASES.exists():
         shutil.rmtree(CASES)
