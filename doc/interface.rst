@@ -326,7 +326,8 @@ Unused bits read 0. Counters (RC) are 16 bits wide in bits ``[15:0]``, wrap at
 65,535, and clear on a write of any value. A counter that is cleared and
 incremented in the same cycle reads 1 afterwards. ``STATUS`` holds the number
 of windows in the pixel buffer in ``[8:0]``, the number of seeds in the seed
-queue in ``[18:9]`` and one busy bit per engine in ``[22:20]``. All three read 0
+queue in ``[18:9]`` and, in ``[22:20]``, one bit per engine that is set while
+that engine cannot take a new cluster. All three read 0
 when the block is idle.
 
 A cluster uses the ``THRESHOLD``, ``CHARGE_SCALE`` and ``RADIUS`` values that

@@ -1,0 +1,330 @@
+..
+   ------------------------------------------------------------------
+   verification.rst : testbench runs and what they check
+   ------------------------------------------------------------------
+
+==================================
+Cluster splitter verification
+==================================
+
+The block is verified at its ports by one self-checking testbench,
+``cluster_splitter_tb``, written from the interface specification alone. It
+holds ``cluster_splitter`` once as ``dut`` with its default parameters and
+compares every output word, in order, with the words that the reference model
+``model/cluster_splitter_model.py`` wrote for the same input streams and
+register settings. Because the output stream depends only on the input
+streams and the register settings, the model is untimed, and the bench is
+free to stall, gap and reset the streams as each run requires.
+
+1. Testbench
+============
+
+1.1 Build and verdict
+---------------------
+
+Verilator builds the bench with ``--binary --timing`` from ``tb/`` and the
+RTL files listed in ``design.json``. Each run is started from the project
+root with ``+test=<run>`` and ``+period_ns=<clk period>``. A run passes when
+its last line is ``BENCH PASS``. Every failure prints a ``BENCH FAIL`` line
+with the run, the phase, the time and the cause, and the run ends with a
+``BENCH FAIL`` summary. The bench uses no DPI, writes no file, overrides no
+parameter and reads nothing inside ``dut``.
+
+1.2 Clocks and resets
+---------------------
+
+The clocks and resets are driven as listed below.
+
+==============  ==================================================================
+Signal          Drive
+==============  ==================================================================
+``clk``         Period from ``+period_ns`` (12.475 ns), first rising edge at 6.238 ns
+``reg_clk``     50 ns, first rising edge at 7.3 ns, so no two rising edges meet
+``rst_n``       Low from 1 ns to 201 ns, then as each run requires
+``reg_rst_n``   Low from 1 ns to 201 ns, then as each run requires
+``scan_*``      Held at 0
+==============  ==================================================================
+
+Every reset pulse in the bench lasts exactly 200 ns, which is the minimum
+length of the specification. A pulse starts 1.3 ns after a ``clk`` edge, or in
+the sweeps of section 3.6 at 3.1 ns plus whole ``clk`` periods after a
+request, so that no clock edge meets it. The checks are armed 100 ns into the first reset, so
+that an arbitrary start state (as in gate-level simulation) is judged only
+after the reset has acted.
+
+1.3 Case files
+--------------
+
+The generator ``model/generate_cases.py`` writes every case into
+``tests/cases/<run>/``, or into ``tests/cases/<run>/phase<k>/`` when the run
+has phases. The bench reads the five files of a case or phase with
+``$readmemh``. Entry 0 of each file holds the entry count, and a missing file
+fails the run.
+
+================  ==========================  ==========================================
+File              Entry                       Use
+================  ==========================  ==========================================
+``clusters.hex``  ``cl_last``, ``cl_data``    Cluster stream
+``seeds.hex``     ``sd_data``                 Seed stream
+``expected.hex``  ``pc_data``                 Output words, in order
+``setup.hex``     address, data               Register writes before the traffic
+``counters.hex``  address, expected value     Register reads after the traffic drains
+================  ==========================  ==========================================
+
+A phase begins with the block idle. The bench applies ``setup.hex`` through
+the register port and reads back every address that it wrote (settings
+masked to their width, ``CONTROL`` to the built engines, counters 0, read-only
+and unmapped addresses unchanged). It then drives the streams, compares every
+output word, waits until all expected words have left and 64 ``clk`` cycles
+more, and reads every entry of ``counters.hex`` (the nine counters and
+``STATUS``). A phase that ends without a reset ends with an equal pair of
+markers, so the next phase starts from a clean join.
+
+1.4 Stimulus and comparison
+---------------------------
+
+The stream drivers hold valid and data until the word is taken and insert
+gaps only between words. Gaps and ``pc_ready`` low cycles are drawn from
+fixed-seed generators in the bench, so every run is repeatable. The first
+output word that differs from ``expected.hex``, or any word beyond its end,
+ends the run with its index (counted from 0), the expected word and the
+received word. The ``ID`` register is read after the first reset and must
+hold 0x435350 in ``[31:8]``, 1 in ``[7:4]`` and an engine count of 1 to 3.
+
+A watchdog ends the run when no word or register access has been transferred
+for 150 us of simulated time, or when a run reaches 4 ms.
+
+2. Protocol checks
+==================
+
+The module ``port_protocol_checker`` watches the ports in every run. Its
+checks are listed in the following table.
+
+==========================================  ==========================================================
+Check                                       Rule
+==========================================  ==========================================================
+Output valid held                           ``pc_valid`` stays high until ``pc_ready`` takes the word
+Output data stable                          ``pc_data`` does not change while ``pc_valid`` waits
+No transfer in core reset                   ``cl_ready``, ``sd_ready`` and ``pc_valid`` are low at every
+                                            ``clk`` edge while ``rst_n`` is low
+Acknowledge order                           ``rg_ack`` rises only while ``rg_req`` is high and falls
+                                            only after ``rg_req`` has fallen (resets excepted)
+Acknowledge in register reset               ``rg_ack`` is low 1 ps after ``reg_rst_n`` falls and at
+                                            every ``reg_clk`` edge while it is low
+Acknowledge in core reset                   ``rg_ack`` is low at every ``reg_clk`` edge from the fourth
+                                            after ``rst_n`` falls until ``rst_n`` rises
+Acknowledge time                            ``rg_ack`` rises within 8 ``reg_clk`` cycles of
+                                            ``rg_req`` rising and falls within 8 cycles of it falling
+Read data stable                            ``rg_rdata`` does not change while ``rg_ack`` is high
+==========================================  ==========================================================
+
+The two acknowledge limits are counted from the later of the request edge
+and the third ``reg_clk`` edge after both resets are high, because the
+specification lets an access raised in the first cycle after a reset wait
+until the synchronizers have released the logic.
+
+3. Runs
+=======
+
+The eleven runs are listed below with their traffic, what each checks beyond
+the comparison of every word and counter, and the design-review findings that
+each covers. Gaps are given as the share of cycles in which a driver offers
+no word, and output stalls as the share of cycles with ``pc_ready`` low.
+
+================  ======================  ==============================================================  ==============
+Run               Traffic                 Checks                                                          Findings
+================  ======================  ==============================================================  ==============
+``workload``      no gaps, no stalls      Sustained rate, ``FIGURE cluster_interval_cycles`` and          R3, R9
+                                          ``FIGURE split_engines``
+``idle``          none for 4,000 cycles   ``pc_valid`` stays low, settings and counters read back         R3
+``latency``       one cluster at a time   ``FIGURE latency_cycles``, worst case over the run              R3
+``backpressure``  30 % gaps, 40 % stalls  Seed queue full at 512 seeds and pixel buffer full at 256       R3
+                  and long stalls         windows, read from ``STATUS``
+``limits``        10 % gaps, 20 % stalls  Eviction, overflow and window limits against the model          R1, R7, R8
+``markers``       5 % gaps, 10 % stalls   Seed stream an event ahead, lost markers, event wrap            R2, S1, S2
+``registers``     10 % gaps, 10 % stalls  Access during traffic, engine toggles, all-disabled stall,      R3
+                                          settings between phases, read-only and unmapped addresses
+``split``         5 % gaps, 10 % stalls   Eight settings of threshold, scale and radius on dense          R7, S3
+                                          multi-seed clusters
+``reset_core``    10 % gaps, 20 % stalls  ``rst_n`` alone in mid-traffic and mid-access, first cycle      R4, S1
+                                          after it, sweep over a transfer
+``reset_reg``     10 % gaps, 20 % stalls  ``reg_rst_n`` alone in mid-traffic and mid-access, first        R4, S4
+                                          cycle after it, sweep over a transfer
+``reset_both``    20 % gaps, 30 % stalls  Both resets from a random point, first cycle after them,        R4
+                                          sweep over a transfer
+================  ======================  ==============================================================  ==============
+
+Findings R5, R6, R10 and R11 concern synthesis, scan and layout, and are
+covered by the flow checks named in the design review, not by the bench.
+
+3.1 Workload
+------------
+
+The workload offers 1,000 clusters with up to four seeds each as fast as the
+block takes them, with ``pc_ready`` always high. Its cluster-size and
+seed-count distribution is written by the generator beside the case
+(``tests/cases/workload/distribution.txt``): 14.8 pixels and 1.95 seeds per
+cluster on average, and 5 % of clusters with 36 to 64 pixels. The cluster
+interval is the mean number of cycles between accepted clusters (markers
+excluded) over the second half of the run, after the pixel buffer has filled,
+so that it measures the engines and not the input. This run is also the power
+workload.
+
+3.2 Latency
+-----------
+
+The latency run drives one event at a time. The seeds of the event and its
+seed marker are accepted first, then each cluster is offered alone once the
+output has been quiet for 200 cycles, and finally the cluster marker. The
+latency of a cluster is the number of ``clk`` cycles from the cycle in which
+its last word is accepted to the cycle in which its first piece word is
+transferred. Clusters with no piece are not counted. The worst latency over
+the run is printed as ``FIGURE latency_cycles``, and only this run prints it.
+
+3.3 Backpressure
+----------------
+
+The run first offers seeds alone until ``sd_ready`` has been low for 200
+cycles, and ``STATUS`` must then show 512 seeds and no window. It then offers
+clusters with ``pc_ready`` low until ``cl_ready`` has been low for 200 cycles,
+and ``STATUS`` must show 256 windows. The rest of the run has random gaps,
+random output stalls and stalls of 256 to 1,023 cycles.
+
+3.4 Markers
+-----------
+
+The bench holds the cluster stream back so that the clusters of each event
+are offered only after the seed stream has passed the marker of the next
+event. The hold ends early when the seed stream has ended or ``sd_ready`` has
+been low for 200 cycles, so that a full seed queue cannot stop the run. The
+case drops a seed marker and a cluster marker, places events without seeds
+between events with seeds, and wraps event numbers past 255.
+
+3.5 Registers
+-------------
+
+Phase 0 disables every engine after 300 cycles of traffic. After 400 cycles
+of drain no cluster or piece word may leave for 1,500 cycles, the busy bits of
+``STATUS`` must read 0 and traffic must still be held, and the engines are then
+enabled again. Twelve rounds follow, each reading ``STATUS`` (reserved bits 0,
+at most 256 windows and 512 seeds, no busy bit of an engine that is not built)
+and one counter (16 bits, never decreasing, never above its final value), and
+writing an engine mask that keeps at least one built engine enabled. Phases 1
+to 3 change the settings while idle, with junk in unused bits and writes to
+``ID``, ``STATUS`` and unmapped addresses. After the last phase the bench
+writes every read-only and unmapped address it uses (0x018, 0x01C, 0x044,
+0x080, 0x100 and 0xFFFC) and reads them back, and writes every counter and
+reads it back as 0.
+
+3.6 Resets
+----------
+
+``reset_core`` and ``reset_both`` run their phases in pairs. The first phase
+of a pair uses settings other than the reset values and is cut by the reset
+(``rst_n`` alone, or both resets) once a third or two thirds of its output has
+left, or at a random word for ``reset_both``, plus 0 to 15 cycles. The words
+that left before the reset are then a prefix of its expected stream. The
+second phase has an empty ``setup.hex``, so it runs at the reset values, its
+first cluster and seed words are offered in the first ``clk`` cycle after the
+reset, and it is compared in full. In the first pair a read of ``THRESHOLD``
+is in flight when the reset starts, and in the second a read is raised in the
+first ``reg_clk`` cycle after it. Both must return the value the
+specification gives, and the settings must read their reset values after the
+phase.
+
+``reset_reg`` runs complete phases, because the register reset does not touch
+core traffic. During each phase it cuts a ``STATUS`` read, a write of
+``THRESHOLD`` with the value it holds (early) and a write of ``CONTROL``
+(after the acknowledge) with ``reg_rst_n``, and pulses it once with no access
+in flight. A read is raised in the first ``reg_clk`` cycle after each pulse.
+
+After the phases each reset run sweeps its reset over a register transfer.
+A write of 0xA to ``THRESHOLD`` (holding 0x5) and then a read are started, and
+the reset begins 3.1 ns plus 0, 1, 2 and so on ``clk`` periods after
+``rg_req`` rises, up to two periods past the fall of ``rg_ack`` of an
+undisturbed transfer. The expected outcome of each step is given below.
+
+==============  =====================================  ==========================================
+Reset           Access acknowledged before release     Access not acknowledged before release
+==============  =====================================  ==========================================
+``rst_n``       Read returns 0x5; ``THRESHOLD`` 3      Acknowledged after the reset; read returns
+                                                       3; a write leaves 0xA
+``reg_rst_n``   Read returns 0x5; a write leaves 0xA   Abandoned; ``THRESHOLD`` holds 0x5 or 0xA;
+                                                       the access repeated then completes
+Both            Read returns 0x5; ``THRESHOLD`` 3      Abandoned; ``THRESHOLD`` 3
+==============  =====================================  ==========================================
+
+4. Figures
+==========
+
+The runs print the figures below, which sign-off reads.
+
+==================================  ========  =================================================
+Figure                              Run       Meaning
+==================================  ========  =================================================
+``cluster_interval_cycles``         workload  Mean cycles between accepted clusters
+``split_engines``                   workload  ``ID[3:0]``
+``latency_cycles``                  latency   Worst cycles from last cluster word to first piece
+``idle_start_ns``, ``idle_end_ns``  idle      Window without traffic, for the idle power
+==================================  ========  =================================================
+
+5. Results
+==========
+
+The runs were built as sign-off builds them (Verilator 5.046, ``--timing``,
+``--x-initial unique``) and run against the RTL as it stood when this document
+was written. The table gives each run's verdict from a random start state and
+from an all-ones start (equal in every run), its wall time on one thread and
+its simulated time.
+
+================  =======  =========  ==========  ==========================================
+Run               Verdict  Wall time  Simulated   Figures
+================  =======  =========  ==========  ==========================================
+``workload``      pass     0.55 s     130 us      ``cluster_interval_cycles`` 9.0,
+                                                  ``split_engines`` 2
+``idle``          pass     0.11 s     75 us       ``idle_start_ns`` 13807, ``idle_end_ns`` 63704
+``latency``       pass     0.25 s     151 us      ``latency_cycles`` 33
+``backpressure``  pass     0.27 s     90 us
+``limits``        pass     0.09 s     25 us
+``markers``       pass     0.10 s     32 us
+``registers``     pass     0.45 s     210 us
+``split``         pass     0.29 s     181 us
+``reset_core``    pass     0.36 s     182 us
+``reset_reg``     pass     0.38 s     226 us
+``reset_both``    pass     0.36 s     183 us
+================  =======  =========  ==========  ==========================================
+
+The eleven runs take 3.2 s together, against the 40 s allowed. The workload
+gives 9.0 x 2 = 18.0 engine cycles per cluster against the limit of 32, and
+the worst latency is 33 cycles against the limit of 44. Per block of 100
+clusters the interval is about 4 cycles while the pixel buffer fills, and
+8.2 to 9.4 cycles from cluster 500 on.
+
+From the start state that the sign-off bench uses (every flip-flop 0), every
+run fails. ``STATUS`` reads 0x00300000 after the first reset, with both engine
+busy bits set while the block is idle, and no cluster is ever dispatched, so
+the watchdog ends each traffic run. A state that the resets do not clear is
+the likely cause, and it is an open fault of the RTL.
+
+6. Readings of the specification
+================================
+
+Where the specification leaves a case open, the bench takes the reading below.
+
+- An acknowledge that is already in the ``reg_clk`` synchronizer when
+  ``rst_n`` falls still reaches ``rg_ack`` before the core reset reaches the
+  register side, 10 to 147 ns after ``rst_n`` falls in the sweep. The bench
+  allows ``rg_ack`` to be high up to the third ``reg_clk`` edge after ``rst_n``
+  falls and treats such an access as completed before the reset. A read then
+  returns the value before the reset, and a write is cleared by the reset,
+  although the requester saw it acknowledged.
+- The seed and window counts of ``STATUS`` are taken to include markers, so a
+  full seed queue reads 512 and a full pixel buffer 256.
+- Event-end words may still leave while every engine is disabled. Only
+  cluster and piece words must stop.
+- After a reset the acknowledge limit of 8 ``reg_clk`` cycles is counted from
+  the third ``reg_clk`` edge after both resets are high, because the
+  specification bounds the wait for the synchronizers only by "once they have
+  released the logic".
+- Only word-aligned addresses are used as unmapped addresses, because the
+  specification does not say whether an unaligned address is mapped.

@@ -1,0 +1,194 @@
+// ------------------------------------------------------------------
+// piece_output.sv : engine words in dispatch order to the output
+// ------------------------------------------------------------------
+
+module piece_output #(
+    parameter int SPLIT_ENGINES = 2
+) (
+    input  logic                           clk,
+    input  logic                           rst_n,
+    input  logic                           test_enable,
+
+    // order tokens from the matcher
+    input  logic                           order_push,
+    input  logic                           order_is_event,
+    input  logic [8:0]                     order_payload,
+    output logic                           order_space,
+
+    // engine words
+    input  logic [SPLIT_ENGINES-1:0]       engine_valid,
+    output logic [SPLIT_ENGINES-1:0]       engine_ready,
+    input  logic [SPLIT_ENGINES-1:0][63:0] engine_data,
+    input  logic [SPLIT_ENGINES-1:0]       engine_last,
+
+    // piece stream
+    output logic                           pc_valid,
+    input  logic                           pc_ready,
+    output logic [63:0]                    pc_data,
+
+    output logic                           piece_increment,
+    output logic                           event_increment
+);
+
+    localparam int DEPTH = 8;
+
+    // ------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------
+
+    logic clk_unit;
+    logic clk_main;
+    logic clk_spare;
+    logic unit_enable;
+    logic main_enable;
+    logic spare_enable;
+
+    clock_gate u_unit_gate (
+        .clk_in      (clk),
+        .enable      (unit_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_unit)
+    );
+
+    clock_gate u_gate_main (
+        .clk_in      (clk_unit),
+        .enable      (main_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_main)
+    );
+
+    clock_gate u_gate_spare (
+        .clk_in      (clk_unit),
+        .enable      (spare_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_spare)
+    );
+
+    // ------------------------------------------------------------------
+    // Order queue
+    // ------------------------------------------------------------------
+
+    logic [DEPTH-1:0][9:0] order_entry;
+    logic [2:0]            order_read;
+    logic [2:0]            order_write;
+    logic [3:0]            order_count;
+    logic                  order_pop;
+
+    logic                  head_valid;
+    logic                  head_is_event;
+    logic [8:0]            head_payload;
+    logic [1:0]            head_engine;
+
+    always_ff @(posedge clk_unit) begin
+        if (order_push) begin
+            order_entry[order_write] <= {order_is_event, order_payload};
+        end
+    end
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            order_read  <= 3'd0;
+            order_write <= 3'd0;
+            order_count <= 4'd0;
+            order_space <= 1'b0;
+        end else begin
+            if (order_push) begin
+                order_write <= order_write + 3'd1;
+            end
+            if (order_pop) begin
+                order_read <= order_read + 3'd1;
+            end
+            order_count <= order_count + {3'd0, order_push} - {3'd0, order_pop};
+            order_space <= (order_count + {3'd0, order_push} - {3'd0, order_pop}) < 4'(DEPTH);
+        end
+    end
+
+    assign head_valid    = order_count != 4'd0;
+    assign head_is_event = order_entry[order_read][9];
+    assign head_payload  = order_entry[order_read][8:0];
+    assign head_engine   = head_payload[1:0];
+
+    // ------------------------------------------------------------------
+    // Word selection
+    // ------------------------------------------------------------------
+
+    logic        spare_valid;
+    logic [63:0] spare_data;
+    logic        source_valid;
+    logic [63:0] source_data;
+    logic        source_last;
+    logic        source_take;
+
+    always_comb begin
+        source_valid = head_valid & head_is_event;
+        source_data  = {2'b11, 12'hfff, head_payload[7:0], head_payload[8], 41'd0};
+        source_last  = 1'b1;
+        for (int e = 0; e < SPLIT_ENGINES; e++) begin
+            if (head_valid && !head_is_event && head_engine == 2'(e)) begin
+                source_valid = engine_valid[e];
+                source_data  = engine_data[e];
+                source_last  = engine_last[e];
+            end
+        end
+    end
+
+    // A spare register behind the output register keeps every ready
+    // towards the engines registered
+    assign source_take = source_valid & ~spare_valid;
+    assign order_pop   = source_take & source_last;
+
+    for (genvar e = 0; e < SPLIT_ENGINES; e++) begin : g_ready
+        assign engine_ready[e] = head_valid & ~head_is_event & (head_engine == 2'(e)) & ~spare_valid;
+    end
+
+    // ------------------------------------------------------------------
+    // Output and spare registers
+    // ------------------------------------------------------------------
+
+    logic output_free;
+
+    assign output_free  = ~pc_valid | pc_ready;
+    assign main_enable  = output_free & (spare_valid | source_take);
+    assign spare_enable = ~output_free & source_take;
+
+    always_ff @(posedge clk_main) begin
+        pc_data <= spare_valid ? spare_data : source_data;
+    end
+
+    always_ff @(posedge clk_spare) begin
+        spare_data <= source_data;
+    end
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            pc_valid    <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (output_free) begin
+                pc_valid    <= spare_valid | source_take;
+                spare_valid <= 1'b0;
+            end else if (source_take) begin
+                spare_valid <= 1'b1;
+            end
+        end
+    end
+
+    assign piece_increment = pc_valid & pc_ready & ~pc_data[63];
+    assign event_increment = pc_valid & pc_ready & (pc_data[63:62] == 2'b11);
+
+    // ------------------------------------------------------------------
+    // Unit clock enable
+    // ------------------------------------------------------------------
+
+    // The gate is open in reset, so that a reset held low from power-up
+    // still reaches every register on a clock edge
+    assign unit_enable = ~rst_n | order_push | head_valid | pc_valid | spare_valid | ~order_space;
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    order_bound : assert property (@(posedge clk) disable iff (!rst_n)
+        !order_push || order_space);
+
+endmodule

@@ -1,0 +1,105 @@
+// ------------------------------------------------------------------
+// pixel_buffer.sv : four window row banks and read register
+// ------------------------------------------------------------------
+
+module pixel_buffer (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             test_enable,
+
+    // ingest write, one row per bank
+    input  logic             write_enable,
+    input  logic [8:0]       write_address,
+    input  logic [3:0][31:0] write_data,
+
+    // matcher read, registered rows to the engines
+    input  logic             read_enable,
+    input  logic [8:0]       read_address,
+    output logic [3:0][31:0] rows_data
+);
+
+    // ------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------
+
+    logic clk_unit;
+    logic clk_rows;
+    logic read_arriving;
+
+    clock_gate u_unit_gate (
+        .clk_in      (clk),
+        .enable      (~rst_n | read_enable | read_arriving),
+        .test_enable (test_enable),
+        .clk_out     (clk_unit)
+    );
+
+    clock_gate u_gate_rows (
+        .clk_in      (clk_unit),
+        .enable      (read_arriving),
+        .test_enable (test_enable),
+        .clk_out     (clk_rows)
+    );
+
+    // ------------------------------------------------------------------
+    // Banks
+    // ------------------------------------------------------------------
+
+    logic [3:0][31:0] read_data;
+
+    sram_512x32 u_bank0 (
+        .clk           (clk),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data[0]),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data[0])
+    );
+
+    sram_512x32 u_bank1 (
+        .clk           (clk),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data[1]),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data[1])
+    );
+
+    sram_512x32 u_bank2 (
+        .clk           (clk),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data[2]),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data[2])
+    );
+
+    sram_512x32 u_bank3 (
+        .clk           (clk),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data[3]),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data[3])
+    );
+
+    // ------------------------------------------------------------------
+    // Read register
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            read_arriving <= 1'b0;
+        end else begin
+            read_arriving <= read_enable;
+        end
+    end
+
+    always_ff @(posedge clk_rows) begin
+        rows_data <= read_data;
+    end
+
+endmodule

@@ -1,0 +1,197 @@
+// ------------------------------------------------------------------
+// seed_queue.sv : 512-entry seed FIFO with look-ahead
+// ------------------------------------------------------------------
+
+module seed_queue (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+
+    // seed stream
+    input  logic        sd_valid,
+    output logic        sd_ready,
+    input  logic [63:0] sd_data,
+
+    // look-ahead to the matcher
+    output logic        seed_valid,
+    output logic [63:0] seed_data,
+    input  logic        seed_pop,
+
+    output logic [9:0]  seed_count,
+    output logic        seed_increment
+);
+
+    // ------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------
+
+    logic clk_unit;
+    logic clk_input;
+    logic unit_enable;
+    logic accept;
+
+    clock_gate u_unit_gate (
+        .clk_in      (clk),
+        .enable      (unit_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_unit)
+    );
+
+    clock_gate u_gate_input (
+        .clk_in      (clk_unit),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .clk_out     (clk_input)
+    );
+
+    // ------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------
+
+    logic        input_valid;
+    logic [63:0] input_data;
+    logic [9:0]  write_pointer;
+    logic [9:0]  pop_pointer;
+    logic [9:0]  occupancy;
+    logic        ready_next;
+
+    assign accept = sd_valid & sd_ready;
+
+    always_ff @(posedge clk_input) begin
+        input_data <= sd_data;
+    end
+
+    // Pops are seen one cycle late, which only delays a refill of a full queue
+    assign seed_count = write_pointer - pop_pointer;
+    assign occupancy  = seed_count + {9'd0, input_valid};
+    assign ready_next = accept ? (occupancy < 10'd511) : (occupancy < 10'd512);
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            sd_ready      <= 1'b0;
+            input_valid   <= 1'b0;
+            write_pointer <= 10'd0;
+        end else begin
+            sd_ready    <= ready_next;
+            input_valid <= accept;
+            if (input_valid) begin
+                write_pointer <= write_pointer + 10'd1;
+            end
+        end
+    end
+
+    assign seed_increment = input_valid & ~(&input_data[63:52]);
+
+    // ------------------------------------------------------------------
+    // Queue memory
+    // ------------------------------------------------------------------
+
+    logic        read_enable;
+    logic [9:0]  read_pointer;
+    logic [63:0] read_data;
+
+    sram_512x32 u_sram_low (
+        .clk           (clk),
+        .write_enable  (input_valid),
+        .write_address (write_pointer[8:0]),
+        .write_data    (input_data[31:0]),
+        .read_enable   (read_enable),
+        .read_address  (read_pointer[8:0]),
+        .read_data     (read_data[31:0])
+    );
+
+    sram_512x32 u_sram_high (
+        .clk           (clk),
+        .write_enable  (input_valid),
+        .write_address (write_pointer[8:0]),
+        .write_data    (input_data[63:32]),
+        .read_enable   (read_enable),
+        .read_address  (read_pointer[8:0]),
+        .read_data     (read_data[63:32])
+    );
+
+    // ------------------------------------------------------------------
+    // Look-ahead buffer
+    // ------------------------------------------------------------------
+
+    // Three places cover the two-cycle read, so one seed can leave per cycle.
+    // Read data goes straight into a place, with no logic ahead of the flop.
+    logic [1:0] buffer_count;
+    logic [1:0] buffer_head;
+    logic [1:0] buffer_tail;
+    logic       read_arriving;
+
+    logic [2:0][63:0] buffer_data;
+    logic [2:0]       buffer_load;
+
+    assign read_enable = (read_pointer != write_pointer) &
+                         ({1'b0, buffer_count} + {2'd0, read_arriving} < 3'd3);
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer  <= 10'd0;
+            pop_pointer   <= 10'd0;
+            read_arriving <= 1'b0;
+            buffer_count  <= 2'd0;
+            buffer_head   <= 2'd0;
+            buffer_tail   <= 2'd0;
+        end else begin
+            read_arriving <= read_enable;
+            if (read_enable) begin
+                read_pointer <= read_pointer + 10'd1;
+            end
+            if (read_arriving) begin
+                buffer_tail <= (buffer_tail == 2'd2) ? 2'd0 : buffer_tail + 2'd1;
+            end
+            if (seed_pop) begin
+                buffer_head <= (buffer_head == 2'd2) ? 2'd0 : buffer_head + 2'd1;
+                pop_pointer <= pop_pointer + 10'd1;
+            end
+            buffer_count <= buffer_count + {1'b0, read_arriving} - {1'b0, seed_pop};
+        end
+    end
+
+    for (genvar place = 0; place < 3; place++) begin : g_place
+        logic clk_place;
+
+        assign buffer_load[place] = read_arriving & (buffer_tail == 2'(place));
+
+        clock_gate u_gate_place (
+            .clk_in      (clk_unit),
+            .enable      (buffer_load[place]),
+            .test_enable (test_enable),
+            .clk_out     (clk_place)
+        );
+
+        logic [63:0] stored;
+
+        always_ff @(posedge clk_place) begin
+            stored <= read_data;
+        end
+
+        assign buffer_data[place] = stored;
+    end
+
+    assign seed_valid = buffer_count != 2'd0;
+    assign seed_data  = buffer_data[buffer_head];
+
+    // ------------------------------------------------------------------
+    // Unit clock enable
+    // ------------------------------------------------------------------
+
+    // The gate is open in reset, so that a reset held low from power-up
+    // still reaches every register on a clock edge
+    assign unit_enable = ~rst_n | sd_valid | input_valid | read_enable | read_arriving | seed_pop |
+                         (ready_next != sd_ready);
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    pop_when_valid : assert property (@(posedge clk) disable iff (!rst_n)
+        !seed_pop || seed_valid);
+
+    queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+        occupancy <= 10'd512);
+
+endmodule
