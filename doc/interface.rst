@@ -298,8 +298,9 @@ or marker of the same event, with ``pc_ready`` held high.
 ============
 
 The register file lives in the ``clk`` domain and is reached through the
-register port. Addresses are byte addresses of 32-bit registers. Reads of an
-unmapped address return 0, and writes to it or to a read-only register are
+register port. Addresses are byte addresses of 32-bit registers, and an
+address whose bits ``[1:0]`` are not 0 is unmapped. Reads of an unmapped
+address return 0, and writes to it or to a read-only register are
 acknowledged and ignored. The registers are listed in the following table.
 
 =========  ======================  ======  ===========  ==============================================
@@ -325,8 +326,8 @@ Address    Name                    Access  Reset        Description
 Unused bits read 0. Counters (RC) are 16 bits wide in bits ``[15:0]``, wrap at
 65,535, and clear on a write of any value. A counter that is cleared and
 incremented in the same cycle reads 1 afterwards. ``STATUS`` holds the number
-of windows in the pixel buffer in ``[8:0]``, the number of seeds in the seed
-queue in ``[18:9]`` and, in ``[22:20]``, one bit per engine that is set while
+of windows in the pixel buffer in ``[8:0]`` and the number of seeds in the seed
+queue in ``[18:9]``, markers included in both, and, in ``[22:20]``, one bit per engine that is set while
 that engine cannot take a new cluster. All three read 0
 when the block is idle.
 
@@ -335,7 +336,8 @@ are in force when it is dispatched. A write to one of them during traffic
 therefore applies to some later cluster, and which one depends on timing.
 Engine enables change only which engine takes a cluster. With every enable at
 0 no cluster is dispatched, and the block holds its input until an engine is
-enabled again.
+enabled again. Event-end words keep their order, so only those with no
+cluster ahead of them still leave.
 
 4.1 Register handshake
 ----------------------
@@ -377,9 +379,13 @@ A register access is in flight from the rise of ``rg_req`` to the fall of
 ``rg_ack``. The outcome of an access that meets a reset is as follows.
 
 - ``rst_n`` alone, with ``rg_req`` held high. The access is performed after
-  the core leaves reset, and ``rg_ack`` rises only then. A write that had
-  already been performed before the reset is performed again, so the register
-  holds the written value. A read returns the value after the reset.
+  the core leaves reset, and ``rg_ack`` rises only then, so a write holds the
+  written value (it is performed again if it had been performed before the
+  reset) and a read returns the value after the reset. The one exception is an
+  acknowledge already on its way through the ``reg_clk`` synchronizer when
+  ``rst_n`` falls. It can still reach ``rg_ack`` up to the third ``reg_clk``
+  edge after the fall, and that access counts as completed before the reset,
+  so a write acknowledged in that window is then replaced by the reset value.
 - ``reg_rst_n`` alone. The access is abandoned. A write that the core had not
   yet performed has no effect. A write that it had performed keeps its value.
   Either way every bit of the register holds the old or every bit the new
@@ -390,7 +396,8 @@ A register access is in flight from the rise of ``rg_req`` to the fall of
 After each reset ends, the first request may be raised in the first
 ``reg_clk`` cycle, and the first cluster or seed word may be offered in the
 first ``clk`` cycle. They are accepted once the synchronizers have released
-the logic.
+the logic, and the acknowledge limits of section 4.1 count from the third
+``reg_clk`` edge after both resets are high.
 
 6. Test
 =======

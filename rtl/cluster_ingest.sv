@@ -169,41 +169,41 @@ module cluster_ingest (
 
     // A slot that a later slot of the same word overwrites is dropped here,
     // so at most one slot reaches each pixel and the select is an AND-OR
-    always_comb begin
-        for (int slot = 0; slot < 6; slot++) begin
-            slot_used[slot] = slot_charge[slot] != 4'd0;
-            for (int later = slot + 1; later < 6; later++) begin
-                if (slot_row[later] == slot_row[slot] && slot_column[later] == slot_column[slot] &&
-                    slot_charge[later] != 4'd0) begin
-                    slot_used[slot] = 1'b0;
-                end
+    for (genvar slot = 0; slot < 6; slot++) begin : g_slot_use
+        logic [5:0] overwritten;
+
+        for (genvar later = 0; later < 6; later++) begin : g_later
+            if (later > slot) begin : g_compare
+                assign overwritten[later] = (slot_row[later] == slot_row[slot]) &
+                                            (slot_column[later] == slot_column[slot]) &
+                                            (slot_charge[later] != 4'd0);
+            end else begin : g_earlier
+                assign overwritten[later] = 1'b0;
             end
+        end
+
+        assign slot_used[slot] = (slot_charge[slot] != 4'd0) & ~(|overwritten);
+
+        for (genvar index = 0; index < 8; index++) begin : g_decode
+            assign row_select[slot][index]    = slot_used[slot] & (slot_row[slot] == 3'(index));
+            assign column_select[slot][index] = slot_column[slot] == 3'(index);
+            assign column_charge[slot][index] = column_select[slot][index] ? slot_charge[slot] : 4'd0;
         end
     end
 
-    always_comb begin
-        for (int slot = 0; slot < 6; slot++) begin
-            for (int index = 0; index < 8; index++) begin
-                row_select[slot][index]    = slot_used[slot] & (slot_row[slot] == 3'(index));
-                column_select[slot][index] = slot_column[slot] == 3'(index);
-                column_charge[slot][index] = column_select[slot][index] ? slot_charge[slot] : 4'd0;
-            end
-        end
-    end
+    for (genvar row = 0; row < 8; row++) begin : g_row
+        for (genvar column = 0; column < 8; column++) begin : g_column
+            logic [5:0]      hit;
+            logic [6:0][3:0] charge;
 
-    always_comb begin
-        for (int row = 0; row < 8; row++) begin
-            for (int column = 0; column < 8; column++) begin
-                logic       written;
-                logic [3:0] charge;
-                written = 1'b0;
-                charge  = 4'd0;
-                for (int slot = 0; slot < 6; slot++) begin
-                    written = written | (row_select[slot][row] & column_select[slot][column]);
-                    charge  = charge | ({4{row_select[slot][row]}} & column_charge[slot][column]);
-                end
-                staging_next[row][column] = charge | ({4{~written & ~fresh}} & staging[row][column]);
+            assign charge[0] = 4'd0;
+
+            for (genvar slot = 0; slot < 6; slot++) begin : g_merge
+                assign hit[slot]      = row_select[slot][row] & column_select[slot][column];
+                assign charge[slot+1] = charge[slot] | ({4{row_select[slot][row]}} & column_charge[slot][column]);
             end
+
+            assign staging_next[row][column] = charge[6] | ({4{~(|hit) & ~fresh}} & staging[row][column]);
         end
     end
 

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module cluster_splitter #(
-    parameter int SPLIT_ENGINES = 2
+    parameter int SPLIT_ENGINES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -103,9 +103,12 @@ module piece_output #(
         end
     end
 
+    logic [9:0]            head_entry;
+
     assign head_valid    = order_count != 4'd0;
-    assign head_is_event = order_entry[order_read][9];
-    assign head_payload  = order_entry[order_read][8:0];
+    assign head_entry    = order_entry[order_read];
+    assign head_is_event = head_entry[9];
+    assign head_payload  = head_entry[8:0];
     assign head_engine   = head_payload[1:0];
 
     // ------------------------------------------------------------------
@@ -118,10 +121,13 @@ module piece_output #(
     logic [63:0] source_data;
     logic        source_last;
     logic        source_take;
+    logic [63:0] event_word;
+
+    assign event_word = {2'b11, 12'hfff, head_payload[7:0], head_payload[8], 41'd0};
 
     always_comb begin
         source_valid = head_valid & head_is_event;
-        source_data  = {2'b11, 12'hfff, head_payload[7:0], head_payload[8], 41'd0};
+        source_data  = event_word;
         source_last  = 1'b1;
         for (int e = 0; e < SPLIT_ENGINES; e++) begin
             if (head_valid && !head_is_event && head_engine == 2'(e)) begin

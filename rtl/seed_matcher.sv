@@ -406,15 +406,17 @@ module seed_matcher #(
     assign group_index = {group_now[3] | group_now[2], group_now[3] | group_now[1]};
 
     for (genvar t = 0; t < 4; t++) begin : g_tester
-        logic [3:0] index;
-        logic [8:0] cross_row;
-        logic [8:0] cross_column;
+        logic [3:0]  index;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [11:0] cross_row;
+        logic [11:0] cross_column;
+        /* verilator lint_on UNUSEDSIGNAL */
 
         assign index           = {group_index, 2'(t)};
-        assign cross_row       = entry_cross_row[index][11:3];
-        assign cross_column    = entry_cross_column[index][11:3];
-        assign group_inside[t] = inside_window(cross_row, row_low) &
-                                 inside_window(cross_column, column_low);
+        assign cross_row       = entry_cross_row[index];
+        assign cross_column    = entry_cross_column[index];
+        assign group_inside[t] = inside_window(cross_row[11:3], row_low) &
+                                 inside_window(cross_column[11:3], column_low);
     end
 
     logic [ENTRIES-1:0] match_next;
@@ -473,6 +475,15 @@ module seed_matcher #(
     logic                    rank_overflow;
     logic [4:0]              match_total;
 
+    function automatic logic [3:0] slot_at(input logic [ENTRIES-1:0] position, input logic [ENTRIES-1:0][3:0] order);
+        logic [3:0] slot;
+        slot = 4'd0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            slot = slot | ({4{position[i]}} & order[i]);
+        end
+        return slot;
+    endfunction
+
     function automatic logic [2:0] saturate(input logic [3:0] value);
         return (value > 4'd4) ? 3'd4 : value[2:0];
     endfunction
@@ -512,12 +523,7 @@ module seed_matcher #(
             assign rank_select[p][i] = ranked_match[i] & (place[i] == 3'(p));
         end
 
-        always_comb begin
-            rank_slot[p] = 4'd0;
-            for (int i = 0; i < ENTRIES; i++) begin
-                rank_slot[p] = rank_slot[p] | ({4{rank_select[p][i]}} & rank_order[i]);
-            end
-        end
+        assign rank_slot[p] = slot_at(rank_select[p], rank_order);
     end
 
     assign match_total   = count_ones(ranked_match);
@@ -762,14 +768,16 @@ module seed_matcher #(
     end
 
     for (genvar p = 0; p < 4; p++) begin : g_dispatch_seed
-        logic [3:0] index;
-        logic [7:0] cross_row;
-        logic [7:0] cross_column;
-        logic [7:0] magnitude;
+        logic [3:0]  index;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [11:0] cross_row;
+        logic [11:0] cross_column;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [7:0]  magnitude;
 
         assign index        = dispatch_index[p];
-        assign cross_row    = entry_cross_row[index][7:0];
-        assign cross_column = entry_cross_column[index][7:0];
+        assign cross_row    = entry_cross_row[index];
+        assign cross_column = entry_cross_column[index];
         assign magnitude    = entry_slope_magnitude[index];
 
         // Relative crossing lies in -8 to 71, so five pixel bits suffice
