@@ -55,4 +55,4 @@ signoff:
 clean:
 	rm -rf $(BUILD)/*
 
-include flow/cells.mk flow/flow.mk
+include flow/cells.mk flow/flow.mk flow/checks.mk

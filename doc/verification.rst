@@ -42,7 +42,7 @@ Signal          Drive
 ``reg_clk``     50 ns, first rising edge at 7.3 ns, so no two rising edges meet
 ``rst_n``       Low from 1 ns to 201 ns, then as each run requires
 ``reg_rst_n``   Low from 1 ns to 201 ns, then as each run requires
-``scan_*``      Held at 0
+``scan_*``      Held at 0, apart from ``scan_mode`` in one step of ``reset_core``
 ==============  ==================================================================
 
 Every reset pulse in the bench lasts exactly 200 ns, which is the minimum
@@ -57,7 +57,8 @@ after the reset has acted.
 
 The generator ``model/generate_cases.py`` writes every case into
 ``tests/cases/<run>/``, or into ``tests/cases/<run>/phase<k>/`` when the run
-has phases. The bench reads the five files of a case or phase with
+has phases. The two cases of the event sweep of section 3.6 are in
+``tests/cases/reset_core/sweep/``. The bench reads the five files of a case or phase with
 ``$readmemh``. Entry 0 of each file holds the entry count, and a missing file
 fails the run.
 
@@ -135,7 +136,7 @@ no word, and output stalls as the share of cycles with ``pc_ready`` low.
 Run               Traffic                 Checks                                                          Findings
 ================  ======================  ==============================================================  ==============
 ``workload``      no gaps, no stalls      Sustained rate, ``FIGURE cluster_interval_cycles`` and          R3, R9
-                                          ``FIGURE split_engines``
+                                          ``FIGURE split_engines``, busy bit of every engine seen
 ``idle``          none for 4,000 cycles   ``pc_valid`` stays low, settings and counters read back         R3
 ``latency``       one cluster at a time   ``FIGURE latency_cycles``, worst case over the run              R3
 ``backpressure``  30 % gaps, 40 % stalls  Seed queue full at 512 seeds and pixel buffer full at 256       R3
@@ -147,7 +148,8 @@ Run               Traffic                 Checks                                
 ``split``         5 % gaps, 10 % stalls   Eight settings of threshold, scale and radius on dense          R7, S3
                                           multi-seed clusters
 ``reset_core``    10 % gaps, 20 % stalls  ``rst_n`` alone in mid-traffic and mid-access, first cycle      R4, S1
-                                          after it, sweep over a transfer
+                                          after it, sweep over a transfer, sweep over an event,
+                                          release with ``scan_mode`` high
 ``reset_reg``     10 % gaps, 20 % stalls  ``reg_rst_n`` alone in mid-traffic and mid-access, first        R4, S4
                                           cycle after it, sweep over a transfer
 ``reset_both``    20 % gaps, 30 % stalls  Both resets from a random point, first cycle after them,        R4
@@ -169,6 +171,11 @@ interval is the mean number of cycles between accepted clusters (markers
 excluded) over the second half of the run, after the pixel buffer has filled,
 so that it measures the engines and not the input. This run is also the power
 workload.
+
+While the traffic runs, the bench reads ``STATUS`` back to back (about 380
+reads). Every read must have its reserved bits at 0 and no busy bit of an
+engine that is not built. Because the engines limit the rate in this run, each
+built engine must be seen busy in at least one read.
 
 3.2 Latency
 -----------
@@ -254,6 +261,27 @@ Reset           Access acknowledged before release     Access not acknowledged b
 Both            Read returns 0x5; ``THRESHOLD`` 3      Abandoned; ``THRESHOLD`` 3
 ==============  =====================================  ==========================================
 
+``reset_core`` then sweeps ``rst_n`` over the path of one event through the
+block. The lead-in case holds six clusters of one event (two full windows,
+four and five matches, a cluster without seeds) and both markers, and runs at
+the reset values. It is run once undisturbed, which gives the number of
+``clk`` cycles from its first offered word to its last output word. In each
+step it is then offered again without gaps and cut by ``rst_n`` 1.3 ns after
+the ``clk`` edge that raises its first valid, plus 0, 1, 2 and so on cycles,
+up to three cycles past that length (127 steps at present). Odd steps hold
+``pc_ready`` low during the lead-in, so that the reset also meets words that
+wait at the output. The words that left before the reset must be a prefix of
+the lead-in's expected stream. After each reset a second event of eight
+clusters is offered from the first ``clk`` cycle and compared in full, with
+its counters and ``STATUS``.
+
+Last, ``reset_core`` releases ``rst_n`` once with ``scan_mode`` low and once
+with it high, with the block idle. Because ``scan_mode`` bypasses the two-flop
+reset synchronizer, ``cl_ready`` and ``sd_ready`` must both be high exactly two
+``clk`` edges sooner in test mode (at present after the first edge instead of
+the third). ``scan_en`` stays low, and the settings must read their reset
+values afterwards.
+
 4. Figures
 ==========
 
@@ -268,63 +296,111 @@ Figure                              Run       Meaning
 ``idle_start_ns``, ``idle_end_ns``  idle      Window without traffic, for the idle power
 ==================================  ========  =================================================
 
-5. Results
+5. Four-state reset simulation
+==============================
+
+The script ``scripts/reset_xcheck.sh`` (``make xcheck``) simulates the RTL
+of ``design.json`` in Icarus Verilog 13 with ``-g2012``, together with the
+kit's functional cell models (``-DFUNCTIONAL``, no unit delay) for the clock
+gates and the kit's OpenRAM models for the macros. The small bench
+``tests/xcheck/reset_xcheck_tb.sv`` starts from the simulator's unknown state,
+holds every input other than the clocks unknown, applies both resets for
+200 ns from 1 ns, and releases them. At the release ``cl_valid``,
+``sd_valid``, ``rg_req``, ``scan_en`` and ``scan_mode`` go low, while every
+data input and ``pc_ready`` stay unknown. From 100 ns into the reset until 800
+``clk`` cycles after it, ``cl_ready``, ``sd_ready``, ``pc_valid`` and
+``scan_out`` are sampled at every falling ``clk`` edge and ``rg_ack`` at every
+falling ``reg_clk`` edge, and none may be X or Z. A read of ``ID`` then must
+be acknowledged and return 0x435350 in ``[31:8]``, which shows that the
+simulation left reset. The script prints one ``XCHECK PASS`` or
+``XCHECK FAIL`` line and exits nonzero on a failure.
+
+Icarus reads the RTL directly once concurrent assertions are skipped
+(``-gsupported-assertions``), so no synthesized netlist is needed. The OpenRAM
+models use their memory array before its declaration, which Icarus rejects, so
+the script moves the declaration up in run-time copies under
+``build/xcheck/``. Note that RTL simulation takes the ``else`` branch of an
+``if`` whose condition is unknown, so this check can miss an unknown that only
+the gate-level logic would pass on. It finds a register behind a control
+output that the resets leave unknown, and the gate-level runs of sign-off
+judge the netlists from random start states.
+
+``scripts/reset_xcheck.sh --broken`` runs the same bench on a copy of the RTL
+whose seed queue write pointer has lost its reset. ``make xcheck`` runs both
+and requires the copy to fail on unknown samples. The results are given below.
+
+================  =======  ====================================================
+RTL               Verdict  Output
+================  =======  ====================================================
+As built          pass     ``XCHECK PASS``, about 10 s with the build
+Lost reset copy   fail     ``sd_ready`` unknown from the third ``clk`` edge
+                           after the release, 797 unknown samples
+================  =======  ====================================================
+
+6. Mutants
+==========
+
+The mutant check of sign-off was run with its default draw and with
+``--seed 2``. Each draw leaves the survivors listed below. For the reasons
+given, none of them changes a value at a port while the block is used as the
+specification requires, so no bench run can catch them. The reasons come from
+the logic that the mutant report names, not from a proof, and the survivors
+are kept here as known weaknesses of the bench.
+
+=====  ====================================================  ==================================================
+Draw   Mutant                                                Reason it cannot be caught
+=====  ====================================================  ==================================================
+1      Unit clock gate enable of engine 0 stuck at 1         The gate only stops the clock of registers that
+                                                             hold their value, so the change raises the idle
+                                                             power and nothing else
+1      ``rows_odd_stage`` of the seed matcher never reset    The register is loaded in every cycle from a
+                                                             stage that is reset, and the unit clock runs
+                                                             during reset, so the register holds its reset
+                                                             value from the first ``clk`` edge of any reset
+                                                             of the minimum length
+2      Unit clock enable of the output stage stuck at 1      As for the engine clock gate, power only
+=====  ====================================================  ==================================================
+
+The event sweep of section 3.6 cuts the core reset in every cycle of a
+cluster's path, including the cycle in which ``rows_odd_stage`` is set, and
+the mutant still passes, as the reason above predicts. Two other survivors
+were answered by the bench. The ``STATUS`` reads of the workload (section 3.1)
+catch the busy bit of engine 0 stuck at 0 (draw 1), and the test-mode reset
+release of section 3.6 catches ``scan_mode`` stuck at 0 in the core reset
+synchronizer (draw 2). The same bypass in the ``reg_clk`` reset
+synchronizer has no bench check, because its effect on ``rg_ack`` timing
+depends on the handshake synchronizers, which the specification does not
+time.
+
+7. Results
 ==========
 
 The runs were built as sign-off builds them (Verilator 5.046, ``--timing``,
-``--x-initial unique``) and run against the RTL as it stood when this document
-was written. The table gives each run's verdict from a random start state and
-from an all-ones start (equal in every run), its wall time on one thread and
-its simulated time.
+``--x-initial unique``) and run against the RTL with ``SPLIT_ENGINES`` = 1 as
+it stood when this document was written. Every run passes from a random start
+state, from all ones and from all zeros. The table gives each run's wall time
+on one thread from the random start and its simulated time.
 
 ================  =======  =========  ==========  ==========================================
 Run               Verdict  Wall time  Simulated   Figures
 ================  =======  =========  ==========  ==========================================
-``workload``      pass     0.55 s     130 us      ``cluster_interval_cycles`` 9.0,
-                                                  ``split_engines`` 2
-``idle``          pass     0.11 s     75 us       ``idle_start_ns`` 13807, ``idle_end_ns`` 63704
-``latency``       pass     0.25 s     151 us      ``latency_cycles`` 33
-``backpressure``  pass     0.27 s     90 us
-``limits``        pass     0.09 s     25 us
-``markers``       pass     0.10 s     32 us
-``registers``     pass     0.45 s     210 us
-``split``         pass     0.29 s     181 us
-``reset_core``    pass     0.36 s     182 us
-``reset_reg``     pass     0.38 s     226 us
-``reset_both``    pass     0.36 s     183 us
+``workload``      pass     0.29 s     208 us      ``cluster_interval_cycles`` 15.2,
+                                                  ``split_engines`` 1
+``idle``          pass     0.10 s     75 us       ``idle_start_ns`` 13807, ``idle_end_ns`` 63704
+``latency``       pass     0.17 s     151 us      ``latency_cycles`` 33
+``backpressure``  pass     0.17 s     132 us
+``limits``        pass     0.04 s     28 us
+``markers``       pass     0.05 s     40 us
+``registers``     pass     0.23 s     231 us
+``split``         pass     0.20 s     206 us
+``reset_core``    pass     1.35 s     1.38 ms
+``reset_reg``     pass     0.21 s     236 us
+``reset_both``    pass     0.33 s     201 us
 ================  =======  =========  ==========  ==========================================
 
-The eleven runs take 3.2 s together, against the 40 s allowed. The workload
-gives 9.0 x 2 = 18.0 engine cycles per cluster against the limit of 32, and
-the worst latency is 33 cycles against the limit of 44. Per block of 100
-clusters the interval is about 4 cycles while the pixel buffer fills, and
-8.2 to 9.4 cycles from cluster 500 on.
-
-From the start state that the sign-off bench uses (every flip-flop 0), every
-run fails. ``STATUS`` reads 0x00300000 after the first reset, with both engine
-busy bits set while the block is idle, and no cluster is ever dispatched, so
-the watchdog ends each traffic run. A state that the resets do not clear is
-the likely cause, and it is an open fault of the RTL.
-
-6. Readings of the specification
-================================
-
-Where the specification leaves a case open, the bench takes the reading below.
-
-- An acknowledge that is already in the ``reg_clk`` synchronizer when
-  ``rst_n`` falls still reaches ``rg_ack`` before the core reset reaches the
-  register side, 10 to 147 ns after ``rst_n`` falls in the sweep. The bench
-  allows ``rg_ack`` to be high up to the third ``reg_clk`` edge after ``rst_n``
-  falls and treats such an access as completed before the reset. A read then
-  returns the value before the reset, and a write is cleared by the reset,
-  although the requester saw it acknowledged.
-- The seed and window counts of ``STATUS`` are taken to include markers, so a
-  full seed queue reads 512 and a full pixel buffer 256.
-- Event-end words may still leave while every engine is disabled. Only
-  cluster and piece words must stop.
-- After a reset the acknowledge limit of 8 ``reg_clk`` cycles is counted from
-  the third ``reg_clk`` edge after both resets are high, because the
-  specification bounds the wait for the synchronizers only by "once they have
-  released the logic".
-- Only word-aligned addresses are used as unmapped addresses, because the
-  specification does not say whether an unaligned address is mapped.
+The eleven runs take 3.1 s together (4.0 s as sign-off counts them, four at a
+time), against the 40 s allowed, and most of that is the event sweep of
+``reset_core``. The workload gives 15.2 engine
+cycles per cluster against the limit of 32, and the worst latency is 33
+cycles against the limit of 44. The mutant check passes with either draw,
+with the survivors of section 6.

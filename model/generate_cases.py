@@ -696,6 +696,37 @@ def reset_both_case():
     return reset_pairs(1010, behind="seeds")
 
 
+def reset_sweep_case():
+    """A lead-in event that the core reset cuts in each cycle in turn, and
+    the event that follows every cut.  The lead-in runs at the reset values,
+    so that it needs no register writes, and keeps the engines busy with
+    full windows, four and five matches and a cluster without seeds."""
+    rng = random.Random(1012)
+    lead = Traffic(rng)
+    full = [(row, column) for row in range(8) for column in range(8)]
+    plan = ((40, 4, full), (41, 5, None), (42, 2, None), (43, 0, None),
+            (44, 3, full), (45, 1, None))
+    for module, seed_count, cells in plan:
+        origin = (rng.randint(0, 504), rng.randint(0, 504))
+        centres = []
+        for _ in range(seed_count):
+            rr, cc = rng.randint(0, 63), rng.randint(0, 63)
+            centres.append((rr // 8, cc // 8))
+            lead.add_seed(module, 8 * origin[0] + rr, 8 * origin[1] + cc,
+                          random_slope(rng), random_slope(rng),
+                          rng.randrange(4096))
+        if cells is None:
+            cells = grow_pixels(rng, centres or [(3, 3)], rng.randint(12, 30), [])
+        lead.add_cluster(Cluster(module, *origin, rng.randrange(4),
+                                 charge_profile(rng, cells, centres)))
+    lead.add_markers(70)
+
+    after = Traffic(rng)
+    random_events(rng, after, EventShape(modules=(4, 6), clusters_per_module=(1, 2)),
+                  8, first_event=71)
+    return [Phase(lead, DEFAULTS, setup=[]), Phase(after, DEFAULTS, setup=[])]
+
+
 def reset_reg_case():
     rng = random.Random(1011)
     phases = []
@@ -723,6 +754,7 @@ RUNS = [
     ("registers", registers_case),
     ("split", split_case),
     ("reset_core", reset_core_case),
+    ("reset_core/sweep", reset_sweep_case),
     ("reset_reg", reset_reg_case),
     ("reset_both", reset_both_case),
 ]

@@ -704,13 +704,39 @@ module cluster_splitter_tb;
     // Run: workload
     // ------------------------------------------------------------------
 
+    // Every built engine must be seen busy at least once while the engines
+    // limit the rate
+    logic [2:0] busy_seen    = 3'b000;
+    int         status_reads = 0;
+
+    task automatic poll_status_busy();
+        logic [31:0] status;
+        while (received < expected_total) begin
+            read_register(ADDR_STATUS, status);
+            if (status_problem(status) != "")
+                fail($sformatf("STATUS %08h during the workload: %s", status, status_problem(status)));
+            busy_seen |= status[22:20];
+            status_reads++;
+        end
+    endtask
+
     task automatic run_workload();
         int  first;
         real interval;
 
         require_single_phase();
         set_traffic(0, 0, 0);
-        run_complete_phase(0, 0);
+        enter_phase(0, 0);
+        apply_setup();
+        start_streams(cluster_total, seed_total);
+        fork
+            poll_status_busy();
+        join_none
+        finish_phase();
+        for (int engine = 0; engine < split_engines; engine++)
+            if (!busy_seen[engine])
+                fail($sformatf("STATUS never showed engine %0d busy during the workload", engine));
+        $display("%s: %0d STATUS reads during the traffic, busy bits seen %03b", test_name, status_reads, busy_seen);
 
         // Second half only, after the pixel buffer has filled
         first = clusters_accepted / 2;
@@ -1161,6 +1187,93 @@ module cluster_splitter_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Core reset over the path of one event
+    // ------------------------------------------------------------------
+
+    task automatic enter_sweep_case(input int part, input string label);
+        phase_label = label;
+        load_case($sformatf("tests/cases/%s/sweep/phase%0d", test_name, part));
+        if (setup_total != 0)
+            fail_now("the sweep cases run at the reset values");
+    endtask
+
+    // Both streams start in the cycle after this task returns the anchor
+    task automatic start_lead_in(output longint anchor);
+        enter_sweep_case(0, "sweep lead-in");
+        start_streams(cluster_total, seed_total);
+        @(posedge clk);
+        anchor = cycle;
+    endtask
+
+    // The lead-in event is cut by rst_n in each clk cycle from the first
+    // offered word to past its last output word, and every cut is followed
+    // by an event that is compared in full.  Odd steps hold pc_ready low,
+    // so that the reset also meets words waiting at the output.
+    task automatic sweep_traffic();
+        longint anchor;
+        int     steps;
+
+        set_traffic(0, 0, 0);
+        start_lead_in(anchor);
+        finish_phase();
+        steps = int'(last_output_cycle - anchor) + 4;
+
+        for (int step = 0; step < steps; step++) begin
+            output_stall = step % 2 == 1;
+            start_lead_in(anchor);
+            repeat (step) @(posedge clk);
+            #(RESET_SKEW_NS);
+            assert_resets(1'b1, 1'b0);
+
+            enter_sweep_case(1, $sformatf("sweep step %0d of %0d", step, steps));
+            #(RESET_NS);
+            output_stall = 1'b0;
+            release_resets();
+            set_traffic(0, 0, 200);
+            start_streams(cluster_total, seed_total);
+            finish_phase();
+            set_traffic(0, 0, 0);
+        end
+        $display("%s: core reset in each of %0d clk cycles of an event", test_name, steps);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset release in test mode
+    // ------------------------------------------------------------------
+
+    task automatic ready_edges_after_reset(output int edges);
+        pulse_resets(1'b1, 1'b0);
+        edges = 0;
+        do begin
+            @(posedge clk);
+            edges++;
+            #(RESET_SKEW_NS);
+        end while (!(cl_ready && sd_ready) && edges < 64);
+        if (!(cl_ready && sd_ready))
+            fail_now($sformatf("cl_ready and sd_ready still low 64 clk cycles after rst_n rose (scan_mode %b)",
+                               scan_mode));
+    endtask
+
+    // scan_mode bypasses the two-flop reset synchronizer, so the stream
+    // inputs are ready exactly two clk edges sooner than in functional mode
+    task automatic test_mode_reset_release();
+        int functional_edges;
+        int test_edges;
+
+        phase_label = "test mode";
+        ready_edges_after_reset(functional_edges);
+        scan_mode = 1'b1;
+        ready_edges_after_reset(test_edges);
+        scan_mode = 1'b0;
+        if (functional_edges - test_edges != 2)
+            fail($sformatf("ready %0d clk edges after rst_n rose with scan_mode 1, %0d with scan_mode 0",
+                           test_edges, functional_edges));
+        $display("%s: ready %0d clk edges after the core reset, %0d with scan_mode high", test_name,
+                 functional_edges, test_edges);
+        check_defaults();
+    endtask
+
+    // ------------------------------------------------------------------
     // Run: register reset
     // ------------------------------------------------------------------
 
@@ -1254,6 +1367,8 @@ module cluster_splitter_tb;
             run_complete_phases();
         end else if (test_name == "reset_core") begin
             run_cut_pairs(1'b0);
+            sweep_traffic();
+            test_mode_reset_release();
         end else if (test_name == "reset_reg") begin
             run_reset_reg();
         end else if (test_name == "reset_both") begin

@@ -1,0 +1,18 @@
+..
+   ------------------------------------------------------------------
+   runs.rst : table of implementation runs
+   ------------------------------------------------------------------
+
+==============
+Run table
+==============
+
+Each row is one run that decided something, with its record beside this
+file. Slack is at the slow corner in mode ``func`` and hold at the fast
+corner. A dash marks a figure that the stage does not give.
+
+=====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
+Run    Commit        Stage reached        WNS ns    TNS ns      Hold ns   Overflow  DRC    Cell area um2   Cells
+=====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
+r01    ``5adb809``   synthesis            --        --          --        --        --     263,733         41,029
+=====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
