@@ -287,7 +287,10 @@ seeds every 16 cycles. At ``SPLIT_ENGINES`` = 3 the rate of one cluster every
 10.7 cycles holds only for clusters of at most 54 pixels (nine pixel words),
 because the cluster input takes one word per cycle. The input streams are
 accepted at one word per cycle while the pixel buffer (256 windows, markers
-included) and the seed queue (512 seeds, markers included) have room.
+included) and the seed queue (512 seeds, markers included) have room. The one
+exception is a cluster with no pixel word that is not a marker. Its empty
+rows take the buffer's write ports for two cycles, so ``cl_ready`` is low for
+the two cycles after its header.
 
 The latency from the cycle in which the last word of a cluster is accepted to
 the cycle in which its first piece word is transferred is at most 44 cycles,
@@ -312,7 +315,7 @@ Address    Name                    Access  Reset        Description
 ``0x00C``  ``CHARGE_SCALE``        RW      6            ``[3:0]`` footprint scale S
 ``0x010``  ``RADIUS``              RW      2            ``[3:0]`` reassignment radius R, in pixels
 ``0x014``  ``STATUS``              RO      0            see below
-``0x020``  ``CLUSTERS_IN``         RC      0            Clusters accepted, markers excluded
+``0x020``  ``CLUSTERS_IN``         RC      0            Clusters whose last word was accepted, markers excluded
 ``0x024``  ``SEEDS_IN``            RC      0            Seeds accepted, markers excluded
 ``0x028``  ``PIECES_OUT``          RC      0            Piece words sent
 ``0x02C``  ``EVENTS_OUT``          RC      0            Event-end words sent
@@ -326,7 +329,8 @@ Address    Name                    Access  Reset        Description
 Unused bits read 0. Counters (RC) are 16 bits wide in bits ``[15:0]``, wrap at
 65,535, and clear on a write of any value. A counter that is cleared and
 incremented in the same cycle reads 1 afterwards. ``STATUS`` holds the number
-of windows in the pixel buffer in ``[8:0]`` and the number of seeds in the seed
+of windows in the pixel buffer in ``[8:0]`` (counted from the acceptance of
+the header) and the number of seeds in the seed
 queue in ``[18:9]``, markers included in both, and, in ``[22:20]``, one bit per engine that is set while
 that engine cannot take a new cluster. All three read 0
 when the block is idle.

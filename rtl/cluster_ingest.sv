@@ -74,6 +74,10 @@ module cluster_ingest (
     logic        expect_header;
     logic        hold_off;
     logic        ready_next;
+    logic        header_only_accept;
+    logic        next_is_header;
+    logic [8:0]  reserved_slots;
+    logic        slot_available;
 
     assign accept = cl_valid & cl_ready;
 
@@ -81,17 +85,13 @@ module cluster_ingest (
         input_data <= cl_data;
     end
 
-    // A header-only cluster is followed by two idle input cycles, so that its
-    // zero rows find the bank write ports free after the previous window.
-    logic header_only_accept;
-    logic next_is_header;
-    logic [8:0] reserved_slots;
-    logic slot_available;
-
-    assign header_only_accept = accept & expect_header & cl_last;
+    // A cluster without pixel words, markers aside, is followed by two idle
+    // input cycles, so that its zero rows find the bank write ports free
+    // after the previous window
+    assign header_only_accept = accept & expect_header & cl_last & ~(&cl_data[63:52]);
     assign next_is_header     = accept ? cl_last : expect_header;
     assign reserved_slots     = header_pointer + {8'd0, input_valid & input_header} - free_pointer;
-    assign slot_available     = reserved_slots != 9'd256;
+    assign slot_available     = (accept & expect_header) ? (reserved_slots < 9'd255) : (reserved_slots != 9'd256);
     assign ready_next         = ~header_only_accept & ~hold_off & (~next_is_header | slot_available);
 
     always_ff @(posedge clk_unit or negedge rst_n) begin
@@ -265,11 +265,11 @@ module cluster_ingest (
             written_pointer <= 9'd0;
         end else begin
             marker_wait <= marker_done;
-            write_even <= window_done;
-            write_odd  <= write_even;
-            zero_wait  <= empty_done;
-            zero_even  <= zero_wait;
-            zero_odd   <= zero_even;
+            write_even  <= window_done;
+            write_odd   <= write_even;
+            zero_wait   <= empty_done;
+            zero_even   <= zero_wait;
+            zero_odd    <= zero_even;
             if (window_done | zero_wait) begin
                 write_slot <= written_pointer[7:0];
             end

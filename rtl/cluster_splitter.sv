@@ -98,6 +98,8 @@ module cluster_splitter #(
 
     logic                           seed_valid;
     logic [63:0]                    seed_data;
+    logic                           seed_advance;
+    logic [19:0]                    next_seed_key;
     logic                           seed_pop;
     logic [9:0]                     seed_count;
 
@@ -203,6 +205,8 @@ module cluster_splitter #(
         .sd_data        (sd_data),
         .seed_valid     (seed_valid),
         .seed_data      (seed_data),
+        .seed_advance   (seed_advance),
+        .next_seed_key  (next_seed_key),
         .seed_pop       (seed_pop),
         .seed_count     (seed_count),
         .seed_increment (seed_increment)
@@ -227,6 +231,8 @@ module cluster_splitter #(
         .rows_engine                 (rows_engine),
         .seed_valid                  (seed_valid),
         .seed_data                   (seed_data),
+        .seed_advance                (seed_advance),
+        .next_seed_key               (next_seed_key),
         .seed_pop                    (seed_pop),
         .threshold                   (threshold),
         .charge_scale                (charge_scale),

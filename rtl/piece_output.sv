@@ -68,20 +68,41 @@ module piece_output #(
     // Order queue
     // ------------------------------------------------------------------
 
+    // The oldest token sits in a head register, so that the readies towards
+    // the engines come from flops through one gate level
     logic [DEPTH-1:0][9:0] order_entry;
     logic [2:0]            order_read;
     logic [2:0]            order_write;
     logic [3:0]            order_count;
     logic                  order_pop;
+    logic                  head_load;
+    logic                  queue_take;
+    logic                  head_from_push;
+    logic                  queue_push;
+    logic [3:0]            count_next;
+    logic                  head_valid_next;
 
     logic                  head_valid;
+    logic [9:0]            head_entry;
     logic                  head_is_event;
     logic [8:0]            head_payload;
     logic [1:0]            head_engine;
 
+    assign head_load       = ~head_valid | order_pop;
+    assign queue_take      = head_load & (order_count != 4'd0);
+    assign head_from_push  = head_load & (order_count == 4'd0) & order_push;
+    assign queue_push      = order_push & ~head_from_push;
+    assign count_next      = order_count + {3'd0, queue_push} - {3'd0, queue_take};
+    assign head_valid_next = ~head_load | queue_take | head_from_push;
+
     always_ff @(posedge clk_unit) begin
-        if (order_push) begin
+        if (queue_push) begin
             order_entry[order_write] <= {order_is_event, order_payload};
+        end
+        if (queue_take) begin
+            head_entry <= order_entry[order_read];
+        end else if (head_from_push) begin
+            head_entry <= {order_is_event, order_payload};
         end
     end
 
@@ -90,23 +111,21 @@ module piece_output #(
             order_read  <= 3'd0;
             order_write <= 3'd0;
             order_count <= 4'd0;
+            head_valid  <= 1'b0;
             order_space <= 1'b0;
         end else begin
-            if (order_push) begin
+            if (queue_push) begin
                 order_write <= order_write + 3'd1;
             end
-            if (order_pop) begin
+            if (queue_take) begin
                 order_read <= order_read + 3'd1;
             end
-            order_count <= order_count + {3'd0, order_push} - {3'd0, order_pop};
-            order_space <= (order_count + {3'd0, order_push} - {3'd0, order_pop}) < 4'(DEPTH);
+            order_count <= count_next;
+            head_valid  <= head_valid_next;
+            order_space <= (count_next + {3'd0, head_valid_next}) < 4'(DEPTH);
         end
     end
 
-    logic [9:0]            head_entry;
-
-    assign head_valid    = order_count != 4'd0;
-    assign head_entry    = order_entry[order_read];
     assign head_is_event = head_entry[9];
     assign head_payload  = head_entry[8:0];
     assign head_engine   = head_payload[1:0];

@@ -5,47 +5,46 @@
 module register_block #(
     parameter int SPLIT_ENGINES = 2
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_enable,
-    input  logic        reg_clk,
-    input  logic        reg_rst_n,
+    input  logic                     clk,
+    input  logic                     rst_n,
+    input  logic                     test_enable,
+    input  logic                     reg_clk,
+    input  logic                     reg_rst_n,
 
     // register port
-    input  logic        rg_req,
-    input  logic        rg_write,
-    input  logic [15:0] rg_addr,
+    input  logic                     rg_req,
+    input  logic                     rg_write,
+    input  logic [15:0]              rg_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [31:0] rg_wdata,
+    input  logic [31:0]              rg_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic        rg_ack,
-    output logic [31:0] rg_rdata,
+    output logic                     rg_ack,
+    output logic [31:0]              rg_rdata,
 
     // settings
-    output logic [3:0]  threshold,
-    output logic [3:0]  charge_scale,
-    output logic [3:0]  radius,
+    output logic [3:0]               threshold,
+    output logic [3:0]               charge_scale,
+    output logic [3:0]               radius,
     output logic [SPLIT_ENGINES-1:0] engine_enable,
 
     // status
-    input  logic [8:0]  window_count,
-    input  logic [9:0]  seed_count,
-    input  logic [2:0]  engine_busy,
+    input  logic [8:0]               window_count,
+    input  logic [9:0]               seed_count,
+    input  logic [2:0]               engine_busy,
 
     // counter increments
-    input  logic        cluster_increment,
-    input  logic        seed_increment,
-    input  logic        piece_increment,
-    input  logic        event_increment,
-    input  logic        evicted_increment,
-    input  logic [3:0]  overflow_add,
-    input  logic        mismatch_increment,
-    input  logic        discarded_cluster_increment,
-    input  logic        discarded_seed_increment
+    input  logic                     cluster_increment,
+    input  logic                     seed_increment,
+    input  logic                     piece_increment,
+    input  logic                     event_increment,
+    input  logic                     evicted_increment,
+    input  logic [3:0]               overflow_add,
+    input  logic                     mismatch_increment,
+    input  logic                     discarded_cluster_increment,
+    input  logic                     discarded_seed_increment
 );
 
     localparam int COUNTERS = 9;
-
 
     // ------------------------------------------------------------------
     // Reset crossings
@@ -179,14 +178,15 @@ module register_block #(
     // Core clocks
     // ------------------------------------------------------------------
 
-    logic               clk_unit;
-    logic               clk_settings;
-    logic               clk_read_hold;
-    logic               unit_enable;
-    logic               settings_enable;
-    logic [COUNTERS-1:0] counter_clear;
+    logic                     clk_unit;
+    logic                     clk_settings;
+    logic                     clk_read_hold;
+    logic                     unit_enable;
+    logic                     settings_enable;
+    logic                     event_arriving;
+    logic [COUNTERS-1:0]      counter_clear;
     logic [COUNTERS-1:0][3:0] counter_add;
-    logic [COUNTERS-1:0] counter_enable;
+    logic [COUNTERS-1:0]      counter_enable;
 
     clock_gate u_unit_gate (
         .clk_in      (clk),
@@ -260,16 +260,36 @@ module register_block #(
     // Counters
     // ------------------------------------------------------------------
 
-    // Order follows the address map from 0x020
-    assign counter_add[0] = {3'd0, cluster_increment};
-    assign counter_add[1] = {3'd0, seed_increment};
-    assign counter_add[2] = {3'd0, piece_increment};
-    assign counter_add[3] = {3'd0, event_increment};
-    assign counter_add[4] = {3'd0, evicted_increment};
-    assign counter_add[5] = overflow_add;
-    assign counter_add[6] = {3'd0, mismatch_increment};
-    assign counter_add[7] = {3'd0, discarded_cluster_increment};
-    assign counter_add[8] = {3'd0, discarded_seed_increment};
+    // Events are registered on arrival, which keeps the counter adders off
+    // the paths inside the units. Order follows the address map from 0x020.
+    logic [7:0] event_flags;
+    logic [3:0] overflow_seen;
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            event_flags   <= 8'd0;
+            overflow_seen <= 4'd0;
+        end else begin
+            event_flags   <= {discarded_seed_increment, discarded_cluster_increment, mismatch_increment,
+                              evicted_increment, event_increment, piece_increment, seed_increment,
+                              cluster_increment};
+            overflow_seen <= overflow_add;
+        end
+    end
+
+    assign event_arriving = cluster_increment | seed_increment | piece_increment | event_increment |
+                            evicted_increment | (overflow_add != 4'd0) | mismatch_increment |
+                            discarded_cluster_increment | discarded_seed_increment;
+
+    assign counter_add[0] = {3'd0, event_flags[0]};
+    assign counter_add[1] = {3'd0, event_flags[1]};
+    assign counter_add[2] = {3'd0, event_flags[2]};
+    assign counter_add[3] = {3'd0, event_flags[3]};
+    assign counter_add[4] = {3'd0, event_flags[4]};
+    assign counter_add[5] = overflow_seen;
+    assign counter_add[6] = {3'd0, event_flags[5]};
+    assign counter_add[7] = {3'd0, event_flags[6]};
+    assign counter_add[8] = {3'd0, event_flags[7]};
 
     logic [COUNTERS-1:0][15:0] counter_value;
 
@@ -333,6 +353,6 @@ module register_block #(
 
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | access | (|counter_enable);
+    assign unit_enable = ~rst_n | access | event_arriving | (|counter_enable);
 
 endmodule

@@ -29,6 +29,8 @@ module seed_matcher #(
     // seed look-ahead
     input  logic                     seed_valid,
     input  logic [63:0]              seed_data,
+    input  logic                     seed_advance,
+    input  logic [19:0]              next_seed_key,
     output logic                     seed_pop,
 
     // settings
@@ -79,8 +81,8 @@ module seed_matcher #(
     // Helpers
     // ------------------------------------------------------------------
 
-    // Crossing pixel inside the window widened by one pixel; low is the
-    // origin minus one, so 0x3FF stands for an origin of 0
+    // Crossing pixel inside the window widened by one pixel. The low bound is
+    // the origin minus one, so 0x3FF stands for an origin of 0.
     function automatic logic inside_window(input logic [8:0] crossing, input logic [9:0] low);
         logic [9:0] distance;
         distance = {1'b0, crossing} - low;
@@ -122,6 +124,8 @@ module seed_matcher #(
     // Look-ahead seed fields
     // ------------------------------------------------------------------
 
+    // The queue holds the column slope as sign and magnitude, with the
+    // negative zero code standing for -128
     logic [11:0] seed_module;
     logic        seed_marker;
     logic        seed_below;
@@ -134,7 +138,7 @@ module seed_matcher #(
     assign seed_marker          = &seed_module;
     assign seed_below           = seed_module < head_module;
     assign seed_equal           = seed_module == head_module;
-    assign seed_slope_magnitude = seed_data[19] ? 8'(-seed_data[19:12]) : seed_data[19:12];
+    assign seed_slope_magnitude = {seed_data[19] & (seed_data[18:12] == 7'd0), seed_data[18:12]};
     assign seed_key             = {seed_slope_magnitude, seed_data[11:0]};
     assign seed_inside          = inside_window(seed_data[51:43], row_low) &
                                   inside_window(seed_data[39:31], column_low);
@@ -152,7 +156,9 @@ module seed_matcher #(
     logic [3:0]                  oldest_slot;
     logic [ENTRIES-1:0]          match;
     logic [ENTRIES-1:0][3:0]     rank_order;
-    logic [3:0]                  retest_pending;
+    logic                        retest_active;
+    logic [1:0]                  retest_group;
+    logic [1:0]                  retest_last;
     logic [11:0]                 candidate_module;
 
     logic                        marker_held;
@@ -191,8 +197,8 @@ module seed_matcher #(
 
     logic               clk_unit;
     logic               clk_order;
-    logic               clk_dispatch;
     logic               clk_rank;
+    logic               clk_dispatch;
     logic               rank_stage;
     logic               unit_enable;
     logic               load_seed;
@@ -297,8 +303,7 @@ module seed_matcher #(
     logic [4:0]         count_effective;
     logic [ENTRIES-1:0] valid_effective;
     logic [ENTRIES-1:0] match_effective;
-    logic [3:0]         group_valid;
-    logic [3:0]         retest_waiting;
+    logic               retest_waiting;
     logic               any_above;
     logic               full;
     logic               evidence;
@@ -314,12 +319,8 @@ module seed_matcher #(
         assign valid_effective[k] = count_effective > 5'(k);
     end
 
-    for (genvar g = 0; g < 4; g++) begin : g_group_valid
-        assign group_valid[g] = entry_count > 5'(4 * g);
-    end
-
     assign match_effective  = (window_start & ~held_equal) ? '0 : match;
-    assign retest_waiting   = window_start ? (held_equal ? group_valid : 4'd0) : retest_pending;
+    assign retest_waiting   = window_start ? (held_equal & (entry_count != 5'd0)) : retest_active;
     assign any_above        = (count_effective != 5'd0) & held_above;
     assign full             = count_effective[4];
 
@@ -328,7 +329,7 @@ module seed_matcher #(
                       (seed_valid & ~seed_below & ~seed_equal) |
                       (full & seed_valid & ~seed_equal);
 
-    assign rank_now    = collecting & evidence & (retest_waiting == 4'd0);
+    assign rank_now    = collecting & evidence & ~retest_waiting;
     assign take_marker = collecting & seed_valid & seed_marker & ~marker_held;
     assign drop_seed   = collecting & ~evidence & seed_valid & seed_below;
     assign load_seed   = collecting & ~evidence & seed_valid & seed_equal;
@@ -346,7 +347,15 @@ module seed_matcher #(
     // window takes a seed, so the slots fill in order and the oldest slot is
     // a counter. Along the list, the entries that rank ahead of a new seed
     // form a prefix, which gives its place without a count.
+    //
+    // The key compare is made one cycle early, on the seed that moves into
+    // the look-ahead register next, against the entries as they will be.
+    logic [7:0]                  next_magnitude;
+    logic [19:0]                 next_key;
+    logic                        next_ahead_of_seed;
+    logic [ENTRIES-1:0]          next_ahead;
     logic [ENTRIES-1:0]          seed_ahead;
+    logic                        clk_ahead;
     logic [ENTRIES-1:0]          held_valid;
     logic [ENTRIES-1:0]          oldest_found;
     logic [3:0]                  oldest_position;
@@ -356,8 +365,24 @@ module seed_matcher #(
     logic [ENTRIES-2:0]          compact_ahead;
     logic [ENTRIES-1:0][3:0]     order_next;
 
+    assign next_magnitude     = {next_seed_key[19] & (next_seed_key[18:12] == 7'd0), next_seed_key[18:12]};
+    assign next_key           = {next_magnitude, next_seed_key[11:0]};
+    assign next_ahead_of_seed = next_key < seed_key;
+
     for (genvar k = 0; k < ENTRIES; k++) begin : g_key
-        assign seed_ahead[k] = seed_key < {entry_slope_magnitude[k], entry_track[k]};
+        assign next_ahead[k] = load_enable[k] ? next_ahead_of_seed :
+                                                (next_key < {entry_slope_magnitude[k], entry_track[k]});
+    end
+
+    clock_gate u_gate_ahead (
+        .clk_in      (clk_unit),
+        .enable      (seed_advance),
+        .test_enable (test_enable),
+        .clk_out     (clk_ahead)
+    );
+
+    always_ff @(posedge clk_ahead) begin
+        seed_ahead <= next_ahead;
     end
 
     // The oldest entry leaves the list when a full window takes the seed
@@ -398,12 +423,10 @@ module seed_matcher #(
     // Position test of held entries, four per cycle
     // ------------------------------------------------------------------
 
-    logic [3:0] group_now;
-    logic [1:0] group_index;
+    logic [1:0] last_group;
     logic [3:0] group_inside;
 
-    assign group_now   = retest_pending & ~(retest_pending - 4'd1);
-    assign group_index = {group_now[3] | group_now[2], group_now[3] | group_now[1]};
+    assign last_group = 2'((entry_count - 5'd1) >> 2);
 
     for (genvar t = 0; t < 4; t++) begin : g_tester
         logic [3:0]  index;
@@ -412,7 +435,7 @@ module seed_matcher #(
         logic [11:0] cross_column;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        assign index           = {group_index, 2'(t)};
+        assign index           = {retest_group, 2'(t)};
         assign cross_row       = entry_cross_row[index];
         assign cross_column    = entry_cross_column[index];
         assign group_inside[t] = inside_window(cross_row[11:3], row_low) &
@@ -425,7 +448,7 @@ module seed_matcher #(
         for (int k = 0; k < ENTRIES; k++) begin
             if (load_enable[k]) begin
                 match_next[k] = seed_inside;
-            end else if (collecting && group_now[k/4]) begin
+            end else if (collecting && retest_active && retest_group == 2'(k/4)) begin
                 match_next[k] = group_inside[k%4];
             end else begin
                 match_next[k] = match_effective[k];
@@ -461,14 +484,15 @@ module seed_matcher #(
     // Ranking of matches
     // ------------------------------------------------------------------
 
-    // Ranking takes two cycles. The first orders the match bits by momentum
-    // and the second counts, for each match, the matches ahead of it in
-    // groups of four, saturated at four.
+    // Ranking takes two cycles. The first orders the match bits by momentum.
+    // The second gives each match the number of matches ahead of it, as a
+    // thermometer code saturated at four (bit k set for more than k), built
+    // from groups of four so that it is three merges deep.
     logic [ENTRIES-1:0]      sorted_match;
     logic [ENTRIES-1:0]      ranked_match;
-    logic [ENTRIES-1:0][2:0] place;
-    logic [2:0][2:0]         group_total;
-    logic [3:0][2:0]         group_base;
+    logic [ENTRIES-1:0][3:0] ahead_count;
+    logic [2:0][3:0]         group_count;
+    logic [3:0][3:0]         group_base;
     logic [3:0][ENTRIES-1:0] rank_select;
     logic [3:0][3:0]         rank_slot;
     logic [2:0]              rank_count;
@@ -484,8 +508,14 @@ module seed_matcher #(
         return slot;
     endfunction
 
-    function automatic logic [2:0] saturate(input logic [3:0] value);
-        return (value > 4'd4) ? 3'd4 : value[2:0];
+    // Sum of two saturated thermometer counts
+    function automatic logic [3:0] merge(input logic [3:0] a, input logic [3:0] b);
+        logic [3:0] sum;
+        sum[0] = a[0] | b[0];
+        sum[1] = a[1] | b[1] | (a[0] & b[0]);
+        sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+        sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+        return sum;
     endfunction
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_sorted
@@ -498,29 +528,38 @@ module seed_matcher #(
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_group
-        logic [2:0] bits;
+        logic [3:0] first;
+        logic [3:0] second;
+        logic [3:0] pair;
+        logic [3:0] triple;
 
-        assign bits = ranked_match[4*g+2:4*g];
+        assign first  = {3'd0, ranked_match[4*g]};
+        assign second = {3'd0, ranked_match[4*g+1]};
+        assign pair   = merge(first, second);
+        assign triple = merge(pair, {3'd0, ranked_match[4*g+2]});
 
-        if (g == 0) begin : g_base_first
-            assign group_base[g] = 3'd0;
-        end else begin : g_base_next
-            assign group_base[g] = saturate({1'b0, group_base[g-1]} + {1'b0, group_total[g-1]});
+        if (g < 3) begin : g_count
+            assign group_count[g] = merge(pair, merge({3'd0, ranked_match[4*g+2]}, {3'd0, ranked_match[4*g+3]}));
         end
 
-        if (g < 3) begin : g_total
-            assign group_total[g] = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(ranked_match[4*g+3]);
-        end
-
-        assign place[4*g]   = group_base[g];
-        assign place[4*g+1] = saturate({1'b0, group_base[g]} + 4'(bits[0]));
-        assign place[4*g+2] = saturate({1'b0, group_base[g]} + 4'(bits[0]) + 4'(bits[1]));
-        assign place[4*g+3] = saturate({1'b0, group_base[g]} + 4'(bits[0]) + 4'(bits[1]) + 4'(bits[2]));
+        assign ahead_count[4*g]   = group_base[g];
+        assign ahead_count[4*g+1] = merge(group_base[g], first);
+        assign ahead_count[4*g+2] = merge(group_base[g], pair);
+        assign ahead_count[4*g+3] = merge(group_base[g], triple);
     end
+
+    assign group_base[0] = 4'd0;
+    assign group_base[1] = group_count[0];
+    assign group_base[2] = merge(group_count[0], group_count[1]);
+    assign group_base[3] = merge(group_base[2], group_count[2]);
 
     for (genvar p = 0; p < 4; p++) begin : g_rank
         for (genvar i = 0; i < ENTRIES; i++) begin : g_select
-            assign rank_select[p][i] = ranked_match[i] & (place[i] == 3'(p));
+            if (p == 0) begin : g_first
+                assign rank_select[p][i] = ranked_match[i] & ~ahead_count[i][0];
+            end else begin : g_later
+                assign rank_select[p][i] = ranked_match[i] & ahead_count[i][p-1] & ~ahead_count[i][p];
+            end
         end
 
         assign rank_slot[p] = slot_at(rank_select[p], rank_order);
@@ -658,7 +697,9 @@ module seed_matcher #(
             entry_count      <= 5'd0;
             oldest_slot      <= 4'd0;
             match            <= '0;
-            retest_pending   <= 4'd0;
+            retest_active    <= 1'b0;
+            retest_group     <= 2'd0;
+            retest_last      <= 2'd0;
             candidate_module <= 12'd0;
         end else begin
             if (marker_start) begin
@@ -668,12 +709,18 @@ module seed_matcher #(
                 entry_count    <= count_effective + {4'd0, load_seed & ~full};
                 oldest_slot    <= retire ? 4'd0 : oldest_slot + 4'(evict);
                 match          <= match_next;
-                retest_pending <= window_start ? retest_waiting : (retest_pending & ~group_now);
+                if (window_start) begin
+                    retest_active <= retest_waiting;
+                    retest_group  <= 2'd0;
+                    retest_last   <= last_group;
+                end else begin
+                    retest_active <= retest_active & (retest_group != retest_last);
+                    retest_group  <= retest_group + 2'd1;
+                end
             end
             if (load_seed) begin
                 candidate_module <= head_module;
             end
-
         end
     end
 
@@ -816,9 +863,9 @@ module seed_matcher #(
 
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | fetch | (head_state != HEAD_IDLE) | dispatch_pending | dispatch_fire |
-                         rank_stage |
-                         rows_even_stage | rows_odd_stage | (|recent_engine);
+    assign unit_enable = ~rst_n | fetch | seed_advance | (head_state != HEAD_IDLE) | rank_stage |
+                         dispatch_pending | dispatch_fire | rows_even_stage | rows_odd_stage |
+                         (|recent_engine);
 
     // ------------------------------------------------------------------
     // Assertions

@@ -15,6 +15,8 @@ module seed_queue (
     // look-ahead to the matcher
     output logic        seed_valid,
     output logic [63:0] seed_data,
+    output logic        seed_advance,
+    output logic [19:0] next_seed_key,
     input  logic        seed_pop,
 
     output logic [9:0]  seed_count,
@@ -89,12 +91,20 @@ module seed_queue (
     logic        read_enable;
     logic [9:0]  read_pointer;
     logic [63:0] read_data;
+    logic [7:0]  slope_code;
+    logic [31:0] low_word;
+
+    // The column slope is kept as sign and magnitude, with the negative zero
+    // code standing for -128, so that the matcher's momentum compare needs
+    // no negation on its look-ahead path
+    assign slope_code = input_data[19] ? {1'b1, 7'(-input_data[18:12])} : input_data[19:12];
+    assign low_word   = {input_data[31:20], slope_code, input_data[11:0]};
 
     sram_512x32 u_sram_low (
         .clk           (clk),
         .write_enable  (input_valid),
         .write_address (write_pointer[8:0]),
-        .write_data    (input_data[31:0]),
+        .write_data    (low_word),
         .read_enable   (read_enable),
         .read_address  (read_pointer[8:0]),
         .read_data     (read_data[31:0])
@@ -114,18 +124,22 @@ module seed_queue (
     // Look-ahead buffer
     // ------------------------------------------------------------------
 
+    // Read data goes straight into one of three places, with no logic ahead
+    // of the flop, and the oldest place moves into the look-ahead register.
     // Three places cover the two-cycle read, so one seed can leave per cycle.
-    // Read data goes straight into a place, with no logic ahead of the flop.
-    logic [1:0] buffer_count;
-    logic [1:0] buffer_head;
-    logic [1:0] buffer_tail;
-    logic       read_arriving;
-
+    logic [1:0]       buffer_count;
+    logic [1:0]       buffer_head;
+    logic [1:0]       buffer_tail;
+    logic             read_arriving;
     logic [2:0][63:0] buffer_data;
+    logic [63:0]      buffer_first;
     logic [2:0]       buffer_load;
+    logic             head_load;
+    logic             clk_head;
 
     assign read_enable = (read_pointer != write_pointer) &
                          ({1'b0, buffer_count} + {2'd0, read_arriving} < 3'd3);
+    assign head_load   = (~seed_valid | seed_pop) & (buffer_count != 2'd0);
 
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -135,6 +149,7 @@ module seed_queue (
             buffer_count  <= 2'd0;
             buffer_head   <= 2'd0;
             buffer_tail   <= 2'd0;
+            seed_valid    <= 1'b0;
         end else begin
             read_arriving <= read_enable;
             if (read_enable) begin
@@ -143,16 +158,20 @@ module seed_queue (
             if (read_arriving) begin
                 buffer_tail <= (buffer_tail == 2'd2) ? 2'd0 : buffer_tail + 2'd1;
             end
-            if (seed_pop) begin
+            if (head_load) begin
                 buffer_head <= (buffer_head == 2'd2) ? 2'd0 : buffer_head + 2'd1;
+            end
+            if (seed_pop) begin
                 pop_pointer <= pop_pointer + 10'd1;
             end
-            buffer_count <= buffer_count + {1'b0, read_arriving} - {1'b0, seed_pop};
+            buffer_count <= buffer_count + {1'b0, read_arriving} - {1'b0, head_load};
+            seed_valid   <= head_load | (seed_valid & ~seed_pop);
         end
     end
 
     for (genvar place = 0; place < 3; place++) begin : g_place
-        logic clk_place;
+        logic        clk_place;
+        logic [63:0] stored;
 
         assign buffer_load[place] = read_arriving & (buffer_tail == 2'(place));
 
@@ -163,8 +182,6 @@ module seed_queue (
             .clk_out     (clk_place)
         );
 
-        logic [63:0] stored;
-
         always_ff @(posedge clk_place) begin
             stored <= read_data;
         end
@@ -172,8 +189,22 @@ module seed_queue (
         assign buffer_data[place] = stored;
     end
 
-    assign seed_valid = buffer_count != 2'd0;
-    assign seed_data  = buffer_data[buffer_head];
+    clock_gate u_gate_head (
+        .clk_in      (clk_unit),
+        .enable      (head_load),
+        .test_enable (test_enable),
+        .clk_out     (clk_head)
+    );
+
+    assign buffer_first = buffer_data[buffer_head];
+
+    always_ff @(posedge clk_head) begin
+        seed_data <= buffer_first;
+    end
+
+    // Column slope and track of the seed that moves up next
+    assign seed_advance  = head_load;
+    assign next_seed_key = buffer_first[19:0];
 
     // ------------------------------------------------------------------
     // Unit clock enable
@@ -182,7 +213,7 @@ module seed_queue (
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
     assign unit_enable = ~rst_n | sd_valid | input_valid | read_enable | read_arriving | seed_pop |
-                         (ready_next != sd_ready);
+                         head_load | (ready_next != sd_ready);
 
     // ------------------------------------------------------------------
     // Assertions
