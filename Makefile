@@ -15,7 +15,7 @@ all: test
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: test bench-ci flow-ci
+ci: test bench-ci xcheck flow-ci
 
 test: test-cells test-model check-cases
 
@@ -43,7 +43,7 @@ bench:
 	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 # ------------------------------------------------------------------
 # Sign-off of the whole block

@@ -12,7 +12,7 @@ CELL_MACROS    ?= sky130_sram_*
 
 # Stage results, set by the flow that includes this file
 RESULTS_DIR    ?=
-OFFLIST_STAGES ?= 1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
+OFFLIST_STAGES ?= 1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 SCAN_STAGES    ?= 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 
 CELL_MACRO_ARGS = $(foreach pattern,$(CELL_MACROS),--macro '$(pattern)')

@@ -1,0 +1,15 @@
+# ------------------------------------------------------------------
+# dont_use.tcl : approved-cell restriction for one OpenROAD step
+# ------------------------------------------------------------------
+
+# The setting lasts one session, so every step sources this file. The
+# floorplan step's own timing repair would otherwise reach for buf_16.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# conb_1 abutting o21ai_0 or and3_1 breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The flow times scan shift paths too, so that hold repair covers them
+if {[llength [get_ports -quiet {scan_en scan_mode}]] == 2} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}

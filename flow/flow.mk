@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# flow.mk : implementation flow targets for cluster_splitter
+# ------------------------------------------------------------------
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_CONFIG   := $(FLOW_ROOT)/flow/config.mk
+FLOW_WORK     := $(FLOW_ROOT)/build/flow
+FLOW_VARIANT  ?= base
+FLOW_RESULTS  := $(FLOW_WORK)/results/sky130hd/cluster_splitter/$(FLOW_VARIANT)
+FLOW_STAMPS   := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_CORES    ?= 8
+RTL_FILES     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+SRAM_VIEWS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+PLATFORM_COPY := $(FLOW_ROOT)/build/platform
+
+# Approved cell list from flow/cells.mk
+CELLS_DIR         ?= build/cells
+APPROVED_DONT_USE := $(abspath $(CELLS_DIR))/dont_use_cells.txt
+DONT_USE_FILE     := $(FLOW_WORK)/dont_use_cells.txt
+
+# Results for the off-list count and the scan check of flow/cells.mk
+RESULTS_DIR = $(FLOW_RESULTS)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DONT_USE_FILE=$(DONT_USE_FILE) NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(FLOW_VARIANT) $(ORFS_ARGS)
+
+# Content-addressed inputs: a file is replaced only when its content
+# changes, so the flow's time stamps rerun only the stages that depend on it.
+define replace_if_changed
+	cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+.PHONY: flow-inputs synth floorplan place cts ci-flow flow-ci check-floorplan early place-report flow-clean FORCE
+
+# ==================================================================
+# Inputs
+# ==================================================================
+
+$(PLATFORM_COPY)/%.lef: FORCE
+	@mkdir -p $(@D)
+	@sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_VIEWS)/lef/$*.lef > $@.new
+	@$(call replace_if_changed,$@)
+
+$(PLATFORM_COPY)/%.lib: FORCE
+	@mkdir -p $(@D)
+	@sed '/max_transition *: *0.04 *;/d' $(SRAM_VIEWS)/lib/$*_TT_1p8V_25C.lib > $@.new
+	@$(call replace_if_changed,$@)
+
+$(DONT_USE_FILE): cells FORCE
+	@mkdir -p $(@D)
+	@cp $(APPROVED_DONT_USE) $@.new
+	@$(call replace_if_changed,$@)
+
+flow-inputs: $(foreach macro,$(SRAM_MACROS),$(PLATFORM_COPY)/$(macro).lef $(PLATFORM_COPY)/$(macro).lib) $(DONT_USE_FILE)
+	@mkdir -p $(FLOW_WORK)/src $(FLOW_STAMPS)
+	@for file in $(RTL_FILES); do \
+	  cp $$file $(FLOW_WORK)/src/$$(basename $$file).new; \
+	  target=$(FLOW_WORK)/src/$$(basename $$file); \
+	  cmp -s $$target.new $$target && rm -f $$target.new || mv $$target.new $$target; \
+	done
+	@for file in $(FLOW_WORK)/src/*.sv; do \
+	  echo " $(RTL_FILES) " | grep -q "/$$(basename $$file) " || rm -f $$file; \
+	done
+	@sed -n '/^# Synthesis/,/^# Floorplan/p' $(FLOW_CONFIG) | tr -s ' ' > $(FLOW_STAMPS)/synth.new
+	@$(call replace_if_changed,$(FLOW_STAMPS)/synth)
+	@{ sed -n '/^# Floorplan/,/^# Placement/p' $(FLOW_CONFIG) | tr -s ' '; cat $(addprefix $(FLOW_ROOT)/flow/,dont_use.tcl \
+	  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl); } > $(FLOW_STAMPS)/floorplan.new
+	@$(call replace_if_changed,$(FLOW_STAMPS)/floorplan)
+	@{ sed -n '/^# Placement/,/^# Clock tree/p' $(FLOW_CONFIG) | tr -s ' '; cat $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl \
+	  pins.tcl global_connect.tcl); } > $(FLOW_STAMPS)/place.new
+	@$(call replace_if_changed,$(FLOW_STAMPS)/place)
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+synth: flow-inputs
+	@if [ $(FLOW_STAMPS)/synth -nt $(FLOW_RESULTS)/1_2_yosys.v ]; then $(ORFS) clean_synth; fi
+	$(ORFS) synth
+	@grep -A1 "Chip area" $(FLOW_WORK)/reports/sky130hd/cluster_splitter/$(FLOW_VARIANT)/synth_stat.txt
+
+# Hook scripts are no prerequisites of the stock steps: a changed hook
+# removes the stage's results so that the stage runs again.
+floorplan: synth
+	@if [ $(FLOW_STAMPS)/floorplan -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then $(ORFS) clean_floorplan; fi
+	$(ORFS) floorplan
+
+ci-flow: floorplan
+	@if [ $(FLOW_STAMPS)/place -nt $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb ]; then $(ORFS) clean_place; fi
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place: ci-flow
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+# CI stops at global placement, which it runs without timing to keep
+# within its time, and judges that database
+flow-ci:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-flow offlist scan-check check-floorplan early \
+	  FLOW_VARIANT=ci CHECK_STAGE=3_3_place_gp ORFS_ARGS="GPL_TIMING_DRIVEN=0" \
+	  OFFLIST_STAGES="1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_3_place_gp.odb" SCAN_STAGES="3_3_place_gp.odb"
+
+CHECK_STAGE ?= 3_place
+
+check-floorplan:
+	CHECK_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+early:
+	signoff run signoff/cluster_splitter.toml --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb --out build/flow/early
+
+place-report:
+	RESULTS=$(FLOW_RESULTS) STAGE=$(CHECK_STAGE) openroad -exit -no_init $(FLOW_ROOT)/flow/report_timing.tcl \
+	  | tee $(FLOW_WORK)/reports/$(CHECK_STAGE)_timing.txt
+
+flow-clean:
+	rm -rf $(addprefix $(FLOW_WORK)/,results logs objects reports stamps src)
+
+FORCE:

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------
+# global_route.tcl : routing resources before global routing
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/dont_use.tcl
+
+# Signals stay on met1 to met4; met5 carries the grid alone. The lower
+# layers keep extra room for pin access, and the upper ones for the SRAM
+# buses that leave the channels.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
