@@ -53,9 +53,13 @@ Unit                   Function
 ``register_block``     Register port, handshake crossing, register file and counters
 =====================  ==========================================================================
 
-The number of engines is the parameter ``SPLIT_ENGINES`` (1 to 3, set to 2).
-Throughput is one cluster with up to four seeds every ``32 / SPLIT_ENGINES``
-cycles, so an engine may be busy for at most 32 cycles a cluster.
+The number of engines is the parameter ``SPLIT_ENGINES`` (1 to 3). Throughput
+is one cluster with up to four seeds every ``32 / SPLIT_ENGINES`` cycles, so an
+engine may be busy for at most 32 cycles a cluster. The first synthesis gave
+63,531 cells with two engines and 41,029 with one, against the planned
+38,000, so ``SPLIT_ENGINES`` is set to 1 (run record r01). One engine takes a
+cluster with four seeds in 26 cycles, which meets the 32-cycle limit for
+every cluster size.
 
 3. Pipeline and latency
 =======================
@@ -78,9 +82,11 @@ Piece sums, three pipeline stages               3       34
 Output FIFO, output register and cluster word   3       37
 ==============================================  ======  =============
 
-This leaves 7 cycles of the 44. An engine is busy for about 26 cycles a
-cluster, because the sums and output of one cluster overlap the load of the
-next, so two engines sustain one cluster every 16 cycles.
+This leaves 7 cycles of the 44. An engine takes a new cluster every 26 cycles
+when every cluster has four seeds, and sooner with fewer seeds, because the
+sums and output of one cluster overlap the load of the next. The match and
+dispatch step can take up to 8 cycles for a small cluster with four seeds,
+because the matcher loads one seed per cycle, which the margin absorbs.
 
 The residual update (read, subtract, saturate, compare, write back) closes in
 one cycle, because the next seed may update the same row in the next cycle.
@@ -151,9 +157,13 @@ counted as standard-cell area with taps plus macro area over core area.
 -----------
 
 The six 512x32 macros take 6 x 683.1 x 416.5 um = 1.707 mm2 and the 256x32
-macro 479.8 x 397.5 um = 0.191 mm2, so the macros take 1.898 mm2. With the
-planned 0.42 mm2 of standard cells the core needs
-(1.898 + 0.42) / 0.45 = 5.15 mm2, which at 3:2 is about 2,780 x 1,855 um.
+macro 479.8 x 397.5 um = 0.191 mm2, so the macros take 1.898 mm2. The
+two-engine synthesis gave 0.416 mm2 of standard cells after the scan swap and
+0.053 mm2 of taps, so the core needs (1.898 + 0.416 + 0.053) / 0.45 =
+5.26 mm2, which at 3:2 is 2,809.2 x 1,874.1 um. This outline was frozen
+before the engine count went to one, and the one-engine placement fills it
+to 43.7% (run r03). At 45% the one-engine outline would be about
+2,770 x 1,846 um.
 
 6.2 Placement of regions
 ------------------------
@@ -174,8 +184,22 @@ Piece output        East edge, centre                                   ``pc_`` 
 Register block      South, centre                                       ``rg_`` and ``scan_`` pins on the south edge
 ==================  ==================================================  ============================================================
 
-Channels between macros are at least 60 um wide, with soft placement
-blockages in them, and every macro keeps a 10 um halo. Each macro's top edge
+The floorplan script places the macros as listed below, in die coordinates
+(um).
+
+=========================  ===========  ====================  ====================
+Macro                      Orientation  x                     y
+=========================  ===========  ====================  ====================
+Pixel buffer banks 0, 1    R0           160.54, 903.90        74.16 to 490.70
+Pixel buffer banks 2, 3    MX           160.54, 903.90        584.76 to 1,001.30
+Header store               MX           160.54                1,390.40 to 1,787.90
+Seed queue low, high       MX           1,060.30, 1,803.66    1,371.36 to 1,787.90
+=========================  ===========  ====================  ====================
+
+Channels between macros are 60.3 um wide, and the middle channel of the
+pixel buffer 94.1 um, each with a soft placement blockage. Every macro keeps a
+10 um halo, which is also a hard placement blockage, because global
+placement does not read instance halos. Each macro's top edge
 lies 0.8 um above a multiple of 6.9 um, which routed on this kit where other
 offsets overflowed. Signals use met1 to met4. The power grid is met1
 followpins, met4 vertical straps and met5 horizontal straps, which cross the
