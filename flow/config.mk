@@ -42,7 +42,7 @@ export DONT_USE_CELLS                   = $(file < $(DONT_USE_FILE))
 # ==================================================================
 
 export VERILOG_FILES                    = $(sort $(wildcard $(WORK_HOME)/src/*.sv))
-export SDC_FILE                         = $(FLOW_DIR)/constraints/func.sdc
+export SDC_FILE                         = $(WORK_HOME)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND               = slang
 export ABC_CLOCK_PERIOD_IN_PS           = 12475
 export ABC_AREA                         = 1
@@ -104,10 +104,16 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export HOLD_SLACK_MARGIN                = 0.05
 export SETUP_SLACK_MARGIN               = 0.0
 export SKIP_CTS_REPAIR_TIMING           = 1
+
+# Every net is balanced on its own; clock_balance.tcl then balances the
+# gated levels against each other and against the SRAM clock pins
+export CTS_ARGS                         = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                          -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export FLOW_SDC                         = $(FLOW_DIR)/constraints/func.sdc
-export PRE_CTS_TCL                      = $(FLOW_DIR)/dont_use.tcl
+export PRE_CTS_TCL                      = $(FLOW_DIR)/clock_structure.tcl
 export POST_CTS_TCL                     = $(FLOW_DIR)/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL             = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL            = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL             = $(FLOW_DIR)/dont_use.tcl
 export PRE_FILLCELL_TCL                 = $(FLOW_DIR)/dont_use.tcl
 export PRE_FINAL_REPORT_TCL             = $(FLOW_DIR)/dont_use.tcl

@@ -9,7 +9,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # conb_1 abutting o21ai_0 or and3_1 breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The flow times scan shift paths too, so that hold repair covers them
-if {[llength [get_ports -quiet {scan_en scan_mode}]] == 2} {
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+# The flow times scan shift paths too, so that hold repair covers them.
+# Only the shift enable is freed. The test mode input is static in either
+# mode, and timing it would string repair buffers down the reset bypass.
+if {[llength [get_ports -quiet scan_en]] == 1} {
+    unset_case_analysis [get_ports scan_en]
+
+    # The enable switches only in shift mode, where sign-off times it at
+    # 50 ns. At the functional period its path into chain 7 would be a
+    # crossing that counts the core tree's latency on the launch side.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 }

@@ -35,7 +35,7 @@ define replace_if_changed
 	cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: flow-inputs synth floorplan place cts ci-flow flow-ci check-floorplan early place-report flow-clean FORCE
+.PHONY: flow-inputs synth floorplan place cts route final ci-flow flow-ci check-floorplan early place-report flow-clean FORCE
 
 # ==================================================================
 # Inputs
@@ -56,7 +56,13 @@ $(DONT_USE_FILE): cells FORCE
 	@cp $(APPROVED_DONT_USE) $@.new
 	@$(call replace_if_changed,$@)
 
-flow-inputs: $(foreach macro,$(SRAM_MACROS),$(PLATFORM_COPY)/$(macro).lef $(PLATFORM_COPY)/$(macro).lib) $(DONT_USE_FILE)
+$(FLOW_WORK)/constraints/%.sdc: FORCE
+	@mkdir -p $(@D)
+	@cp $(FLOW_ROOT)/flow/constraints/$*.sdc $@.new
+	@$(call replace_if_changed,$@)
+
+flow-inputs: $(foreach macro,$(SRAM_MACROS),$(PLATFORM_COPY)/$(macro).lef $(PLATFORM_COPY)/$(macro).lib) $(DONT_USE_FILE) \
+             $(FLOW_WORK)/constraints/func.sdc
 	@mkdir -p $(FLOW_WORK)/src $(FLOW_STAMPS)
 	@for file in $(RTL_FILES); do \
 	  cp $$file $(FLOW_WORK)/src/$$(basename $$file).new; \
@@ -74,6 +80,11 @@ flow-inputs: $(foreach macro,$(SRAM_MACROS),$(PLATFORM_COPY)/$(macro).lef $(PLAT
 	@{ sed -n '/^# Placement/,/^# Clock tree/p' $(FLOW_CONFIG) | tr -s ' '; cat $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl \
 	  pins.tcl global_connect.tcl); } > $(FLOW_STAMPS)/place.new
 	@$(call replace_if_changed,$(FLOW_STAMPS)/place)
+	@{ sed -n '/^# Clock tree and routing/,/^# Power/p' $(FLOW_CONFIG) | tr -s ' '; cat $(addprefix $(FLOW_ROOT)/flow/,clock_structure.tcl \
+	  clock_balance.tcl cts.tcl constraints/func.sdc); } > $(FLOW_STAMPS)/cts.new
+	@$(call replace_if_changed,$(FLOW_STAMPS)/cts)
+	@cat $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl antennas.tcl) > $(FLOW_STAMPS)/route.new
+	@$(call replace_if_changed,$(FLOW_STAMPS)/route)
 
 # ==================================================================
 # Stages
@@ -98,7 +109,16 @@ place: ci-flow
 	$(ORFS) place
 
 cts: place
+	@if [ $(FLOW_STAMPS)/cts -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then $(ORFS) clean_cts; fi
 	$(ORFS) cts
+
+route: cts
+	@if [ $(FLOW_STAMPS)/route -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then $(ORFS) clean_route; fi
+	$(ORFS) route
+
+# Final report with extraction, then the merged GDS
+final: route
+	$(ORFS) finish
 
 # CI stops at global placement, which it runs without timing to keep
 # within its time, and judges that database

@@ -93,9 +93,10 @@ set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[7]}]
 # ==================================================================
 
 # Resets assert asynchronously and are released through synchronizers, so
-# the assertion is bounded to one core period and needs no hold check.
-set_input_delay {*}$core_clock     0.0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
+# the assertion is bounded to one core period and needs no hold check. The
+# bound counts from the port, not from the registers' clock arrival.
+set_input_delay -clock clk     0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 set_max_delay 12.475 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
