@@ -26,7 +26,7 @@ R3     A remainder piece needs module, origin, count, charge and two sums  serio
        in one 64-bit word (73 to 85 bits).                                           word keeps exact sums relative to the origin.                       latency run measures to the first piece word.
 R4     A toggle-based done signal gives a stale acknowledge after a core   serious   Level four-phase handshake. Each reset is synchronized into the     Bench runs ``reset_core``, ``reset_reg`` and ``reset_both`` at
        reset, and an early acknowledge after a register-port reset.                  other domain and clears both sides' handshake registers.            the minimum reset length, with an access in the first cycle
-                                                                                                                                                     after each reset and a reset in each cycle of a transfer
+                                                                                                                                                         after each reset and a reset in each cycle of a transfer
 R5     A load-enable register maps to ``edfxtp``, whose only scan twin     serious   ``edfxtp`` and ``edfxbp`` are kept out of synthesis, and a check    Test of the cell-list script, and the scan check after the swap,
        ``sedfxtp`` is off the approved list, so it stays unscanned.                  after the scan swap fails on any flip-flop that is not a scan one.  seen to fail on a netlist with a plain flip-flop
 R6     The platform's adder map brings in ``fa_1`` and ``ha_1``, and the   serious   Empty adder map, and ``set_dont_use`` in a hook of every OpenROAD   Off-list count per stage in CI and in the full flow, seen to
@@ -59,3 +59,48 @@ edge, the residual loop estimate, the SRAM read paths, the static IR estimate,
 the idle power floor, the latency walk and the engine occupancy at two
 engines. These are estimates from reading, and the run records replace them
 with measured figures.
+
+
+Review of the one-engine plan
+=============================
+
+The change from two engines to one was reviewed in the same way, by a reading
+of the requirements and the changed plan alone. Its findings are listed in
+the table below, with the fix or the reason for none.
+
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+ID     Failing case                                                        Severity  Fix                                                                 Covered by
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+N1     The interface gave the rate for two and three engines only, and     serious   The interface states the built rate (one cluster every 32 cycles)   Goal ``engine_cycles_per_cluster`` from bench run
+       the plan claimed the one-engine rate for every cluster size,                  and the word limits for one, two and three engines. The plan cites  ``workload``, and bench run ``seeds`` (clusters of 31 pixel
+       though a cluster may carry any number of pixel words (41 input                it.                                                                 words with four seeds)
+       cycles for 40 words).
+N2     The 26-cycle engine interval assumes that the next window is        serious   The plan states the dispatch register: a ranked window waits there  Bench run ``seeds`` (back-to-back clusters of one or two pixel
+       matched while the engine is busy, which the plan did not say.                 until an engine is free, and the matcher then starts on the next    words with four seeds each, interval at most 32 cycles)
+       Without overlap, small clusters with four seeds take 8 + 26 = 34              window.
+       cycles.
+N3     With one engine full-load power roughly halves while the idle       serious   No change to the plan. The ratio is measured on the final netlist   Idle power script on the routed design (``make idle-power``)
+       floor stays, so the 15% idle ratio is harder than the plan's two-             with parasitics.
+       engine argument assumed.
+N4     The floorplan text still placed engine 0 above engine 1, and the    minor     Text rewritten for one engine at the mouth of the middle channel.   Floorplan check in CI and the placement pictures in the run
+       reason for a flat build named identical engines.                                                                                                  records
+N5     The outline was sized from the two-engine area, and with one        minor     The outline stays. Taps, the tree and repair add about 8 points,    Floorplan check in CI (utilization 42% to 60%) and the
+       engine placement fills it to 43.7% against the 45% starting                   so the routed block sits near 52%, which leaves routing room. The   utilization of the routed run
+       target.                                                                       plan states the reason. (The finding's strip of 86 um mixed core
+                                                                                     and die coordinates: the north strip is 97 um in die coordinates.)
+N6     The clock pins sit under pixel buffer bank 1, and the plan gave no  minor     Port buffers at the pins, unit gates at the register centroid east  Clock skew script (``make clock-skew``) and sign-off timing on
+       latency or skew budget behind the 0.6 ns target.                              of the buffer, and a balancing script (clock tree section of the    the routed design
+                                                                                     plan).
+N7     The header store's write port faces north, away from the ingest,    minor     No change. The write paths have a full cycle and are timed.         Sign-off timing of the routed design, paths into ``din0`` and
+       and banks 0 and 1 are written from about 940 um away through the                                                                                  ``addr0`` of every macro
+       west strip.
+N8     The plan had no port budget table, and a registered ``pc_ready``    minor     A port budget table in the plan. ``pc_ready`` acts directly on the  Sign-off port budgets, and the protocol checker in every bench
+       would load a new word over one not yet taken.                                 output register's hold, as the interface's handshake requires.      run (``backpressure`` stalls the output)
+N9     The SRAMs have a typical view only, and a 10% derate may not cover  minor     No fix in the kit. Every figure on an SRAM path is marked as an     Sign-off timing, which applies its own 10% to typical-only
+       the slow corner, on a read path of half a cycle.                              estimate, and the read data is registered before any logic.         instances
+N10    One engine at 41,029 cells is still 8% over the planned 38,000,     minor     No change. The requirements give about 38,000 cells, and the cell   Cell count of each run in the run table
+       and the shared logic is about 2.5 times its estimate.                         ceiling of the limits is 76,000.
+N11    The latency condition did not say whether seeds of earlier modules  minor     The interface states that up to 16 seeds of earlier modules may     Bench run ``seeds`` (latency with 1 to 16 seeds ahead)
+       may stand ahead of the cluster's seeds. Six such seeds add six                stand ahead, and the bound must hold then too.
+       loads to the match step.
+=====  ==================================================================  ========  ==================================================================  ==============================================================

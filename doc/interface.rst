@@ -282,10 +282,12 @@ after every cluster of its event.
 3.4 Throughput and latency
 --------------------------
 
-With ``SPLIT_ENGINES`` = 2, the block sustains one cluster with up to four
-seeds every 16 cycles. At ``SPLIT_ENGINES`` = 3 the rate of one cluster every
-10.7 cycles holds only for clusters of at most 54 pixels (nine pixel words),
-because the cluster input takes one word per cycle. The input streams are
+The block is built with ``SPLIT_ENGINES`` = 1 and sustains one cluster with up
+to four seeds every 32 cycles. With two engines the rate would be one cluster
+every 16 cycles, and with three one every 10.7 cycles. Because the cluster
+input takes one word per cycle, each rate holds only for clusters that fit in
+it: at most 31 pixel words with one engine, 15 with two and 9 with three. A
+longer cluster takes one cycle per word. The input streams are
 accepted at one word per cycle while the pixel buffer (256 windows, markers
 included) and the seed queue (512 seeds, markers included) have room. The one
 exception is a cluster with no pixel word that is not a marker. Its empty
@@ -295,7 +297,9 @@ the two cycles after its header.
 The latency from the cycle in which the last word of a cluster is accepted to
 the cycle in which its first piece word is transferred is at most 44 cycles,
 for an idle block whose seed queue already holds the seeds and a later module
-or marker of the same event, with ``pc_ready`` held high.
+or marker of the same event, with ``pc_ready`` held high. Seeds of earlier
+modules of the same event may stand ahead of them in the queue, up to a full
+candidate window (16 seeds).
 
 4. Registers
 ============

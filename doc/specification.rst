@@ -22,10 +22,10 @@ at the slow corner (ss, 1.60 V, 100 C). Everything seen at the ports and
 registers is given in the interface specification, which is the reference for
 verification.
 
-The block is implemented flat. The split engines are identical, but
-hardening them separately would add abstract views, timing models for each
-corner and a shared IR budget for little gain at this size, and the shared
-pixel buffer feeds every engine on met1 to met4.
+The block is implemented flat. Hardening the engine separately would add
+abstract views, timing models for each corner and a shared IR budget for
+little gain at this size, and the pixel buffer feeds the engine on met1 to
+met4.
 
 2. Units
 ========
@@ -58,8 +58,9 @@ is one cluster with up to four seeds every ``32 / SPLIT_ENGINES`` cycles, so an
 engine may be busy for at most 32 cycles a cluster. The first synthesis gave
 63,531 cells with two engines and 41,029 with one, against the planned
 38,000, so ``SPLIT_ENGINES`` is set to 1 (run record r01). One engine takes a
-cluster with four seeds in 26 cycles, which meets the 32-cycle limit for
-every cluster size.
+cluster with four seeds in 26 cycles, which meets the 32-cycle limit. The
+cluster input takes one word per cycle, so the rate holds for clusters of at
+most 31 pixel words, as the interface specification states.
 
 3. Pipeline and latency
 =======================
@@ -87,6 +88,15 @@ when every cluster has four seeds, and sooner with fewer seeds, because the
 sums and output of one cluster overlap the load of the next. The match and
 dispatch step can take up to 8 cycles for a small cluster with four seeds,
 because the matcher loads one seed per cycle, which the margin absorbs.
+
+The matcher works on the next window while the engine is busy. A ranked
+window waits in the dispatch register until an engine is free and is
+dispatched in that cycle, and the matcher then starts on the window after it.
+Matching therefore adds to the engine interval only when it takes longer than
+the engine, which for four seeds it does not. Seeds of earlier modules ahead
+of a cluster's seeds are loaded and retired one per cycle, so up to 16 of them
+add at most 16 cycles to the match step, and the latency table above then
+overruns the 44 cycles. Verification measures that case (run ``seeds``).
 
 The residual update (read, subtract, saturate, compare, write back) closes in
 one cycle, because the next seed may update the same row in the next cycle.
@@ -147,6 +157,52 @@ below it. With no traffic only the gates' enable logic, the handshake
 registers and the register port toggle, which is what the idle power target of
 15% needs.
 
+5.1 Clock tree
+--------------
+
+The clock tree is built in four steps.
+
+1. Before the tree, every gate is sized to drive 4, because each drives the
+   root of a subtree some hundred micrometres away, and the eight unit gates
+   are placed in one column at the clock root point. The root point is the
+   centroid of all registers, moved out of any macro's halo.
+2. The tree builder buffers each clock net on its own, from on-list clock
+   buffers (``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``), without balancing
+   one net's latency against another's.
+3. A clock buffer is placed at each clock port, so that the port's driver
+   does not see the trunk to the root point.
+4. A balancing script walks each tree from the port. Every branch whose
+   latest register is early against the clock's latest gets a chain of
+   ``clkbuf_8`` at its input, and the branches below it count with that
+   delay. Three passes close what the first leaves open.
+
+Step 4 is needed because a register behind a bank gate passes two gates and
+three subtrees, while an SRAM clock pin hangs on the root net. Before
+balancing, the spread was about 3 ns.
+
+5.2 Port budgets
+----------------
+
+Each port delay counts from the mean clock arrival at the registers, so that
+the budgets follow the tree. Every input is driven by ``buf_2`` and every
+output drives 20 fF. The budgets are listed in the table below.
+
+====================================================  ===========  ======  ======  =====
+Ports                                                 Clock        Input   Output  Edge
+====================================================  ===========  ======  ======  =====
+``cl_valid``, ``cl_last``, ``cl_data``, ``cl_ready``  ``clk``      5.0 ns  5.0 ns  west
+``sd_valid``, ``sd_data``, ``sd_ready``               ``clk``      6.2 ns  6.2 ns  north
+``pc_valid``, ``pc_data``, ``pc_ready``               ``clk``      5.6 ns  5.6 ns  east
+``rg_*``                                              ``reg_clk``  20 ns   20 ns   south
+``scan_*`` in mode ``shift``                          both         20 ns   20 ns   south
+``scan_*`` in mode ``func``                           both         5.0 ns  5.0 ns  south
+``rst_n``, ``reg_rst_n``                              own clock    bound   --      south
+====================================================  ===========  ======  ======  =====
+
+The resets are asynchronous. Their assertion is bounded to one core period
+from the port, and the clock crossings of the handshake to one core period
+between registers, each without a hold check.
+
 6. Physical plan
 ================
 
@@ -175,11 +231,11 @@ Region              Place                                               Reason
 ==================  ==================================================  ============================================================
 Cluster ingest      West strip, above the pixel buffer                  ``cl_`` pins on the west edge, next to the buffer's write ports
 Pixel buffer banks  2 x 2 array, lower west, lower row R0, upper row    Both rows' read data face a 90 um middle channel that opens
-                    MX                                                  east between the engines, and write ports face outward
+                    MX                                                  east towards the engine, and write ports face outward
 Header store        North-west, below a 95 um strip, MX                 Read data faces the matcher
 Seed queue          North, below a 95 um strip, MX                      Write port faces the seed logic, read data the matcher
 Seed matcher        Centre north                                        Shortest seed broadcast to the 16 comparators
-Split engines       East of the pixel buffer, engine 0 above engine 1   The banks' read bus leaves the middle channel between them
+Split engine        East of the pixel buffer, at the middle channel     The banks' read bus leaves the middle channel towards it
 Piece output        East edge, centre                                   ``pc_`` pins on the east edge
 Register block      South, centre                                       ``rg_`` and ``scan_`` pins on the south edge
 ==================  ==================================================  ============================================================

@@ -3,9 +3,9 @@
    r01_trial_synthesis.rst : first synthesis and engine count
    ------------------------------------------------------------------
 
-=====================================
+======================================
 Run r01: first synthesis, engine count
-=====================================
+======================================
 
 The first synthesis of the full RTL (commit ``5adb809``, ORFS with the
 approved-list dont-use line, empty adder map, ``ABC_AREA = 1`` and
