@@ -79,7 +79,9 @@ export PRE_PDN_TCL                      = $(FLOW_DIR)/dont_use.tcl
 # Placement
 # ==================================================================
 
-export PLACE_DENSITY                    = 0.50
+# The engine's residual array packed to the 0.50 target and overflowed
+# global routing once the tree was in; the core has room to spread it
+export PLACE_DENSITY                    = 0.35
 export GPL_ROUTABILITY_DRIVEN           = 0
 export GPL_TIMING_DRIVEN                = 1
 export IO_PLACER_H                      = met3

@@ -35,7 +35,7 @@ define replace_if_changed
 	cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: flow-inputs synth floorplan place cts route final ci-flow flow-ci check-floorplan early place-report flow-clean FORCE
+.PHONY: flow-inputs synth floorplan place cts route final power-sources ci-flow flow-ci check-floorplan early place-report flow-clean FORCE
 
 # ==================================================================
 # Inputs
@@ -143,3 +143,8 @@ flow-clean:
 	rm -rf $(addprefix $(FLOW_WORK)/,results logs objects reports stamps src)
 
 FORCE:
+
+# Supply feed points for sign-off, from the power grid of this variant
+power-sources:
+	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_OUT=$(FLOW_ROOT)/signoff/power_sources.toml \
+	  openroad -exit -no_init $(FLOW_ROOT)/scripts/power_sources.tcl

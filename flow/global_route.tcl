@@ -12,3 +12,15 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
+# The tree's non-default rules stop the maze router on a clock net during
+# the repair after global routing (GRT-0183, heap underflow), so clock nets
+# are routed with the default rule
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "non-default rule removed from $ndr_nets nets"
