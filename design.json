@@ -79,7 +79,8 @@
       "+test=split",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=seeds"
     ]
   },
   "spec": "doc/interface.rst",

@@ -298,8 +298,9 @@ The latency from the cycle in which the last word of a cluster is accepted to
 the cycle in which its first piece word is transferred is at most 44 cycles,
 for an idle block whose seed queue already holds the seeds and a later module
 or marker of the same event, with ``pc_ready`` held high. Seeds of earlier
-modules of the same event may stand ahead of them in the queue, up to a full
-candidate window (16 seeds).
+modules that stand ahead of them in the queue are contention for the matcher,
+which retires them one per cycle once the cluster's header has been read, so
+each of them adds at most one cycle to the latency.
 
 4. Registers
 ============

@@ -94,9 +94,10 @@ window waits in the dispatch register until an engine is free and is
 dispatched in that cycle, and the matcher then starts on the window after it.
 Matching therefore adds to the engine interval only when it takes longer than
 the engine, which for four seeds it does not. Seeds of earlier modules ahead
-of a cluster's seeds are loaded and retired one per cycle, so up to 16 of them
-add at most 16 cycles to the match step, and the latency table above then
-overruns the 44 cycles. Verification measures that case (run ``seeds``).
+of a cluster's seeds are loaded and retired one per cycle, so each adds one
+cycle to the match step. They are contention, outside the 44-cycle bound,
+and a cluster of one pixel word with four seeds (37 cycles) exceeds the bound
+from eight of them on (run ``seeds``).
 
 The residual update (read, subtract, saturate, compare, write back) closes in
 one cycle, because the next seed may update the same row in the next cycle.

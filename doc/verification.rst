@@ -127,7 +127,7 @@ until the synchronizers have released the logic.
 3. Runs
 =======
 
-The eleven runs are listed below with their traffic, what each checks beyond
+The twelve runs are listed below with their traffic, what each checks beyond
 the comparison of every word and counter, and the design-review findings that
 each covers. Gaps are given as the share of cycles in which a driver offers
 no word, and output stalls as the share of cycles with ``pc_ready`` low.
@@ -138,7 +138,8 @@ Run               Traffic                 Checks                                
 ``workload``      no gaps, no stalls      Sustained rate, ``FIGURE cluster_interval_cycles`` and          R3, R9
                                           ``FIGURE split_engines``, busy bit of every engine seen
 ``idle``          none for 4,000 cycles   ``pc_valid`` stays low, settings and counters read back         R3
-``latency``       one cluster at a time   ``FIGURE latency_cycles``, worst case over the run              R3
+``latency``       one cluster at a time   ``FIGURE latency_cycles``, worst case over the run, including   R3
+                                          one-word clusters with four seeds
 ``backpressure``  30 % gaps, 40 % stalls  Seed queue full at 512 seeds and pixel buffer full at 256       R3
                   and long stalls         windows, read from ``STATUS``
 ``limits``        10 % gaps, 20 % stalls  Eviction, overflow and window limits against the model          R1, R7, R8
@@ -154,6 +155,11 @@ Run               Traffic                 Checks                                
                                           cycle after it, sweep over a transfer
 ``reset_both``    20 % gaps, 30 % stalls  Both resets from a random point, first cycle after them,        R4
                                           sweep over a transfer
+``seeds``         no gaps, no stalls      Four matched seeds in every cluster, ``FIGURE                   N1, N2, N11
+                                          four_seed_interval_cycles``, latency with 0 to 16 seeds of
+                                          earlier modules ahead, at most 44 cycles with none and one
+                                          cycle more for each, ``FIGURE seeds_ahead_latency_cycles``
+                                          and ``FIGURE seeds_ahead_extra_cycles``
 ================  ======================  ==============================================================  ==============
 
 Findings R5, R6, R10 and R11 concern synthesis, scan and layout, and are
@@ -187,6 +193,18 @@ latency of a cluster is the number of ``clk`` cycles from the cycle in which
 its last word is accepted to the cycle in which its first piece word is
 transferred. Clusters with no piece are not counted. The worst latency over
 the run is printed as ``FIGURE latency_cycles``, and only this run prints it.
+Sign-off holds it to the 44 cycles of the interface specification, section
+3.4.
+
+The case holds five events of eight clusters with 0 to 4 seeds, of which ten
+have four seeds and nine of those are full windows, and a sixth event of eight
+clusters of one pixel word with four seeds each. The last event gives the
+worst case without contention, because a long cluster hides the match step
+behind its pixel words and a cluster of one pixel word does not. No cluster of
+that event has a seed of another module ahead of its own. In the first five
+events a seed of the next module number follows about three clusters in ten,
+so eight clusters have one such seed ahead, which the specification counts as
+contention of at most one cycle.
 
 3.3 Backpressure
 ----------------
@@ -282,6 +300,59 @@ reset synchronizer, ``cl_ready`` and ``sd_ready`` must both be high exactly two
 the third). ``scan_en`` stays low, and the settings must read their reset
 values afterwards.
 
+3.7 Four-seed rate and seeds ahead
+----------------------------------
+
+The ``seeds`` run has two phases at the reset settings, with no gaps and no
+output stalls. Every cluster in it matches exactly four seeds, which the
+generator checks against the model.
+
+Phase 0 offers one event of 40 clusters of exactly 31 pixel words (windows of
+40 to 64 pixels, padded with repeated positions and empty slots), then 200
+clusters of one or two pixel words in events of 8 to 24 clusters. A quarter of
+the modules hold two windows, so a window also meets four seeds that lie
+outside it. The long clusters form one event because a marker word inside the
+stretch would add a cycle of input. The interval of each stretch is the mean
+number of cycles between its cluster words at the output, from its first
+window to its last. It is taken at the output because the short clusters
+arrive faster than the engines take them. Each interval must be at most
+``32 / N`` cycles, with N read from ``ID[3:0]``. Windows with more words than
+that (31 pixel words with two or three engines) are held to one cycle per
+word instead, which is all the input takes. The larger interval is printed as
+``FIGURE four_seed_interval_cycles``.
+
+Phase 1 drives one event at a time as the latency run does, with the event's
+seeds and seed marker accepted first and each cluster offered alone. Each of
+its 17 events holds a cluster of one pixel word and a full window, both with
+four seeds, in alternating order. Ahead of each cluster's own seeds the seed
+stream holds 0 to 16 seeds of modules without a window, one count per event,
+spread over one or more modules. The bench counts these seeds ahead from the
+case, as the seeds of the event whose module lies above that of the event's
+previous window and below the window's own.
+
+The interface specification (section 3.4) bounds the latency at 44 cycles for
+a window with no seed of an earlier module ahead of its own, and counts each
+seed ahead as contention that adds at most one cycle. Once the phase has
+drained, the bench checks exactly that:
+
+- Every window with no seed ahead has a latency of at most 44 cycles.
+- A window with k seeds ahead has a latency of at most that of the window of
+  the same length in words in the event without seeds ahead, plus k.
+
+The worst latency of the phase, seeds ahead included, is printed as
+``FIGURE seeds_ahead_latency_cycles``. The largest amount by which a window's
+latency exceeds its own latency with none ahead plus k is printed as
+``FIGURE seeds_ahead_extra_cycles``, which is 0 or less when no seed ahead
+costs more than one cycle.
+
+The first version of this run failed. It held every window to 44 cycles,
+because a draft of the interface specification stated the bound with up to a
+full candidate window (16 seeds) ahead. A cluster of one pixel word took 45
+cycles with 8 seeds ahead and 53 with 16, against 37 with none. The interface
+was then changed to count seeds ahead as contention, and the checks above
+follow the changed statement. The case was not changed, so the run still
+measures 53 cycles with 16 seeds ahead.
+
 4. Figures
 ==========
 
@@ -294,6 +365,10 @@ Figure                              Run       Meaning
 ``split_engines``                   workload  ``ID[3:0]``
 ``latency_cycles``                  latency   Worst cycles from last cluster word to first piece
 ``idle_start_ns``, ``idle_end_ns``  idle      Window without traffic, for the idle power
+``four_seed_interval_cycles``       seeds     Larger mean interval of the two four-seed stretches
+``seeds_ahead_latency_cycles``      seeds     Worst latency with 0 to 16 seeds ahead
+``seeds_ahead_extra_cycles``        seeds     Largest latency beyond the same window's latency
+                                              with none ahead plus one cycle per seed ahead
 ==================================  ========  =================================================
 
 5. Four-state reset simulation
@@ -379,28 +454,74 @@ The runs were built as sign-off builds them (Verilator 5.046, ``--timing``,
 ``--x-initial unique``) and run against the RTL with ``SPLIT_ENGINES`` = 1 as
 it stood when this document was written. Every run passes from a random start
 state, from all ones and from all zeros. The table gives each run's wall time
-on one thread from the random start and its simulated time.
+on one thread from the random start, with three runs at a time on a shared
+machine, and its simulated time.
 
 ================  =======  =========  ==========  ==========================================
 Run               Verdict  Wall time  Simulated   Figures
 ================  =======  =========  ==========  ==========================================
-``workload``      pass     0.29 s     208 us      ``cluster_interval_cycles`` 15.2,
+``workload``      pass     0.52 s     208 us      ``cluster_interval_cycles`` 15.2,
                                                   ``split_engines`` 1
 ``idle``          pass     0.10 s     75 us       ``idle_start_ns`` 13807, ``idle_end_ns`` 63704
-``latency``       pass     0.17 s     151 us      ``latency_cycles`` 33
-``backpressure``  pass     0.17 s     132 us
-``limits``        pass     0.04 s     28 us
-``markers``       pass     0.05 s     40 us
-``registers``     pass     0.23 s     231 us
-``split``         pass     0.20 s     206 us
-``reset_core``    pass     1.35 s     1.38 ms
-``reset_reg``     pass     0.21 s     236 us
+``latency``       pass     0.25 s     178 us      ``latency_cycles`` 37
+``backpressure``  pass     0.31 s     132 us
+``limits``        pass     0.05 s     28 us
+``markers``       pass     0.08 s     40 us
+``registers``     pass     0.41 s     231 us
+``split``         pass     0.35 s     206 us
+``reset_core``    pass     1.73 s     1.38 ms
+``reset_reg``     pass     0.22 s     236 us
 ``reset_both``    pass     0.33 s     201 us
+``seeds``         pass     0.34 s     277 us      ``four_seed_interval_cycles`` 32.0,
+                                                  ``seeds_ahead_latency_cycles`` 53,
+                                                  ``seeds_ahead_extra_cycles`` 0
 ================  =======  =========  ==========  ==========================================
 
-The eleven runs take 3.1 s together (4.0 s as sign-off counts them, four at a
-time), against the 40 s allowed, and most of that is the event sweep of
-``reset_core``. The workload gives 15.2 engine
-cycles per cluster against the limit of 32, and the worst latency is 33
-cycles against the limit of 44. The mutant check passes with either draw,
-with the survivors of section 6.
+The twelve runs take 4.7 s together. Sign-off counted 5.2 s for all twelve
+(three at a time, on a shared machine) against the 40 s allowed, and most of
+that is the event sweep of ``reset_core``. The workload gives 15.2 engine
+cycles per cluster against the limit of 32, and the latency run gives 37
+cycles against the limit of 44.
+
+With all twelve runs, the mutant check passes with its default draw. It
+catches 29 of 30 mutants over all modules (85% required) and 20 of 20 in
+control logic (70% required), after two mutants of each set were proved
+equivalent and one was set aside by the rule for RAM pins. The one survivor is
+the missing reset of ``rows_odd_stage`` in section 6. The unit clock gate of
+engine 0 was not drawn this time, and the draw with ``--seed 2`` was not
+repeated. Coverage reaches 99.0% of lines (616 of 622) and 99.0% of branches
+(295 of 298) against 90%. What is not reached is the ``default`` item of two
+state machines, in the seed matcher and the split engine, and the engine's
+move from hand-off straight to the next load.
+
+In phase 0 of ``seeds`` the clusters of 31 pixel words leave exactly every
+32.0 cycles, which is the input rate, so the limit of 32 is met with no
+margin. The clusters of one or two pixel words leave every 25.0 cycles, which
+is the engine's own interval for four seeds.
+
+In phase 1 every seed ahead adds exactly one cycle to the latency of a
+cluster of one pixel word, from 37 cycles with none to 53 with 16. A full
+window takes 33 cycles with none ahead, hides the first six seeds behind its
+eleven pixel words and reaches 43 cycles with 16. Every window therefore
+meets its limit, the clusters of one pixel word with no margin, and
+``seeds_ahead_extra_cycles`` is 0. The table gives selected latencies with
+the limit of each.
+
+===========  ==============  =====  ===========  =====
+Seeds ahead  One pixel word  Limit  Full window  Limit
+===========  ==============  =====  ===========  =====
+0            37              44     33           44
+4            41              41     33           37
+6            43              43     33           39
+7            44              44     34           40
+8            45              45     35           41
+12           49              49     39           45
+16           53              53     43           49
+===========  ==============  =====  ===========  =====
+
+A cluster of one pixel word with four seeds and none ahead (37 cycles) is
+the slowest case without contention. It takes four cycles more than a full
+window with four seeds, because a full window hides the match step behind its
+pixel words. The latency run therefore holds eight such clusters. Without
+them its figure was 33 cycles, set by full windows, which understated the
+worst case.

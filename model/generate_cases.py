@@ -41,6 +41,9 @@ SMALL_PIXELS = [((1, 4), 40), ((5, 12), 60)]
 DENSE_PIXELS = [((12, 24), 30), ((25, 40), 45), ((41, 64), 25)]
 DENSE_SEEDS = [(2, 35), (3, 35), (4, 25), (5, 5)]
 
+PIXEL_SLOTS = 6
+SHORT_FOUR_SEED_CLUSTERS = 8
+
 # ==================================================================
 # Stream building
 # ==================================================================
@@ -195,6 +198,22 @@ def outside_every_window(crossing, origins):
 
 def random_slope(rng):
     return rng.randint(-128, 127)
+
+
+def four_seeds(rng, origin):
+    """Four seeds whose crossings lie inside the window at origin."""
+    seeds = []
+    for _ in range(4):
+        rr, cc = rng.randint(0, 63), rng.randint(0, 63)
+        seeds.append((8 * origin[0] + rr, 8 * origin[1] + cc,
+                      random_slope(rng), random_slope(rng),
+                      rng.randrange(4096)))
+    return seeds
+
+
+def seed_centres(seeds, origin):
+    return [((row - 8 * origin[0]) // 8, (column - 8 * origin[1]) // 8)
+            for row, column, *_ in seeds]
 
 
 @dataclass
@@ -388,7 +407,8 @@ def idle_case():
 
 def latency_case():
     """Isolated clusters, every one with a later module or the marker behind
-    its seeds.  A quarter are full windows with four seeds."""
+    its seeds.  A quarter are full windows with four seeds.  The last event
+    holds clusters of one pixel word with four seeds and no seed ahead."""
     rng = random.Random(1003)
     traffic = Traffic(rng)
     plan = [4] * 10 + [3] * 8 + [2] * 8 + [1] * 8 + [0] * 6
@@ -418,6 +438,20 @@ def latency_case():
                                  rng.randrange(4096))
         traffic.add_markers(event)
         event += 1
+
+    # A long cluster hides the match behind its pixel words, so the
+    # uncontended worst case is a four-seed cluster of one pixel word.
+    modules = sorted(rng.sample(range(4095), SHORT_FOUR_SEED_CLUSTERS))
+    for module in modules:
+        origin = (rng.randint(0, 504), rng.randint(0, 504))
+        seeds = four_seeds(rng, origin)
+        for seed in seeds:
+            traffic.add_seed(module, *seed)
+        centres = seed_centres(seeds, origin)
+        cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
+        traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
+                                    charge_profile(rng, cells, centres)))
+    traffic.add_markers(event)
     return [Phase(traffic, DEFAULTS)]
 
 
@@ -741,6 +775,142 @@ def reset_reg_case():
 
 
 # ==================================================================
+# Four-seed rate and seeds ahead
+# ==================================================================
+
+LONG_CLUSTER_WORDS = 31
+SEEDS_AHEAD_MAX = 16
+
+
+def padded_pixels(rng, pixels, words):
+    """Fill exactly words pixel words with repeats and zero-charge slots.
+
+    A repeat carries a new charge, and the later slot of a position wins."""
+    slots = list(pixels)
+    while len(slots) < PIXEL_SLOTS * words:
+        if rng.random() < 0.5:
+            row, column, _ = rng.choice(pixels)
+            slots.append((row, column, rng.randint(1, 15)))
+        else:
+            slots.append((rng.randrange(8), rng.randrange(8), 0))
+    rng.shuffle(slots)
+    return slots
+
+
+def four_seed_events(rng, traffic, clusters, per_event, long_clusters,
+                     first_event):
+    """Events whose every cluster has exactly four matched seeds.
+
+    A quarter of the modules hold two clusters, so that a window also sees
+    the four seeds of its neighbour, which lie outside it."""
+    event = first_event
+    made = 0
+    while made < clusters:
+        count = min(rng.randint(*per_event), clusters - made)
+        modules = sorted(rng.sample(range(4095), count))
+        placed = 0
+        for module in modules:
+            if placed == count:
+                break
+            windows = 2 if rng.random() < 0.25 and count - placed >= 2 else 1
+            origins = []
+            module_seeds = []
+            module_clusters = []
+            for _ in range(windows):
+                origin = place_window(rng, origins)
+                origins.append(origin)
+                seeds = four_seeds(rng, origin)
+                module_seeds += seeds
+                centres = seed_centres(seeds, origin)
+                if long_clusters:
+                    size = rng.randint(40, 64)
+                else:
+                    size = rng.randint(1, 2 * PIXEL_SLOTS)
+                cells = grow_pixels(rng, centres, size, [s[2:4] for s in seeds])
+                pixels = charge_profile(rng, cells, centres)
+                if long_clusters:
+                    pixels = padded_pixels(rng, pixels, LONG_CLUSTER_WORDS)
+                module_clusters.append(Cluster(module, *origin, rng.randrange(4),
+                                               pixels))
+            rng.shuffle(module_seeds)
+            for seed in module_seeds:
+                traffic.add_seed(module, *seed)
+            for cluster in module_clusters:
+                traffic.add_cluster(cluster)
+            placed += windows
+        made += placed
+        traffic.add_markers(event)
+        event += 1
+    return event
+
+
+def spread(rng, total, parts):
+    """total split into parts positive counts."""
+    cuts = sorted(rng.sample(range(1, total), parts - 1))
+    return [b - a for a, b in zip([0] + cuts, cuts + [total])]
+
+
+def seeds_ahead_events(rng, traffic, first_event):
+    """One event for each count of seeds ahead, 0 to 16.
+
+    Each event holds a cluster of one pixel word and a full window, both with
+    four seeds, in alternating order.  Ahead of each cluster's seeds the queue
+    holds that many seeds of modules without a cluster, spread over one to
+    all of those modules."""
+    full = [(row, column) for row in range(8) for column in range(8)]
+    event = first_event
+    for ahead in range(SEEDS_AHEAD_MAX + 1):
+        shapes = ["small", "full"] if ahead % 2 == 0 else ["full", "small"]
+        groups = [spread(rng, ahead, rng.randint(1, ahead)) if ahead else []
+                  for _ in shapes]
+        modules = sorted(rng.sample(range(4095),
+                                    sum(len(g) + 1 for g in groups)))
+        for shape, group in zip(shapes, groups):
+            for count in group:
+                module = modules.pop(0)
+                for _ in range(count):
+                    traffic.add_seed(module, rng.randrange(4096),
+                                     rng.randrange(4096), random_slope(rng),
+                                     random_slope(rng), rng.randrange(4096))
+            module = modules.pop(0)
+            origin = (rng.randint(0, 504), rng.randint(0, 504))
+            seeds = four_seeds(rng, origin)
+            for seed in seeds:
+                traffic.add_seed(module, *seed)
+            centres = seed_centres(seeds, origin)
+            if shape == "full":
+                cells = full
+            else:
+                cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
+            traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
+                                        charge_profile(rng, cells, centres)))
+        traffic.add_markers(event)
+        event += 1
+
+
+def seeds_case():
+    """Phase 0: one event of 40 clusters of 31 pixel words, so that no
+    marker word falls inside the stretch, then 200 clusters of one or two
+    pixel words, all with four matched seeds.  Phase 1: clusters with 0 to
+    16 seeds of earlier modules ahead of their own in the seed queue."""
+    rng = random.Random(1013)
+    rate = Traffic(rng)
+    event = four_seed_events(rng, rate, 40, (40, 40), True, first_event=120)
+    four_seed_events(rng, rate, 200, (8, 24), False, first_event=event)
+
+    ahead = Traffic(rng)
+    seeds_ahead_events(rng, ahead, first_event=200)
+    return [Phase(rate, DEFAULTS), Phase(ahead, DEFAULTS)]
+
+
+def require_four_matches(name, result):
+    for record in result.dispatches:
+        if record.matches != 4:
+            raise RuntimeError(f"{name}: a window with {record.matches} "
+                               f"matched seeds")
+
+
+# ==================================================================
 # Main
 # ==================================================================
 
@@ -757,6 +927,7 @@ RUNS = [
     ("reset_core/sweep", reset_sweep_case),
     ("reset_reg", reset_reg_case),
     ("reset_both", reset_both_case),
+    ("seeds", seeds_case),
 ]
 
 
@@ -814,6 +985,8 @@ def main():
                    f"{sizes['setup']:5d} {sizes['counters']:5d}")
             index.append(row)
             print(row)
+            if run == "seeds":
+                require_four_matches(label, sizes["result"])
             if run == "workload":
                 text = distribution_text(sizes["result"])
                 (CASES / run / "distribution.txt").write_text(

@@ -22,6 +22,8 @@ module cluster_splitter_tb;
     localparam int  FULL_CYCLES    = 200;
     localparam real PROGRESS_NS    = 150000.0;
     localparam real RUN_LIMIT_NS   = 4000000.0;
+    localparam int  RATE_CYCLES    = 32;
+    localparam int  LATENCY_LIMIT  = 44;
 
     localparam logic [15:0] ADDR_ID            = 16'h000;
     localparam logic [15:0] ADDR_CONTROL       = 16'h004;
@@ -384,6 +386,8 @@ module cluster_splitter_tb;
     longint      last_output_cycle = 0;
     bit          measure_latency   = 1'b0;
     longint      latency_worst     = -1;
+    longint      latency_last      = -1;
+    longint      cluster_out_cycle [MAX_WORDS];
     int          output_hold       = 0;
     bit          output_stall      = 1'b0;
     bit          long_stalls       = 1'b0;
@@ -403,14 +407,16 @@ module cluster_splitter_tb;
             last_progress_ns  = $realtime;
 
             if (pc_data[63:62] == 2'b10) begin
+                cluster_out_cycle[cluster_words_out] = cycle;
                 cluster_words_out++;
                 if (measure_latency && latency_pending && pc_data[31:29] == 3'd0)
                     latency_pending = 1'b0;
             end else if (pc_data[63] == 1'b0) begin
                 piece_words_out++;
                 if (measure_latency && latency_pending) begin
-                    if (cycle - last_word_cycle > latency_worst)
-                        latency_worst = cycle - last_word_cycle;
+                    latency_last = cycle - last_word_cycle;
+                    if (latency_last > latency_worst)
+                        latency_worst = latency_last;
                     latency_pending = 1'b0;
                 end
             end
@@ -1329,6 +1335,227 @@ module cluster_splitter_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Run: seeds
+    // ------------------------------------------------------------------
+
+    int window_words [MAX_WORDS];
+    int window_count = 0;
+
+    task automatic count_window_words();
+        int cursor;
+        int last;
+        window_count = 0;
+        cursor       = 1;
+        while (cursor <= cluster_total) begin
+            last = cluster_end(cursor);
+            if (!cluster_word_is_marker(cursor)) begin
+                window_words[window_count] = last - cursor + 1;
+                window_count++;
+            end
+            cursor = last + 1;
+        end
+    endtask
+
+    // Mean spacing of the cluster words of one unbroken stretch of windows.
+    // The input takes one word a cycle, so windows of more than 32/N words
+    // are held to their length instead.
+    task automatic stretch_interval(input int low_pixel_words, input int high_pixel_words, inout real worst);
+        int     first;
+        int     last;
+        int     count;
+        int     limit;
+        longint span;
+        real    interval;
+        string  name;
+
+        first = -1;
+        last  = -1;
+        count = 0;
+        for (int window = 0; window < window_count; window++) begin
+            if (window_words[window] - 1 >= low_pixel_words && window_words[window] - 1 <= high_pixel_words) begin
+                if (first < 0)
+                    first = window;
+                last = window;
+                count++;
+            end
+        end
+        name = $sformatf("%0d to %0d pixel words", low_pixel_words, high_pixel_words);
+        if (count < 8 || count != last - first + 1)
+            fail_now($sformatf("the stretch of %s must be eight or more windows in a row", name));
+
+        limit    = (high_pixel_words + 1) * split_engines > RATE_CYCLES ? (high_pixel_words + 1) * split_engines
+                                                                        : RATE_CYCLES;
+        span     = cluster_out_cycle[last] - cluster_out_cycle[first];
+        interval = real'(span) / real'(count - 1);
+        $display("%s %s: %0d windows of %s, %0.2f cycles between cluster words", test_name, phase_label, count,
+                 name, interval);
+        if (span * split_engines > longint'(limit) * (count - 1))
+            fail($sformatf("windows of %s: %0.2f cycles between clusters, limit %0.2f", name, interval,
+                           real'(limit) / real'(split_engines)));
+        if (interval > worst)
+            worst = interval;
+    endtask
+
+    task automatic four_seed_rate(input int phase, input int phases);
+        real worst;
+
+        set_traffic(0, 0, 0);
+        enter_phase(phase, phases);
+        apply_setup();
+        start_streams(cluster_total, seed_total);
+        finish_phase();
+
+        // Long windows first, at the input rate, then short ones at the engine rate
+        count_window_words();
+        worst = 0.0;
+        stretch_interval(31, 31, worst);
+        stretch_interval(1, 2, worst);
+        $display("FIGURE four_seed_interval_cycles %0.1f", worst);
+    endtask
+
+    // Seeds of the event between the previous window's module and this one.
+    // The matcher has taken every seed up to the previous module, so these
+    // are the ones it must load and retire first.
+    function automatic int seeds_ahead(input int first, input int last, input int previous, input int module_number);
+        int count;
+        count = 0;
+        for (int index = first; index <= last; index++)
+            if (int'(seed_words[index][63:52]) > previous && int'(seed_words[index][63:52]) < module_number)
+                count++;
+        return count;
+    endfunction
+
+    int     ahead_count   [MAX_ENTRIES];
+    int     ahead_words   [MAX_ENTRIES];
+    longint ahead_latency [MAX_ENTRIES];
+    int     ahead_total = 0;
+
+    task automatic seeds_ahead_latency(input int phase, input int phases);
+        int  cursor;
+        int  last;
+        int  seed_first;
+        int  seed_end;
+        int  previous;
+        int  module_number;
+        int  ahead;
+        int  words;
+        bit  marker;
+
+        ahead_total = 0;
+        set_traffic(0, 0, 0);
+        enter_phase(phase, phases);
+        apply_setup();
+        start_streams(0, 0);
+        @(posedge clk);
+        measure_latency = 1'b1;
+
+        // One event at a time, its seeds and marker queued before any cluster
+        cursor   = 1;
+        seed_end = 0;
+        while (cursor <= cluster_total) begin
+            if (seed_end >= seed_total)
+                fail_now("seed stream ended before the cluster stream");
+            seed_first = seed_end + 1;
+            seed_end   = seed_first;
+            while (seed_end < seed_total && !seed_word_is_marker(seed_end))
+                seed_end++;
+            seed_limit = seed_end;
+            wait (seed_next > seed_end);
+            repeat (20) @(posedge clk);
+
+            previous = -1;
+            while (cursor <= cluster_total) begin
+                last   = cluster_end(cursor);
+                marker = cluster_word_is_marker(cursor);
+                words  = last - cursor + 1;
+                ahead  = 0;
+                if (!marker) begin
+                    module_number = int'(cluster_words[cursor][63:52]);
+                    ahead         = seeds_ahead(seed_first, seed_end, previous, module_number);
+                    previous      = module_number;
+                    latency_last  = -1;
+                end
+                cluster_limit = last;
+                wait (cluster_next > last);
+                wait_output_quiet();
+                cursor = last + 1;
+                if (marker)
+                    break;
+
+                if (latency_last < 0)
+                    fail_now($sformatf("no piece word measured for the window at cluster word %0d", last));
+                if (ahead_total >= MAX_ENTRIES)
+                    fail_now("too many windows in the seeds-ahead phase");
+                $display("%s %s: %2d seeds ahead, %2d-word cluster, latency %0d cycles", test_name, phase_label,
+                         ahead, words, latency_last);
+                ahead_count[ahead_total]   = ahead;
+                ahead_words[ahead_total]   = words;
+                ahead_latency[ahead_total] = latency_last;
+                ahead_total++;
+            end
+        end
+        finish_phase();
+    endtask
+
+    // Seeds ahead are contention. Only a window with none ahead is held to
+    // the limit, and each seed ahead may add one cycle to the latency of the
+    // same cluster length with none ahead.
+    task automatic judge_seeds_ahead();
+        longint uncontended [int];
+        longint worst;
+        longint extra;
+        longint extra_worst;
+        bit     contended;
+
+        for (int window = 0; window < ahead_total; window++) begin
+            if (ahead_count[window] != 0)
+                continue;
+            if (ahead_latency[window] > LATENCY_LIMIT)
+                fail($sformatf("latency %0d cycles with no seed ahead, %0d-word cluster, limit %0d",
+                               ahead_latency[window], ahead_words[window], LATENCY_LIMIT));
+            if (!uncontended.exists(ahead_words[window]) || ahead_latency[window] > uncontended[ahead_words[window]])
+                uncontended[ahead_words[window]] = ahead_latency[window];
+        end
+
+        worst       = -1;
+        extra_worst = 0;
+        contended   = 1'b0;
+        for (int window = 0; window < ahead_total; window++) begin
+            if (ahead_latency[window] > worst)
+                worst = ahead_latency[window];
+            if (ahead_count[window] == 0)
+                continue;
+            if (!uncontended.exists(ahead_words[window]))
+                fail_now($sformatf("no %0d-word cluster without seeds ahead to compare with", ahead_words[window]));
+            extra = ahead_latency[window] - uncontended[ahead_words[window]] - longint'(ahead_count[window]);
+            if (!contended || extra > extra_worst)
+                extra_worst = extra;
+            contended = 1'b1;
+            if (extra > 0)
+                fail($sformatf("latency %0d cycles with %0d seeds ahead, %0d-word cluster, limit %0d (%0d with none ahead)",
+                               ahead_latency[window], ahead_count[window], ahead_words[window],
+                               uncontended[ahead_words[window]] + longint'(ahead_count[window]),
+                               uncontended[ahead_words[window]]));
+        end
+        if (worst < 0 || !contended)
+            fail_now("the seeds-ahead phase measured no window with seeds ahead");
+
+        foreach (uncontended[words])
+            $display("%s %s: %0d-word cluster, latency %0d cycles with no seed ahead", test_name, phase_label, words,
+                     uncontended[words]);
+        $display("FIGURE seeds_ahead_latency_cycles %0d", worst);
+        $display("FIGURE seeds_ahead_extra_cycles %0d", extra_worst);
+    endtask
+
+    task automatic run_seeds();
+        if (count_phases() != 2)
+            fail_now("the seeds run takes two phases");
+        four_seed_rate(0, 2);
+        seeds_ahead_latency(1, 2);
+        judge_seeds_ahead();
+    endtask
+
+    // ------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------
 
@@ -1373,6 +1600,8 @@ module cluster_splitter_tb;
             run_reset_reg();
         end else if (test_name == "reset_both") begin
             run_cut_pairs(1'b1);
+        end else if (test_name == "seeds") begin
+            run_seeds();
         end else begin
             fail_now({"unknown test ", test_name});
         end
