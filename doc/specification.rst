@@ -181,6 +181,16 @@ Step 4 is needed because a register behind a bank gate passes two gates and
 three subtrees, while an SRAM clock pin hangs on the root net. Before
 balancing, the spread was about 3 ns.
 
+A gate at the root opens a whole subtree's latency (about 3.5 ns) before its
+registers, so its enable has that much less time than a register path. An
+enable taken straight from an input port then misses the port budget (run
+r05: ``sd_valid`` to the seed queue's unit gate at -1.0 ns, ``pc_ready`` to
+the register block's at -0.8 ns). The registers of each input handshake
+(``cl_ready``, ``sd_ready``, the input valid and the input data) and the
+register block's event register therefore sit behind port gates of their own
+on the root clock. Their subtrees are shallow, so the balancing delay goes
+ahead of them, and no unit gate's enable depends on a port.
+
 5.2 Port budgets
 ----------------
 

@@ -36,9 +36,11 @@ module cluster_ingest (
     // ------------------------------------------------------------------
 
     logic clk_unit;
+    logic clk_port;
     logic clk_input;
     logic clk_staging;
     logic unit_enable;
+    logic port_enable;
     logic accept;
     logic pixel_word;
 
@@ -49,8 +51,18 @@ module cluster_ingest (
         .clk_out     (clk_unit)
     );
 
+    // The port's handshake registers sit behind gates of their own on the
+    // root clock. A unit gate at the root opens a subtree's latency before its
+    // registers, which the input budget cannot give an enable taken from cl_valid.
+    clock_gate u_gate_port (
+        .clk_in      (clk),
+        .enable      (port_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_port)
+    );
+
     clock_gate u_gate_input (
-        .clk_in      (clk_unit),
+        .clk_in      (clk),
         .enable      (accept),
         .test_enable (test_enable),
         .clk_out     (clk_input)
@@ -94,7 +106,9 @@ module cluster_ingest (
     assign slot_available     = (accept & expect_header) ? (reserved_slots < 9'd255) : (reserved_slots != 9'd256);
     assign ready_next         = ~header_only_accept & ~hold_off & (~next_is_header | slot_available);
 
-    always_ff @(posedge clk_unit or negedge rst_n) begin
+    assign port_enable = ~rst_n | cl_valid | input_valid | hold_off | (ready_next != cl_ready);
+
+    always_ff @(posedge clk_port or negedge rst_n) begin
         if (!rst_n) begin
             cl_ready      <= 1'b0;
             input_valid   <= 1'b0;
@@ -298,9 +312,8 @@ module cluster_ingest (
 
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | cl_valid | input_valid | hold_off | marker_wait |
-                         write_even | write_odd | zero_wait | zero_even | zero_odd |
-                         (ready_next != cl_ready);
+    assign unit_enable = ~rst_n | input_valid | hold_off | marker_wait |
+                         write_even | write_odd | zero_wait | zero_even | zero_odd;
 
     // ------------------------------------------------------------------
     // Assertions

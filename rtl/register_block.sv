@@ -179,6 +179,8 @@ module register_block #(
     // ------------------------------------------------------------------
 
     logic                     clk_unit;
+    logic                     clk_events;
+    logic                     events_enable;
     logic                     clk_settings;
     logic                     clk_read_hold;
     logic                     unit_enable;
@@ -262,10 +264,22 @@ module register_block #(
 
     // Events are registered on arrival, which keeps the counter adders off
     // the paths inside the units. Order follows the address map from 0x020.
+    // The event register has a gate of its own on the root clock, because
+    // piece and event words count on pc_ready, and the unit gate at the root
+    // would leave that enable less than the output budget.
     logic [7:0] event_flags;
     logic [3:0] overflow_seen;
 
-    always_ff @(posedge clk_unit or negedge rst_n) begin
+    clock_gate u_gate_events (
+        .clk_in      (clk),
+        .enable      (events_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_events)
+    );
+
+    assign events_enable = ~rst_n | event_arriving | (|event_flags) | (|overflow_seen);
+
+    always_ff @(posedge clk_events or negedge rst_n) begin
         if (!rst_n) begin
             event_flags   <= 8'd0;
             overflow_seen <= 4'd0;
@@ -353,6 +367,6 @@ module register_block #(
 
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | access | event_arriving | (|counter_enable);
+    assign unit_enable = ~rst_n | access | (|counter_enable);
 
 endmodule

@@ -28,8 +28,10 @@ module seed_queue (
     // ------------------------------------------------------------------
 
     logic clk_unit;
+    logic clk_port;
     logic clk_input;
     logic unit_enable;
+    logic port_enable;
     logic accept;
 
     clock_gate u_unit_gate (
@@ -39,8 +41,18 @@ module seed_queue (
         .clk_out     (clk_unit)
     );
 
+    // The port's handshake registers sit behind gates of their own on the
+    // root clock. A unit gate at the root opens a subtree's latency before its
+    // registers, which the input budget cannot give an enable taken from sd_valid.
+    clock_gate u_gate_port (
+        .clk_in      (clk),
+        .enable      (port_enable),
+        .test_enable (test_enable),
+        .clk_out     (clk_port)
+    );
+
     clock_gate u_gate_input (
-        .clk_in      (clk_unit),
+        .clk_in      (clk),
         .enable      (accept),
         .test_enable (test_enable),
         .clk_out     (clk_input)
@@ -68,7 +80,9 @@ module seed_queue (
     assign occupancy  = seed_count + {9'd0, input_valid};
     assign ready_next = accept ? (occupancy < 10'd511) : (occupancy < 10'd512);
 
-    always_ff @(posedge clk_unit or negedge rst_n) begin
+    assign port_enable = ~rst_n | sd_valid | input_valid | (ready_next != sd_ready);
+
+    always_ff @(posedge clk_port or negedge rst_n) begin
         if (!rst_n) begin
             sd_ready      <= 1'b0;
             input_valid   <= 1'b0;
@@ -212,8 +226,7 @@ module seed_queue (
 
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | sd_valid | input_valid | read_enable | read_arriving | seed_pop |
-                         head_load | (ready_next != sd_ready);
+    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_pop | head_load;
 
     // ------------------------------------------------------------------
     // Assertions
