@@ -7,7 +7,7 @@ BUILD    := build
 CONFIG   := signoff/cluster_splitter.toml
 PYTHON   ?= python3
 
-.PHONY: all ci test test-cells test-model check-cases cases bench bench-ci signoff clean
+.PHONY: all ci test test-cells test-model check-cases cases bench bench-ci signoff signoff-run clean
 
 all: test
 
@@ -43,14 +43,25 @@ bench:
 	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 # ------------------------------------------------------------------
 # Sign-off of the whole block
 # ------------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG)
+# The flow to GDS, then every check. Each check runs whatever the others
+# give, and the target fails at the end if any of them failed.
+SIGNOFF_CHECKS := offlist scan-check check-floorplan xcheck scan-sim idle-power clock-skew signoff-run
+
+signoff: final
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-run:
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT)
 
 clean:
 	rm -rf $(BUILD)/*

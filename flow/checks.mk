@@ -27,19 +27,55 @@ xcheck:
 # Scan shift simulation
 # ------------------------------------------------------------------
 
-SCAN_DB ?= $(BUILD)/flow/results/sky130hd/cluster_splitter/base/6_final.odb
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: scan-sim
 
 # The copy with two neighbours swapped must fail on chain 3 alone, so that
 # a pass of the real netlist cannot come from a bench that sees nothing
 scan-sim:
-	scripts/scan_shift_sim.sh $(SCAN_DB)
+	scripts/scan_shift_sim.sh $(FINAL_DB)
 	@mkdir -p $(BUILD)/scan
-	@if scripts/scan_shift_sim.sh --broken $(SCAN_DB) > $(BUILD)/scan/broken.log 2>&1; then \
+	@if scripts/scan_shift_sim.sh --broken $(FINAL_DB) > $(BUILD)/scan/broken.log 2>&1; then \
 	    echo "SCAN SHIFT FAIL: the copy with swapped neighbours passed"; exit 1; \
 	elif ! grep -q '^SCAN SHIFT FAIL: chains 3$$' $(BUILD)/scan/broken.log; then \
 	    cat $(BUILD)/scan/broken.log; echo "SCAN SHIFT FAIL: the copy with swapped neighbours did not fail on chain 3 alone"; exit 1; \
 	else \
 	    echo "SCAN SHIFT copy with swapped neighbours: $$(grep '^SCAN SHIFT FAIL' $(BUILD)/scan/broken.log), as expected"; \
+	fi
+
+# ------------------------------------------------------------------
+# Idle power ratio
+# ------------------------------------------------------------------
+
+.PHONY: idle-power clock-skew
+
+# The workload paired with itself must fail at 100%, so that a pass
+# cannot come from a check that compares nothing
+idle-power:
+	scripts/idle_power.sh --db $(FINAL_DB)
+	@mkdir -p $(BUILD)/power
+	@if scripts/idle_power.sh --db $(FINAL_DB) --broken > $(BUILD)/power/broken.log 2>&1; then \
+	    echo "IDLE POWER FAIL: the workload paired with itself passed"; exit 1; \
+	elif ! grep -q '^IDLE POWER FAIL: ratio 100.0%' $(BUILD)/power/broken.log; then \
+	    cat $(BUILD)/power/broken.log; echo "IDLE POWER FAIL: the broken pairing did not run"; exit 1; \
+	else \
+	    echo "IDLE POWER broken pairing: $$(grep '^IDLE POWER FAIL' $(BUILD)/power/broken.log), as expected"; \
+	fi
+
+# ------------------------------------------------------------------
+# Core clock skew
+# ------------------------------------------------------------------
+
+# A copy with a delay chain in front of one register must fail at both
+# corners, so that a pass cannot come from a check that sees nothing
+clock-skew:
+	scripts/clock_skew.sh --db $(FINAL_DB)
+	@mkdir -p $(BUILD)/skew
+	@if scripts/clock_skew.sh --db $(FINAL_DB) --broken > $(BUILD)/skew/broken.log 2>&1; then \
+	    echo "CLOCK SKEW FAIL: the copy with a delayed register passed"; exit 1; \
+	elif [ "$$(grep -c '^CLOCK SKEW FAIL [a-z]*: spread' $(BUILD)/skew/broken.log)" -ne 2 ]; then \
+	    cat $(BUILD)/skew/broken.log; echo "CLOCK SKEW FAIL: the copy with a delayed register did not run"; exit 1; \
+	else \
+	    echo "CLOCK SKEW copy with a delayed register: $$(grep -c '^CLOCK SKEW FAIL' $(BUILD)/skew/broken.log) corners fail, as expected"; \
 	fi

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# clock_skew.sh : core clock skew at the slow and fast corners
+# ------------------------------------------------------------------
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+RESULTS=build/flow/results/sky130hd/cluster_splitter/base
+DATABASE=$RESULTS/6_final.odb
+SPEF=
+CORNERS="slow fast"
+BROKEN=0
+
+usage() {
+    echo "usage: $0 [--db FILE] [--spef FILE] [--corner slow|fast] [--broken]" >&2
+    exit 2
+}
+
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --db)     DATABASE=${2:?}; shift ;;
+        --spef)   SPEF=${2:?}; shift ;;
+        --corner) CORNERS=${2:?}; shift ;;
+        --broken) BROKEN=1 ;;
+        *)        usage ;;
+    esac
+    shift
+done
+
+# The SPEF beside the database is taken unless one is named
+if [ -z "$SPEF" ] && [ -f "${DATABASE%.odb}.spef" ]; then
+    SPEF=${DATABASE%.odb}.spef
+fi
+
+for file in "$DATABASE" ${SPEF:+"$SPEF"}; do
+    if [ ! -f "$file" ]; then
+        echo "CLOCK SKEW FAIL: $file not found"
+        exit 1
+    fi
+done
+
+OUT=build/skew
+[ $BROKEN -eq 1 ] && OUT=build/skew/broken
+mkdir -p "$OUT"
+
+# ------------------------------------------------------------------
+# One session a corner
+# ------------------------------------------------------------------
+
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export SKEW_DB=$DATABASE SKEW_SPEF=$SPEF SKEW_BROKEN=$BROKEN SKEW_OUT=$OUT
+
+status=0
+for corner in $CORNERS; do
+    log=$OUT/$corner.log
+    SKEW_CORNER=$corner openroad -exit -no_init scripts/clock_skew.tcl > "$log" 2>&1
+    result=$?
+    awk '/^corner / { shown = 1 } shown || /^(broken copy|parasitics|CLOCK SKEW)/' "$log"
+    if ! grep -q "^CLOCK SKEW PASS $corner" "$log"; then
+        grep -q "^CLOCK SKEW FAIL" "$log" || { grep -i "error" "$log" | head -5; echo "CLOCK SKEW FAIL $corner: the session ended without a verdict"; }
+        status=1
+    elif [ $result -ne 0 ]; then
+        echo "CLOCK SKEW FAIL $corner: openroad exited with $result"
+        status=1
+    fi
+    echo
+done
+
+exit $status
