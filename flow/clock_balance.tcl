@@ -6,18 +6,23 @@
 # of gating against each other: flip-flops behind a bank gate see about
 # 1 ns more latency than those behind a unit gate alone, and 2 ns more
 # than the SRAM clock pins at the root. Walking the tree from the port,
-# every branch that is early against its siblings gets a chain of clock
-# buffers at its input, so that every sink of a net meets the latest.
+# every branch that is early against the clock's latest register gets a
+# chain of delay cells and clock buffers at its input.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set balance_cell      sky130_fd_sc_hd__clkbuf_8
-set balance_tolerance 0.08
-set balance_passes    3
-set ::balance_count   0
-set ::balance_cell    $balance_cell
-set ::balance_tolerance $balance_tolerance
+# Stage delays at the slow corner, each a little over what one stage
+# gives, so that a chain falls short and the next pass adds the rest
+set ::coarse_cell    sky130_fd_sc_hd__clkdlybuf4s50_2
+set ::coarse_delay   0.70
+set ::fine_cell      sky130_fd_sc_hd__clkbuf_2
+set ::fine_delay     0.17
+set ::last_cell      sky130_fd_sc_hd__clkbuf_8
+set ::last_delay     0.22
+set ::balance_tolerance 0.08
+set ::balance_count     0
+set balance_passes      3
 
 # ==================================================================
 # Tree traversal
@@ -41,7 +46,9 @@ proc is_tree_cell {inst} {
     return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|dlygate|s?dlclkp)} $master]
 }
 
-# Latest arrival at any register or SRAM clock pin below an input pin
+# Latest arrival at any register below an input pin. An SRAM clock pin
+# counts for its own chain only, so that a slow macro pin never sets the
+# target of the registers around it.
 proc latest_below {iterm} {
     set key [sink_pin $iterm]
     if {[info exists ::latest($key)]} {
@@ -53,7 +60,9 @@ proc latest_below {iterm} {
         set net [clock_output $inst]
         if {$net ne ""} {
             foreach load [clock_loads $net] {
-                set latest [expr {max($latest, [latest_below $load])}]
+                if {![[$load getInst] isBlock]} {
+                    set latest [expr {max($latest, [latest_below $load])}]
+                }
             }
         }
     } else {
@@ -84,7 +93,7 @@ proc clock_loads {net} {
 # Chains
 # ==================================================================
 
-proc insert_chain {net loads count} {
+proc insert_chain {loads cells} {
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
@@ -99,38 +108,84 @@ proc insert_chain {net loads count} {
     foreach iterm $loads {
         lappend pins [get_pins [sink_pin $iterm]]
     }
-    for {set step 0} {$step < $count} {incr step} {
+    foreach cell $cells {
         set name "clock_balance_$::balance_count"
         incr ::balance_count
-        insert_buffer -buffer_cell $::balance_cell -net [get_nets [[[lindex $loads 0] getNet] getName]] \
+        insert_buffer -buffer_cell $cell -net [get_nets [[[lindex $loads 0] getNet] getName]] \
             -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
     }
 }
 
+# Delay cells for the bulk of a chain and small clock buffers for the
+# rest, counted short of the deficit. A chain into an SRAM clock pin ends
+# on a clkbuf_8, because the pin and its wire are a large load.
+proc chain_cells {deficit strong} {
+    set cells {}
+    set rest $deficit
+    if {$strong} {
+        if {$rest < $::last_delay} {
+            return [list {} 0.0]
+        }
+        set rest [expr {$rest - $::last_delay}]
+    }
+    set coarse [expr {int(floor($rest / $::coarse_delay))}]
+    set rest [expr {$rest - $coarse * $::coarse_delay}]
+    set fine [expr {int(floor($rest / $::fine_delay))}]
+    for {set i 0} {$i < $coarse} {incr i} {
+        lappend cells $::coarse_cell
+    }
+    for {set i 0} {$i < $fine} {incr i} {
+        lappend cells $::fine_cell
+    }
+    set added [expr {$coarse * $::coarse_delay + $fine * $::fine_delay}]
+    if {$strong} {
+        lappend cells $::last_cell
+        set added [expr {$added + $::last_delay}]
+    }
+    return [list $cells $added]
+}
+
 # Top-down from the port: a load whose latest register is early against the
 # clock's latest gets a chain, and its own loads then count with the
-# delay already added above them.
-proc balance_net {net target cell_delay} {
+# delay already added above them. Behind a unit or bank gate the chain
+# goes after the gate, so that it stops with the gate. The port gates keep
+# theirs in front, because their enables come from the ports.
+proc is_port_gate {inst} {
+    return [regexp {u_gate_(port|input|events)\.} [$inst getName]]
+}
+
+proc balance_loads {loads target} {
     set chains {}
-    foreach load [clock_loads $net] {
+    set sram_chains [dict create]
+    foreach load $loads {
+        set inst  [$load getInst]
         set below [latest_below $load]
-        set count 0
+        set added 0.0
         if {$below > -1e8 && $target - $below > $::balance_tolerance} {
-            set count [expr {int(floor(($target - $below) / $cell_delay))}]
+            lassign [chain_cells [expr {$target - $below}] [$inst isBlock]] cells added
+            if {[llength $cells] == 0} {
+            } elseif {[$inst isBlock]} {
+                dict lappend sram_chains [list [$inst getName] $cells] $load
+            } elseif {[string match *dlclkp* [[$inst getMaster] getName]] && ![is_port_gate $inst]} {
+                set gated [clock_output $inst]
+                lappend chains [list [clock_loads $gated] $cells]
+            } else {
+                lappend chains [list [list $load] $cells]
+            }
         }
-        if {$count > 0} {
-            lappend chains [list $load $count]
-        }
-        if {[is_tree_cell [$load getInst]]} {
-            set next [clock_output [$load getInst]]
+        if {[is_tree_cell $inst]} {
+            set next [clock_output $inst]
             if {$next ne ""} {
-                lappend ::pending [list $next [expr {$target - $count * $cell_delay}]]
+                lappend ::pending [list [clock_loads $next] [expr {$target - $added}]]
             }
         }
     }
+    dict for {key loads} $sram_chains {
+        lappend chains [list $loads [lindex $key 1]]
+    }
     foreach chain $chains {
-        lassign $chain load count
-        insert_chain $net [list $load] $count
+        lassign $chain chain_loads cells
+        insert_chain $chain_loads $cells
     }
 }
 
@@ -158,10 +213,6 @@ foreach port {clk reg_clk} {
 # Passes
 # ==================================================================
 
-# One clock buffer driving the next at the slow corner takes about
-# 0.2 ns; the larger figure keeps each chain short of its target, and
-# the next pass adds what is missing.
-set cell_delay 0.22
 set_propagated_clock [all_clocks]
 
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
@@ -171,16 +222,16 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     foreach port {clk reg_clk} {
         # Every arrival is read before the first chain goes in
         set buffer [[lindex [clock_loads [$block findNet $port]] 0] getInst]
-        set net [clock_output $buffer]
+        set loads [clock_loads [clock_output $buffer]]
         set target -1e9
-        foreach load [clock_loads $net] {
+        foreach load $loads {
             set target [expr {max($target, [latest_below $load])}]
         }
-        set ::pending [list [list $net $target]]
+        set ::pending [list [list $loads $target]]
         while {[llength $::pending] > 0} {
-            lassign [lindex $::pending 0] net target
+            lassign [lindex $::pending 0] loads target
             set ::pending [lrange $::pending 1 end]
-            balance_net $net $target $cell_delay
+            balance_loads $loads $target
         }
     }
     puts "clock balance pass $pass: [expr {$::balance_count - $before}] buffers"

@@ -6,12 +6,14 @@ source $::env(FLOW_DIR)/dont_use.tcl
 
 # Signals stay on met1 to met4; met5 carries the grid alone. The lower
 # layers keep extra room for pin access, and the upper ones for the SRAM
-# buses that leave the channels.
+# buses that leave the channels. With 0.45 and 0.35 on met1 and met2,
+# detailed routing started from 30,000 violations and took about 13
+# minutes an iteration (run r05), so more is left to the router there.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met1 0.60
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.20
+set_global_routing_layer_adjustment met4 0.15
 
 # The tree's non-default rules stop the maze router on a clock net during
 # the repair after global routing (GRT-0183, heap underflow), so clock nets
