@@ -15,8 +15,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {[llength [get_ports -quiet scan_en]] == 1} {
     unset_case_analysis [get_ports scan_en]
 
-    # The enable switches only in shift mode, where sign-off times it at
-    # 50 ns. At the functional period its path into chain 7 would be a
-    # crossing that counts the core tree's latency on the launch side.
-    set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
+    # The enable switches only in shift mode, where sign-off times its
+    # setup at 50 ns. At the functional period it would reach the gates at
+    # the clock root a subtree's latency early, and repair would chase it.
+    set_false_path -setup -from [get_ports scan_en]
 }
