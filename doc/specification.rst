@@ -22,6 +22,10 @@ at the slow corner (ss, 1.60 V, 100 C). Everything seen at the ports and
 registers is given in the interface specification, which is the reference for
 verification.
 
+The RTL is frozen at commit ``3a26c02``. A later RTL change needs a reason
+from a report, a review or a failing test, given in the commit and in the
+run record.
+
 The block is implemented flat. Hardening the engine separately would add
 abstract views, timing models for each corner and a shared IR budget for
 little gain at this size, and the pixel buffer feeds the engine on met1 to
@@ -174,8 +178,12 @@ The clock tree is built in four steps.
    does not see the trunk to the root point.
 4. A balancing script walks each tree from the port. Every branch whose
    latest register is early against the clock's latest gets a chain of
-   ``clkbuf_8`` at its input, and the branches below it count with that
-   delay. Three passes close what the first leaves open.
+   delay cells (``clkdlybuf4s50_2``) and small clock buffers (``clkbuf_2``),
+   and the branches below it count with that delay. Behind a unit or bank
+   gate the chain goes after the gate, so that it stops with the gate, and a
+   chain into an SRAM clock pin ends on a ``clkbuf_8``. The SRAM pins do not
+   set the registers' target. Three passes close what the first leaves
+   open.
 
 Step 4 is needed because a register behind a bank gate passes two gates and
 three subtrees, while an SRAM clock pin hangs on the root net. Before
@@ -214,6 +222,10 @@ The resets are asynchronous. Their assertion is bounded to one core period
 from the port, and the clock crossings of the handshake to one core period
 between registers, each without a hold check.
 
+The flow times the functional mode with ``scan_en`` free, so that hold
+repair covers the shift paths, and leaves its setup to sign-off's mode
+``shift``, where it has 50 ns. ``scan_mode`` is held at 0 in the flow.
+
 6. Physical plan
 ================
 
@@ -230,7 +242,9 @@ two-engine synthesis gave 0.416 mm2 of standard cells after the scan swap and
 5.26 mm2, which at 3:2 is 2,809.2 x 1,874.1 um. This outline was frozen
 before the engine count went to one, and the one-engine placement fills it
 to 43.7% (run r03). At 45% the one-engine outline would be about
-2,770 x 1,846 um.
+2,770 x 1,846 um. The outline stays, because the clock tree, repair and scan
+add about 8 points and the engine's residual array needs the room (run r04
+overflowed global routing at a placement density of 0.50).
 
 6.2 Placement of regions
 ------------------------
