@@ -56,9 +56,13 @@ Detailed routing
 ================
 
 Detailed routing started from 30,004 violations and took about 13 minutes an
-iteration on 4 threads (20,005, 18,279 and 3,819 after the next three). The
-global-route adjustment on met1 and met2 was raised for run r06 to leave more
-to the router.
+iteration on 4 threads (20,005, 18,279 and 3,819 after the next three), and
+reached none after eight iterations. The flow's antenna loop then found 109,
+12, 7 and 6 violations in turn, each round a new routing pass. The global-route
+adjustment on met1 and met2 was raised for run r06 to leave more to the
+router. The run stopped at filler placement, whose check failed on the
+padding around a tie cell (DPL-0011, DPL-0033), and was not taken further,
+because run r06 had reached GDS by then.
 
 Idle power
 ==========

@@ -9,7 +9,9 @@ Run table
 
 Each row is one run that decided something, with its record beside this
 file. Slack is at the slow corner in mode ``func`` and hold at the fast
-corner. A dash marks a figure that the stage does not give.
+corner, from the flow's report of the last stage reached, except for run
+r06, whose figures are sign-off's. Cells are those of synthesis. A dash marks
+a figure that the stage does not give.
 
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
 Run    Commit        Stage reached        WNS ns    TNS ns      Hold ns   Overflow  DRC    Cell area um2   Cells
@@ -17,4 +19,7 @@ Run    Commit        Stage reached        WNS ns    TNS ns      Hold ns   Overfl
 r01    ``5adb809``   synthesis            --        --          --        --        --     263,733         41,029
 r02    ``5adb809``   detailed placement   -1.75     -9.08       +0.12     4         --     400,723         63,531
 r03    ``88219b0``   detailed placement   +1.18     0.00        +0.08     0         --     280,459         44,826
+r04    ``155bcd5``   global route         -3.44     --          +0.05     0         --     --              44,826
+r05    ``9fa5bb5``   detailed route       -1.18     -2.4        +0.05     0         0      --              44,826
+r06    ``904662c``   GDS, sign-off        -0.77     -0.87       +0.01     0         0      281,447         44,691
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

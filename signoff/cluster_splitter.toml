@@ -49,6 +49,29 @@ name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no cell of the kit meets; the SDC holds them to its own max transition"
 
 # ------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["pc_data[0]", "pc_data[1]", "pc_data[2]", "pc_data[3]", "pc_data[4]", "pc_data[5]", "pc_data[6]", "pc_data[19]"]
+reason = "bits 6 to 0 are reserved in every output word; bit 19 is reserved in cluster and event-end words and is bit 12 of the column sum, which cannot exceed 3,360 (64 pixels of charge 15 at offsets up to 7)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rg_rdata[19]", "rg_rdata[21]", "rg_rdata[23]", "rg_rdata[26]", "rg_rdata[27]", "rg_rdata[28]", "rg_rdata[29]", "rg_rdata[31]"]
+reason = "no register has these bits: they are 0 in the ID value 0x435350 and unused in every other register of the map"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rg_wdata[4]", "rg_wdata[5]", "rg_wdata[6]", "rg_wdata[7]", "rg_wdata[8]", "rg_wdata[9]", "rg_wdata[10]", "rg_wdata[11]", "rg_wdata[12]", "rg_wdata[13]", "rg_wdata[14]", "rg_wdata[15]", "rg_wdata[16]", "rg_wdata[17]", "rg_wdata[18]", "rg_wdata[19]", "rg_wdata[20]", "rg_wdata[21]", "rg_wdata[22]", "rg_wdata[23]", "rg_wdata[24]", "rg_wdata[25]", "rg_wdata[26]", "rg_wdata[27]", "rg_wdata[28]", "rg_wdata[29]", "rg_wdata[30]", "rg_wdata[31]"]
+reason = "every writable register holds at most four bits, and a write of any value clears a counter"
+
+[[retimed]]
+registers = ["g_engine[0].u_engine.u_piece_sums.select*"]
+reason    = "synthesis merges the one-hot piece select with its three-bit code, so the netlist keeps fewer select registers under other encodings"
+
+# ------------------------------------------------------------------
 # Clock crossings
 # ------------------------------------------------------------------
 
