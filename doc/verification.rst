@@ -525,3 +525,31 @@ window with four seeds, because a full window hides the match step behind its
 pixel words. The latency run therefore holds eight such clusters. Without
 them its figure was 33 cycles, set by full windows, which understated the
 worst case.
+
+8. Checks on the layout
+=======================
+
+Three scripts judge the routed database, each with a ``--broken`` input that
+must fail, and ``make signoff`` runs them after the flow. The scan shift
+simulation (``make scan-sim``) writes the netlist from the database, traces
+each chain through the scan inputs, and shifts a walking one, a walking zero
+and pseudo-random bits through all eight chains in Icarus with the kit's
+models (unit delay on the flip-flops), in mode ``shift``. Every chain must
+show its traced length at ``scan_out`` and every register its bit. The idle
+power script (``make idle-power``) runs the bench's ``idle`` and ``workload``
+runs on the same netlist in Verilator, reads the activity and the extracted
+parasitics into OpenSTA at the typical corner, and compares the standard-cell
+power of the idle window with that of the whole workload. The skew script
+(``make clock-skew``) takes the spread of clock arrival over the ``clk``
+registers at the slow and the fast corner, one corner a session. The results
+on run r06 are listed below.
+
+=====================  ==================================================  ==============================
+Check                  Result on run r06                                   Broken input
+=====================  ==================================================  ==============================
+Scan shift             8 chains, 611 or 612 registers on chains 0 to 6,    two neighbours swapped on
+                       50 on chain 7, 4,332 of 4,332 registers shift       chain 3: fails on chain 3
+Idle power             1.786 of 13.274 mW, 13.5% (limit 15%)               workload against itself: 100%
+Clock skew             0.409 ns at ss, 0.173 ns at ff (limit 0.6 ns)       delay chain on one register:
+                                                                           fails at both corners
+=====================  ==================================================  ==============================
