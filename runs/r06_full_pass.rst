@@ -81,6 +81,12 @@ It failed these:
   with its code under ``[[retimed]]``. Run again alone on the same layout,
   both pass (6 of 6 items each).
 
+A second complete run on the same layout, with those entries and
+``--record`` (``runs/signoff.csv``), ended SIGNOFF OPEN: 26 checks passed,
+structure, rtl, drc (38 minutes) and lvs included, and slack, clocks and
+electrical stayed open with the figures above, as listed in
+``signoff/pending``.
+
 The project's own scripts on the same database all passed:
 
 ===========================  ==========================================

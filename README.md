@@ -52,10 +52,12 @@ Closed:
 - Flow to GDS: scan swap and eight chains, unit clock gates at the clock
   root with a balancing script, routing on met1 to met4, antenna repair,
   fillers and the merged GDS (run r06).
-- Complete `signoff run` of run r06 in both modes: lock, design, size,
-  bench, equiv, coverage, crossings, placement, antenna, grid, gatesim,
-  parasitics, corners, power, ir, macros, routing, constrained, exceptions,
-  sdc, mutants, goals, drc and lvs pass.
+- Complete `signoff run` of run r06 in both modes, recorded in
+  `runs/signoff.csv`: SIGNOFF OPEN, 26 checks pass (lock, design, size,
+  structure, bench, equiv, rtl, coverage, crossings, placement, antenna,
+  grid, gatesim, parasitics, corners, power, ir, macros, routing,
+  constrained, exceptions, sdc, mutants, goals, drc and lvs), and slack,
+  clocks and electrical are open.
 - The project's own checks on the routed design pass: off-list count per
   stage, scan check, floorplan check, scan shift simulation, idle power
   ratio, core clock skew and the four-state reset simulation.
@@ -68,10 +70,6 @@ Open (rows in `signoff/pending`, details in `runs/r06_full_pass.rst`):
   registers directly.
 - Slew and capacitance at the slow corner: the flow repairs against
   estimated parasitics, and no ECO on the routed database has run yet.
-- `structure` and `rtl` failed in that run for want of configuration
-  (reserved bits, a merged register). Both pass on the same layout with the
-  entries now in `signoff/cluster_splitter.toml`, in runs of their own.
-- `record`: the complete run was made without `--record`.
 - Hand-off views (abstract LEF, Liberty) and an ECO stage are not built yet.
 - The one surviving mutant (`rows_odd_stage` without reset) is listed in the
   verification plan.
