@@ -91,7 +91,7 @@ It runs the cell-list, model and case checks, `signoff run
 signoff/cluster_splitter.toml --only lock,design,bench,mutants,coverage`, the
 four-state reset simulation, the flow through global placement with the
 off-list count, the floorplan and scan check and `signoff run --early`. On a
-clean clone of commit `904662c` it took 17 minutes on 3 cores.
+clean clone of commit `e104dca` it took 15 minutes.
 
 `make signoff` builds the flow to GDS (variant `base`, or
 `FLOW_VARIANT=NAME`) and then runs the off-list count of every stage, the scan
