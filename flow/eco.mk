@@ -21,7 +21,8 @@ eco: eco-rounds eco-final
 
 # Round 0 measures V's routed database. Each later round starts from the
 # last one's database and parasitics, and the rounds stop once no pin is
-# over its slew or capacitance limit.
+# over its slew or capacitance limit and setup and hold are met at the
+# flow's corners.
 eco-rounds:
 	@mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/eco_*
 	@input=$(FLOW_RESULTS)/6_final.odb; [ -f $$input ] || input=$(FLOW_RESULTS)/6_1_fill.odb; \
@@ -30,17 +31,18 @@ eco-rounds:
 	  start=$$(date +%s); \
 	  ECO_INPUT=$$input ECO_ROUND=$$round ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round || exit 1; \
-	  read slew capacitance < $(ECO_RESULTS)/eco_$$round.result || exit 1; \
+	  read slew capacitance setup hold < $(ECO_RESULTS)/eco_$$round.result || exit 1; \
 	  case "$$slew.$$capacitance" in *[!0-9.]* | .* | *.) echo "eco round $$round: unreadable result"; exit 1;; esac; \
+	  case "$$setup:$$hold" in :* | *: | *[!0-9.:-]*) echo "eco round $$round: unreadable result"; exit 1;; *-*) met=no;; *) met=yes;; esac; \
 	  echo "eco round $$round: $$slew pins over max slew, $$capacitance over max capacitance," \
-	    "$$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	    "setup $$setup ns, hold $$hold ns, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	  if [ -f $(ECO_RESULTS)/eco_$$round.slow.spef ]; then \
 	    slow=$(ECO_RESULTS)/eco_$$round.slow.spef; fast=$(ECO_RESULTS)/eco_$$round.fast.spef; \
 	  fi; \
 	  if [ -f $(ECO_RESULTS)/eco_$$round.odb ]; then \
 	    input=$(ECO_RESULTS)/eco_$$round.odb; sdc=$(ECO_RESULTS)/eco_$$round.sdc; \
 	  fi; \
-	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && break; \
+	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && break; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc

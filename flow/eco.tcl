@@ -48,7 +48,7 @@ proc report_round {stem name} {
         setup %.3f ns, hold %.3f ns" $name {*}[dict values $counts]]
 
     set channel [open $stem.result w]
-    puts $channel "[dict get $counts slew] [dict get $counts capacitance]"
+    puts $channel [format "%d %d %.3f %.3f" {*}[dict values $counts]]
     close $channel
     return $counts
 }
@@ -116,7 +116,19 @@ foreach net [signal_nets $block] { dict set connections [$net getName] [net_pins
 
 log_cmd global_route -start_incremental
 repair_design_helper
-if {[dict get $before setup] < 0} { repair_timing_helper -setup }
+
+# Rebuffering reads the trees of the global routes, and a net that gained
+# a diode in an earlier round has a route to only some of its pins: its
+# repair then stops with RSZ-0074 (run r06, second round). The moves up to
+# the failing one stand, and setup repair goes on without buffering.
+proc repair_setup {} {
+    if {![catch { repair_timing_helper -setup } message]} return
+    if {![string match *RSZ-0074* $message]} { error $message }
+    puts "ECO: setup repair stopped at a net without complete global route (RSZ-0074),\
+        repeated without buffering"
+    repair_timing_helper -setup -skip_buffering
+}
+if {[dict get $before setup] < 0} { repair_setup }
 if {[dict get $before hold] < 0}  { repair_timing_helper -hold }
 
 # Only new and resized cells may move during legalization
