@@ -49,14 +49,21 @@ bench-ci:
 # Sign-off of the whole block
 # ------------------------------------------------------------------
 
-# The flow to GDS, then every check. Each check runs whatever the others
-# give, and the target fails at the end if any of them failed.
-SIGNOFF_CHECKS := offlist scan-check check-floorplan xcheck scan-sim idle-power clock-skew signoff-run
+# The flow to GDS, the ECO rounds on its routed database, then every check
+# on the ECO's result. Each check runs whatever the others give, and the
+# target fails at the end if any of them failed. The off-list count and the
+# scan check also read the flow's stage databases ahead of the ECO.
+SIGNOFF_CHECKS  := offlist scan-check check-floorplan xcheck scan-sim idle-power clock-skew signoff-run
+SIGNOFF_VARIANT  = $(FLOW_VARIANT)_eco
+FLOW_STAGES      = $(addprefix ../$(FLOW_VARIANT)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 
 signoff: final
+	$(MAKE) --no-print-directory eco
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(SIGNOFF_VARIANT) CHECK_STAGE=6_final \
+	    OFFLIST_STAGES="1_2_yosys.v $(FLOW_STAGES) 6_final.odb" \
+	    SCAN_STAGES="$(filter-out %synth.odb %floorplan.odb,$(FLOW_STAGES)) 6_final.odb" || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

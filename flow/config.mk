@@ -83,12 +83,8 @@ export PRE_PDN_TCL                      = $(FLOW_DIR)/dont_use.tcl
 # ==================================================================
 
 # The engine's residual array packed to the 0.50 target and overflowed
-# global routing once the tree was in; the core has room to spread it.
-# At 0.35 (run r07) the logic stayed in one congested area, global routing
-# needed 25 to 28 extra iterations, and clock nets, held to met3 and met4,
-# went round it: seven nets ran 2.6 to 3.1 mm for 0.6 to 0.76 mm of pin
-# span, up to 1.6 ns of wire delay at ss and a 2 ns spread of arrivals.
-export PLACE_DENSITY                    = 0.30
+# global routing once the tree was in; the core has room to spread it
+export PLACE_DENSITY                    = 0.35
 export GPL_ROUTABILITY_DRIVEN           = 0
 
 # Every repair_design aims 20% inside the slew and capacitance limits:

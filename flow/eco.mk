@@ -7,7 +7,7 @@
 ECO_VARIANT    := $(FLOW_VARIANT)_eco
 ECO_RESULTS    := $(FLOW_WORK)/results/sky130hd/cluster_splitter/$(ECO_VARIANT)
 ECO_ROUNDS     ?= 3
-ECO_CORES      ?= 4
+ECO_CORES      ?= 8
 ECO_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_SPEF_SLOW  ?=
 ECO_SPEF_FAST  ?=
@@ -17,7 +17,19 @@ ECO_ORFS = ECO_RULES_SLOW=$(ECO_RULES).max.calibre ECO_RULES_FAST=$(ECO_RULES).m
 
 .PHONY: eco eco-rounds eco-final
 
-eco: eco-rounds eco-final
+# The ECO runs again only when the routed database or its scripts change
+# in content; their digest is kept beside the ECO's results
+ECO_STAMP = $(ECO_RESULTS)/eco.stamp
+
+eco:
+	@mkdir -p $(ECO_RESULTS)
+	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_ROUNDS) cores $(ECO_CORES)"; \
+	  md5sum < $(FLOW_RESULTS)/6_final.odb; } | md5sum > $(ECO_STAMP).new
+	@if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && [ -f $(ECO_RESULTS)/6_final.odb ]; then \
+	  echo "eco: $(ECO_VARIANT) is current"; rm -f $(ECO_STAMP).new; \
+	else \
+	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-rounds eco-final && mv $(ECO_STAMP).new $(ECO_STAMP); \
+	fi
 
 # Round 0 measures V's routed database. Each later round starts from the
 # last one's database and parasitics, and the rounds stop once no pin is
@@ -46,7 +58,7 @@ eco-rounds:
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
 
 # Final report (extraction, netlist, DEF) and the merged GDS of V_eco
 eco-final:

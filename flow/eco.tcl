@@ -117,14 +117,15 @@ foreach net [signal_nets $block] { dict set connections [$net getName] [net_pins
 log_cmd global_route -start_incremental
 repair_design_helper
 
-# Rebuffering reads the trees of the global routes, and a net that gained
-# a diode in an earlier round has a route to only some of its pins: its
-# repair then stops with RSZ-0074 (run r06, second round). The moves up to
-# the failing one stand, and setup repair goes on without buffering.
+# Rebuffering reads the trees of the global routes, and a net that the
+# router or a diode changed in an earlier round has a route to only some of
+# its pins: its repair then stops with RSZ-0074 (run r06, second round) or
+# GRT-0703 (run r07, second round). The moves up to the failing one stand,
+# and setup repair goes on without buffering.
 proc repair_setup {} {
     if {![catch { repair_timing_helper -setup } message]} return
-    if {![string match *RSZ-0074* $message]} { error $message }
-    puts "ECO: setup repair stopped at a net without complete global route (RSZ-0074),\
+    if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
+    puts "ECO: setup repair stopped at a net without complete global route ($code),\
         repeated without buffering"
     repair_timing_helper -setup -skip_buffering
 }
