@@ -94,6 +94,16 @@ to     = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
 modes  = ["func"]
 reason = "register reset asserts asynchronously and is released through its own two-flop synchronizer"
 
+# In mode shift (scan_mode = 1) each reset bypasses its synchronizer and
+# reaches its registers from the pin (reset_sync.sv), so that the tester
+# controls it; the functional release through two flip-flops is judged in
+# mode func above
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test mode drives every reset from its pin; the tester asserts and releases it with the clocks held"
+
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.stage2", "u_reg_reset.stage2"]
