@@ -67,8 +67,9 @@ signoff: final
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# SIGNOFF_ARGS passes options such as --record or -j CORES
 signoff-run:
-	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT)
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/*
