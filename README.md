@@ -7,45 +7,46 @@ with track seeds by module and position, splits every cluster that two or
 more seeds cross, and sends one 64-bit word per piece with its charge,
 charge-weighted row and column sums and pixel count.
 
-![Routed block, run r07](runs/r07_route.png)
+![Routed block, run r08 after the ECO](runs/r08_eco_route.png)
 
-The design is **not signed off**. Run r06 remains the best routed database
-(`signoff run` SIGNOFF OPEN, 26 checks pass). Run r07, on the 45% outline
-with the new clock structure, ended SIGNOFF FAIL, and the items it leaves
-are listed in `signoff/pending` and under Status.
+The design is **not signed off**. Run r08 after its ECO stage is the best
+routed database: its sign-off ends SIGNOFF OPEN, with every failing item on
+the pending list (`signoff/pending`), and four of the project's own checks
+fail or stay open (idle ratio, core clock skew). The open items are listed
+under Status.
 
 ## Targets and measured results
 
-The RTL is frozen at commit `3a26c02`. The figures come from runs r06 (flow
-of commit `904662c`) and r07 (flow of commit `ad39103`, constraints of
-commit `5b3b784`) and their sign-off runs, recorded in `runs/`, as each row
-says. SRAM timing rests on the macros' typical-only Liberty with a 10%
-derate, so every figure on an SRAM path is an estimate. The planned size is
-about 44,700 cells at one engine (the requirements give about 38,000 for
-the plan's two engines; one engine and the shared logic synthesize to
-44,691).
+The RTL is frozen at commit `3a26c02`. The figures below come from run r08
+(flow stages of commit `6ceb0de`, two ECO rounds of commit `5649145`) and
+from `make signoff FLOW_VARIANT=r08` with its `signoff run` at commit
+`c2ddb5f`, recorded in `runs/r08_eco.rst` and `runs/signoff.csv`. Later
+commits change no input of the flow or the ECO. SRAM timing rests on the
+macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
+path is an estimate. The planned size is about 44,700 cells at one engine:
+the requirements give about 38,000 for the plan's two engines, and one
+engine with the shared logic synthesizes to 44,691.
 
-| Target | Limit | Run r06 | Run r07 |
+| Target | Limit | Run r08 after the ECO | Run r07 (before) |
 |---|---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | -0.77 ns, 4 endpoints (unit gate enables) | -1.74 ns, 83 endpoints |
-| Hold | 0 ns or better | +0.009 ns at ff | -0.85 ns at ss, -0.33 ns at ff (scan inputs) |
-| Scan shift (mode `shift`) | 20 MHz | +0.65 ns with `scan_en` held | -0.20 ns with `scan_en` free |
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | met at ss, tt and ff | -1.74 ns, 83 endpoints |
+| Hold | 0 ns or better | met at ss and ff; -0.005 ns at tt (1 endpoint) | -0.85 ns at ss |
+| Scan shift (mode `shift`) | 20 MHz, `scan_en` free | met at every corner | -0.20 ns |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) | same RTL |
 | Latency | at most 44 cycles | 37 cycles | same RTL |
 | Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 44,691 after synthesis | 44,691 |
-| Off-list instances | 0 at every stage | 0 | not counted on r07 |
-| Starting utilization | 45% | 42.9% (old outline) | 45.3% (floorplan check) |
-| Die area | at most 5.10 mm2 | 5.364 mm2 | 5.080 mm2 (goal passes) |
-| Clock skew (core) | 0.6 ns | 0.41 ns ss, 0.17 ns ff | not measured |
-| Port skew | 0.5 ns | 0.19 ns | 0.667 ns |
-| Clock latency at ss | none (derived target 5.0 ns, placement parasitics) | 7.35 ns (extracted) | 4.79 to 5.22 ns after the tree (placement parasitics) |
-| Idle standard-cell power | at most 15% | 13.5% | not measured |
-| Static IR drop | 3% per rail | 0.27% | not run (netlist read error) |
-| Clock slew | 150 ps at tt | 771 pins over, worst 496 ps | passes |
-| Slew and capacitance | 1.0 ns, Liberty limits | 1,331 and 8 pins over | 622 and 13 pins over |
+| Off-list instances | 0 at every stage | 0 at all seven stages and after the ECO | not counted |
+| Starting utilization | 45% | 45.3% (floorplan check) | 45.3% |
+| Die area | at most 5.10 mm2 | 5.080 mm2 | 5.080 mm2 |
+| Clock skew (core) | 0.6 ns | 1.660 ns at ss, 0.829 ns at ff (fails) | not measured |
+| Port skew | 0.5 ns | 0.627 ns at ss (fails) | 0.667 ns |
+| Idle standard-cell power | at most 15% | 17.8% (2.860 of 16.069 mW, fails) | not measured |
+| Slew and capacitance | 1.0 ns, Liberty limits | 117 and 1 pins over at ss | 622 and 13 |
+| Clock slew | 150 ps at tt | passes | passes |
 | Global route overflow | 0 | 0 | 0 |
-| DRC, LVS, antennas | clean | clean | clean |
-| Scan chains | 8, every flip-flop | 8 chains, 4,332 registers shift | not simulated on r07 |
+| DRC, LVS | clean | clean | clean |
+| Antennas | clean | 1 net over (ratio 717 of 400) | clean |
+| Scan chains | 8, every flip-flop | 8 chains, 4,332 registers shift | not simulated |
 
 ## Status
 
@@ -59,31 +60,39 @@ Closed:
   mm2 die), held by the floorplan check, which fails the old outline.
 - Clock structure with equal gate levels, trunks from the root point, leaf
   split and balancing chains (specification, section 5.1). It meets the
-  clock slew limit on run r07.
-- Mode `shift` times `scan_en` (only `scan_mode` held); the flow's own
-  setting is in `flow/constraints/flow_scan.sdc`.
-- Hand-off views (`make views`) and their check, built and checked on run
-  r06; power reports (`make power-reports`) on run r06.
+  clock slew limit.
+- ECO stage on the routed database (`make eco`, run by `make signoff`): on
+  run r08 it took setup from -1.73 to +0.015 ns and hold from -0.84 to
+  +0.039 ns at the flow's corners, and slew pins from 619 to 117.
+- Setup in both modes at every corner, and hold at ss and ff.
+- Mode `shift` times `scan_en` against its 20 ns budget for each capturing
+  clock (only `scan_mode` held); the flow's own setting is in
+  `flow/constraints/flow_scan.sdc`.
+- Hand-off views (`make views`) and their check, and the power reports
+  (`make power-reports`), built on run r08 after the ECO.
 
-Open (rows in `signoff/pending`, details in `runs/r07_clock_structure.rst`):
-- Sign-off of run r07 could not read its netlist for rtl, structure,
-  equiv, crossings, power, ir and gatesim (an instance and a net of one
-  name at the SRAM read data buffers). Fixed in `flow/sram_outputs.tcl`, not
-  rerun.
-- Setup (-1.74 ns) and hold (-0.85 ns) on r07, 622 slew and 13 capacitance
-  pins, and port skew 0.667 ns. The ECO stage (`make eco`) ran one round on
-  r06 (1,326 to 49 slew pins, setup -0.756 to -0.578 ns) and stopped in its
-  second round (RSZ-0074); it has not run on r07.
-- The unit gate enables at the clock root (setup, run r06) are not closed,
-  and no RTL change was made for them.
-- Mode `shift` bounds the `scan_en` paths at one core period from the port
-  (early sign-off passes sdc and constrained); their timing has not been
-  judged by a full sign-off.
+Open (rows in `signoff/pending`, details in `runs/r08_eco.rst`):
+- Hold at tt: one scan input misses by 5 ps. The flow and the ECO repair
+  hold at ss and ff only.
+- 117 slew pins and 1 capacitance pin at ss, on the core reset distribution
+  (an `or2` driving 536 fF of wire) and on antenna diodes of long nets, which
+  two ECO rounds of `repair_design` left in place.
+- Core clock skew 1.66 ns at ss and port skew 0.627 ns. Seven clock nets run
+  2.6 to 3.1 mm for about 0.6 mm of pin span, routed round the congested
+  logic. A lower placement density overflowed global routing (run r09), and
+  met2 for clock nets cut the global routes but not the detailed ones
+  (0.1 ns less spread).
+- Idle ratio 17.8% against 15%: the clock tree takes 2.83 of the 2.86 mW at
+  idle.
+- One antenna net after the ECO (three antenna passes left it).
+- Sign-off's crossing bound in mode `shift` (at most 12.475 ns, counting the
+  port's budget) cannot hold `scan_en`'s 20 ns input budget. The cross-clock
+  combinations of `scan_en` are false paths, and the item is pending.
+- The unit gate enables now meet setup after the ECO; no RTL change was
+  made.
 - A double-spacing rule on the clock trunks did not route (GRT-0273 on 36
   nets); clock nets keep the default rule.
-- Idle ratio, core skew, scan shift simulation and power reports were not
-  run on r07. The integration notes (`doc/integration.rst`) carry run r06
-  figures. Release 1.0 has not been made.
+- Release 1.0 has not been made.
 - The one surviving mutant (`rows_odd_stage` without reset) is listed in the
   verification plan.
 
@@ -107,11 +116,14 @@ off-list count, the floorplan and scan check and `signoff run --early`. On a
 clean clone of commit `e104dca` it took 15 minutes.
 
 `make signoff` builds the flow to GDS (variant `base`, or
-`FLOW_VARIANT=NAME`) and then runs the off-list count of every stage, the scan
+`FLOW_VARIANT=NAME`), runs the ECO rounds on the routed database into
+variant `NAME_eco`, and then runs the off-list count of every stage, the scan
 check, the floorplan check, the four-state reset simulation, the scan shift
 simulation (`make scan-sim`), the idle power ratio (`make idle-power`), the
-core clock skew (`make clock-skew`) and `signoff run` on the result. It takes
-about three hours on 8 cores. Other targets: `make bench`, `make synth`,
+core clock skew (`make clock-skew`) and `signoff run` on the ECO's result
+(`SIGNOFF_ARGS` passes options such as `--record`). It takes about four and
+a half hours on 8 cores. Each stage runs again only when its inputs change
+in content. Other targets: `make bench`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make xcheck`, `make power-sources` (supply feed points for sign-off, from
 the power grid), `make clock-groups` (latency by gate group), `make views`
@@ -126,5 +138,5 @@ variant `VARIANT_eco`). The approved cell list is made by `make cells`
 - `doc/interface.rst`: ports, words, registers and resets
 - `doc/verification.rst`: bench runs and what each checks
 - `doc/design_review.rst`: review findings and their coverage
-- `doc/integration.rst`: integration notes for the chip (draft, run r06)
+- `doc/integration.rst`: integration notes for the chip (run r08 after the ECO)
 - `runs/runs.rst`: run table, with a record of each run
