@@ -156,13 +156,18 @@ K10    The 95 um north strip did not match the macro positions             minor
        (100.58 um).
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
-The covering runs stand as follows after run r07 and its sign-off. C1 is
-closed: the floorplan check fails r06 and passes r07, and the die goal
-passes. In C2 the clock slew limit is met and the latency at ss with
-placement parasitics fell from 5.81 to 6.38 ns (r04 trial) to 4.79 to
-5.22 ns, but port skew fails (0.667 ns of 0.5) and the idle ratio and the
-core skew were not measured on r07. C3 and C4 are open with worse figures
-on r07, and the ECO stage has not run on it. C5 is changed in the
-constraints and passes the early sign-off, not yet a full one. C6 was
-tried and failed to converge, so the default rule stays. K1, K3 and K5 wait
-for the skew and idle measurements of the next routed run.
+The covering runs stand as follows after run r08, its ECO and its
+sign-off. C1 is closed: the floorplan check fails r06 and passes r07 and
+r08, and the die goal passes. C3 is closed: the unit gate enables meet setup
+after the ECO (10 to 48 ps to spare at ss) with no RTL change. C5 is closed
+in timing (mode ``shift`` meets setup with ``scan_en`` timed against its
+budget), and sign-off's crossing bound on ``scan_en`` in that mode stays
+pending, since a bound of at most 12.475 ns that counts the 20 ns budget
+cannot hold. C4 is open with 117 slew pins and one capacitance pin at ss,
+most on the core reset distribution and on diodes, after two ECO rounds,
+and one antenna net after the ECO. In C2 the clock slew limit is met, but
+the core skew (1.66 ns at ss), the port skew (0.627 ns) and the idle ratio
+(17.8%) fail: after routing, seven clock nets run 2.6 to 3.1 mm round the
+congested logic, and the trunks run at idle. K1 and K3 are answered by
+those measurements and open. C6 was tried and failed to converge, so the
+default rule stays. The records of runs r07 and r08 give the figures.

@@ -9,8 +9,9 @@ Run table
 
 Each row is one run that decided something, with its record beside this
 file. Slack is at the slow corner in mode ``func`` and hold at the fast
-corner, from the flow's report of the last stage reached, except for run
-r06, whose figures are sign-off's. Cells are those of synthesis. A dash marks
+corner, from the flow's report of the last stage reached, except for runs
+r06, r07 and r08, whose figures are sign-off's (r08 after its ECO, hold at
+tt, which is its worst corner). Cells are those of synthesis. A dash marks
 a figure that the stage does not give.
 
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
@@ -23,4 +24,6 @@ r04    ``155bcd5``   global route         -3.44     --          +0.05     0     
 r05    ``9fa5bb5``   detailed route       -1.18     -2.4        +0.05     0         0      --              44,826
 r06    ``904662c``   GDS, sign-off        -0.77     -0.87       +0.01     0         0      281,447         44,691
 r07    ``ad39103``   GDS, sign-off        -1.74     -39.0       -0.85     0         0      281,447         44,691
+r08    ``6ceb0de``   GDS, ECO, sign-off   +0.01     0.00        -0.005    0         0      --              44,691
+r09    ``735375b``   global route         --        --          --        1,146     --     --              44,691
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

@@ -90,17 +90,14 @@ set_input_delay  {*}$register_clock -min 0.1  [get_ports {scan_in[7]}]
 set_output_delay {*}$register_clock -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_clock -min 0.0  [get_ports {scan_out[7]}]
 
-# The shift enable reaches the SE pins of both domains. Its 20 ns budget
-# counts from each domain's clock (-add_delay for reg_clk), so its paths
-# are timed in the 50 ns shift cycle of the domain that captures them. The
-# same port seen from the other domain's clock is no crossing: the crossing
-# bound below would hold the 20 ns budget to 12.475 ns, so those two
-# combinations are false paths (a bound of one core period from the port
-# counted the 20 ns budget inside it, and failed every SE pin in run r08).
+# The shift enable reaches the SE pins of both domains, so its paths are
+# bounded from the port at one core period, which holds its distribution
+# inside the block to 12.475 ns and leaves the rest of the 50 ns shift
+# cycle to the tester. The crossing bound below would otherwise hold its
+# 20 ns budget to 12.475 ns, and a false path would leave it unbounded.
 set_input_delay  {*}$register_clock -max 20.0 -add_delay [get_ports scan_en]
 set_input_delay  {*}$register_clock -min 0.1  -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 12.475 -ignore_clock_latency -from [get_ports scan_en]
 
 # ==================================================================
 # Asynchronous inputs and clock crossings

@@ -19,9 +19,12 @@ under Status.
 
 The RTL is frozen at commit `3a26c02`. The figures below come from run r08
 (flow stages of commit `6ceb0de`, two ECO rounds of commit `5649145`) and
-from `make signoff FLOW_VARIANT=r08` with its `signoff run` at commit
-`c2ddb5f`, recorded in `runs/r08_eco.rst` and `runs/signoff.csv`. Later
-commits change no input of the flow or the ECO. SRAM timing rests on the
+from `make signoff FLOW_VARIANT=r08` and a complete `signoff run
+--record` of it at commit `c972274`, recorded in `runs/r08_eco.rst` and
+`runs/signoff.csv`. That run timed mode `shift` with `scan_en` against its
+budget for each clock; the mode's figures with the committed bound on
+`scan_en` come from a partial run on the same database (the record says
+which). Later commits change no input of the flow or the ECO. SRAM timing rests on the
 macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
 path is an estimate. The planned size is about 44,700 cells at one engine:
 the requirements give about 38,000 for the plan's two engines, and one
@@ -31,7 +34,7 @@ engine with the shared logic synthesizes to 44,691.
 |---|---|---|---|
 | Core clock, setup | 80.16 MHz (12.475 ns) at ss | met at ss, tt and ff | -1.74 ns, 83 endpoints |
 | Hold | 0 ns or better | met at ss and ff; -0.005 ns at tt (1 endpoint) | -0.85 ns at ss |
-| Scan shift (mode `shift`) | 20 MHz, `scan_en` free | met at every corner | -0.20 ns |
+| Scan shift (mode `shift`) | 20 MHz, `scan_en` free | -39.1 ns at ss on every SE pin (`scan_en` bound); other paths met | -0.20 ns |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) | same RTL |
 | Latency | at most 44 cycles | 37 cycles | same RTL |
 | Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 44,691 after synthesis | 44,691 |
@@ -41,6 +44,7 @@ engine with the shared logic synthesizes to 44,691.
 | Clock skew (core) | 0.6 ns | 1.660 ns at ss, 0.829 ns at ff (fails) | not measured |
 | Port skew | 0.5 ns | 0.627 ns at ss (fails) | 0.667 ns |
 | Idle standard-cell power | at most 15% | 17.8% (2.860 of 16.069 mW, fails) | not measured |
+| Static IR drop | 3% per rail | 0.278% on VDD, 0.273% on VSS (met5 strap ends) | not run |
 | Slew and capacitance | 1.0 ns, Liberty limits | 117 and 1 pins over at ss | 622 and 13 |
 | Clock slew | 150 ps at tt | passes | passes |
 | Global route overflow | 0 | 0 | 0 |
@@ -64,10 +68,9 @@ Closed:
 - ECO stage on the routed database (`make eco`, run by `make signoff`): on
   run r08 it took setup from -1.73 to +0.015 ns and hold from -0.84 to
   +0.039 ns at the flow's corners, and slew pins from 619 to 117.
-- Setup in both modes at every corner, and hold at ss and ff.
-- Mode `shift` times `scan_en` against its 20 ns budget for each capturing
-  clock (only `scan_mode` held); the flow's own setting is in
-  `flow/constraints/flow_scan.sdc`.
+- Setup in mode `func` at every corner, and hold at ss and ff.
+- Mode `shift` leaves `scan_en` free (only `scan_mode` held); the flow's own
+  setting is in `flow/constraints/flow_scan.sdc`.
 - Hand-off views (`make views`) and their check, and the power reports
   (`make power-reports`), built on run r08 after the ECO.
 
@@ -85,9 +88,13 @@ Open (rows in `signoff/pending`, details in `runs/r08_eco.rst`):
 - Idle ratio 17.8% against 15%: the clock tree takes 2.83 of the 2.86 mW at
   idle.
 - One antenna net after the ECO (three antenna passes left it).
-- Sign-off's crossing bound in mode `shift` (at most 12.475 ns, counting the
-  port's budget) cannot hold `scan_en`'s 20 ns input budget. The cross-clock
-  combinations of `scan_en` are false paths, and the item is pending.
+- `scan_en` in mode `shift` misses its 12.475 ns bound by 39.1 ns at ss.
+  The bound counts the port's 20 ns input budget inside it, and the flow's
+  false path on `scan_en` let placement repair chain 32 buffers (26 ns).
+  Timed instead against its budget for each capturing clock, `scan_en` met
+  setup in the complete sign-off, but its cross-clock combinations then
+  have no bound, which the early sign-off of CI rejects; the bound stays
+  committed. The flow must time `scan_en` so that its tree is built.
 - The unit gate enables now meet setup after the ECO; no RTL change was
   made.
 - A double-spacing rule on the clock trunks did not route (GRT-0273 on 36
