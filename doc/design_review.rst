@@ -159,11 +159,12 @@ K10    The 95 um north strip did not match the macro positions             minor
 The covering runs stand as follows after run r08, its ECO and its
 sign-off. C1 is closed: the floorplan check fails r06 and passes r07 and
 r08, and the die goal passes. C3 is closed: the unit gate enables meet setup
-after the ECO (10 to 48 ps to spare at ss) with no RTL change. C5 is closed
-in timing (mode ``shift`` meets setup with ``scan_en`` timed against its
-budget), and sign-off's crossing bound on ``scan_en`` in that mode stays
-pending, since a bound of at most 12.475 ns that counts the 20 ns budget
-cannot hold. C4 is open with 117 slew pins and one capacitance pin at ss,
+after the ECO (10 to 48 ps to spare at ss) with no RTL change. C5 is open:
+``scan_en`` is now timed in mode ``shift``, and misses its one-period bound
+from the port by 39.1 ns at ss, since the bound counts the 20 ns input budget
+and the flow, which does not time ``scan_en``, chained 32 buffers on it.
+Timed against its budget for each clock instead, it met setup, but its
+cross-clock combinations then had no bound. C4 is open with 117 slew pins and one capacitance pin at ss,
 most on the core reset distribution and on diodes, after two ECO rounds,
 and one antenna net after the ECO. In C2 the clock slew limit is met, but
 the core skew (1.66 ns at ss), the port skew (0.627 ns) and the idle ratio

@@ -12,96 +12,116 @@ Cluster splitter integration notes
 
 The cluster splitter ``cluster_splitter`` is a hard block on sky130hd, and the
 trigger processor carries four instances of it, one per detector sector. The
-die is 2,829.46 x 1,895.84 um (5.364 mm2) with its origin at the lower-left
-corner, and the core sits 10.12 um inside the west and east edges and
-10.88 um inside the south and north edges. The block holds seven SRAM macros
-and its own clock trees for ``clk`` (80.16 MHz) and ``reg_clk`` (20 MHz). Ports,
-words, registers and resets are specified in the interface specification,
-which these notes do not repeat. The abstract and the timing model of the
-block are not built yet, so these notes give the figures that the chip needs
-from them.
+die is 2,754.48 x 1,844.16 um (5.08 mm2) with its origin at the lower-left
+corner. The core runs from (10.12, 10.88) to (2,744.36, 1,833.28) um, so it
+sits 10.12 um inside the west and east edges and 10.88 um inside the south and
+north edges. The block holds seven SRAM macros and its own clock trees for
+``clk`` (80.16 MHz) and ``reg_clk`` (20 MHz). Ports, words, registers and
+resets are specified in the interface specification, which these notes do not
+repeat.
 
-The figures in these notes come from run r06, the last routed run, and its
-sign-off, unless a table says otherwise. The outline and the clock structure
-change in the next run, so every figure names its run, and section 10 lists
-how each one is made again.
+``make views`` builds the hand-off views into ``build/views/NAME``: the GDS,
+the abstract (LEF), timing models (Liberty) of both modes at ss, tt and ff,
+netlists with and without supplies, SPEF and the constraints of each mode.
+The SRAM macros have a typical timing view only, so the timing models use it
+at every corner, and every figure on an SRAM path in them is an estimate.
+
+The figures in these notes come from run r08 after the ECO (flow of commit
+``6ceb0de``, ECO stage of commit ``0e4ab10``), its hand-off views and its
+sign-off, unless a section says otherwise. The block is not signed off. The
+sign-off of run r08 after the ECO meets setup in both modes at every corner
+and leaves the following open:
+
+- hold at one tt endpoint, by 5 ps
+- slew and capacitance pins on the core reset distribution
+- port skew at the seed port and the matcher (section 3)
+- one net over the antenna ratio
+- the crossing bound of mode ``shift`` on the paths from ``scan_en``
+
+The idle power target is not met either (section 5).
 
 2. Pins
 =======
 
 Signal pins sit on the four die edges as the data flow runs: clusters enter
 west, seeds north, pieces leave east, and the register port, the test pins,
-the clocks and the resets sit on the south edge. Pins on the north and south
-edges are met2 shapes of 0.14 x 0.485 um, and pins on the west and east edges
-are met3 shapes of 0.80 x 0.30 um, each touching the die edge. The table below
-gives the pins of run r06, with positions in um along the edge from the
-die's origin.
+the clocks and the resets sit on the south edge. On the south edge the clocks
+and resets lie within 30 um of the edge centre (x = 1,377.24 um), the register
+port from 40 to 700 um west of it and the test pins from 40 to 400 um east of
+it. Pins on the north and south edges are met2 shapes of 0.14 x 0.485 um, and
+pins on the west and east edges are met3 shapes of 0.80 x 0.30 um, each
+touching the die edge. The table below gives the pins of the abstract of run
+r08 after the ECO, with the centres of the shapes in um along the edge from
+the die's origin.
 
 ===========  =====  ====  ======================================================  ========================
 Edge         Layer  Pins  Ports                                                   Position (um)
 ===========  =====  ====  ======================================================  ========================
-West         met3   67    ``cl_valid``, ``cl_ready``, ``cl_last``, ``cl_data``    y 1,149.54 to 1,832.26
-North        met2   66    ``sd_valid``, ``sd_ready``, ``sd_data``                 x 1,168.63 to 2,092.31
-East         met3   66    ``pc_valid``, ``pc_ready``, ``pc_data``                 y 88.74 to 1,013.54
-South        met2   83    ``rg_*``                                                x 715.99 to 1,374.71
-South        met2   4     ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``clk``          x 1,385.75, 1,387.59,
-                                                                                  1,389.43, 1,391.27
-South        met2   18    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   x 1,455.67 to 1,814.47
+West         met3   67    ``cl_valid``, ``cl_ready``, ``cl_last``, ``cl_data``    y 1,141.38 to 1,758.82
+North        met2   66    ``sd_valid``, ``sd_ready``, ``sd_data``                 x 1,168.63 to 2,094.15
+East         met3   66    ``pc_valid``, ``pc_ready``, ``pc_data``                 y 137.70 to 1,016.26
+South        met2   83    ``rg_*``                                                x 677.35 to 1,336.07
+South        met2   4     ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``clk``          x 1,348.95, 1,350.79,
+                                                                                  1,352.63, 1,354.47
+South        met2   18    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   x 1,418.87 to 1,775.83
 ===========  =====  ====  ======================================================  ========================
 
 Every pin lies on a routing track of the kit (met2 at x = 0.23 + 0.46 n, met3
-at y = 0.34 + 0.68 n). The die width is a whole number of met2 pitches and
-its height a whole number of rows, so the pins stay on the chip routing tracks in
-every orientation that section 6 allows.
+at y = 0.34 + 0.68 n). The die is 5,988 met2 pitches wide and 678 rows high,
+so the pins stay on the chip routing tracks in every orientation that
+section 6 allows.
 
 3. Clocks
 =========
 
 Each clock enters at its south pin and is buffered at the port, and the tree
-below it is balanced inside the block. The block therefore presents its
-clock pins to the chip as sinks with the insertion delay given below, which
-the chip clock tree must balance against its own registers at the block ports.
-The latency of a clock pin is taken midway between its early and late
-arrival with the sign-off derates (5% on cells and nets, 10% on the SRAM
-macros), from sign-off's extracted parasitics of run r06 at the corners ss
+below it is balanced inside the block. The block therefore presents its clock
+pins to the chip as sinks with the insertion delay given below, which the chip
+clock tree must balance against its own registers at the block ports. The
+latency of a clock pin is taken midway between its early and late arrival with
+the sign-off derates (5% on cells and nets, 10% on the SRAM macros), from
+sign-off's extracted parasitics of run r08 after the ECO at the corners ss
 (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C).
 
 ======  ===========  ================  =====  ========  =====  ======
 Corner  Clock        Sinks             Pins   Earliest  Mean   Latest
 ======  ===========  ================  =====  ========  =====  ======
-ss      ``clk``      registers         4,282  7.162     7.351  7.560
-ss      ``clk``      SRAM clock pins   14     7.249     7.457  7.681
-ss      ``reg_clk``  registers         50     1.957     2.049  2.129
-tt      ``clk``      registers         4,282  3.960     4.055  4.190
-tt      ``clk``      SRAM clock pins   14     4.023     4.173  4.290
-tt      ``reg_clk``  registers         50     1.073     1.127  1.186
-ff      ``clk``      registers         4,282  2.582     2.654  2.743
-ff      ``clk``      SRAM clock pins   14     2.659     2.771  2.849
-ff      ``reg_clk``  registers         50     0.718     0.754  0.795
+ss      ``clk``      registers         4,282  4.609     4.956  6.487
+ss      ``clk``      SRAM clock pins   14     4.489     4.803  5.143
+ss      ``reg_clk``  registers         50     1.666     1.695  1.712
+tt      ``clk``      registers         4,282  2.523     2.711  3.568
+tt      ``clk``      SRAM clock pins   14     2.493     2.665  2.842
+tt      ``reg_clk``  registers         50     0.923     0.932  0.956
+ff      ``clk``      registers         4,282  1.655     1.777  2.289
+ff      ``clk``      SRAM clock pins   14     1.641     1.765  1.877
+ff      ``reg_clk``  registers         50     0.616     0.623  0.642
 ======  ===========  ================  =====  ========  =====  ======
 
 All times are in ns from the clock pin. The unit clock gates are not sinks and
 are left out.
 
 The port budgets of the block specification (section 5.2) count from the mean
-arrival at the registers, not from the clock pin. The constraints reference
-every input and output delay to the register whose latency is nearest the
-mean at every corner. The port registers of run r06 lie within 0.19 ns of
-that mean on ``clk`` and within 0.09 ns on ``reg_clk``, both at ss. The chip
-clock tree must therefore reach the block clock pin earlier than its own interface
-registers by the mean latency of the table, at every corner. Any imbalance
-that remains moves time from one side of each port budget to the other, and
-the chip timing must count it. The latency changes by 4.7 ns between ff
-and ss, so the balance holds only when the chip branch to the block scales
-with the corner as the tree inside the block does, which a branch of the same
-clock buffers does best.
+arrival at the registers, not from the clock pin, and sign-off measures the
+same mean. The chip clock tree must therefore reach the block clock pin
+earlier than its own interface registers by the mean latency of the table, at
+every corner. The table below gives the spread of the port registers about
+that mean, as sign-off measured it against its limit.
+
+PORT_SKEW_TABLE
+
+Any imbalance that remains, and the spread of the port registers, moves time
+from one side of each port budget to the other, and the chip timing must count
+it. The mean latency on ``clk`` changes by 3.2 ns between ff and ss, so the
+balance holds only when the chip branch to the block scales with the corner as
+the tree inside the block does, which a branch of the same clock buffers does
+best.
 
 4. Resets
 =========
 
 Both resets are active low and asserted asynchronously, and each is released
-inside the block through a two-flop synchronizer in its own domain.
-The rules below hold for each instance.
+inside the block through a two-flop synchronizer in its own domain. The rules
+below hold for each instance.
 
 - Each reset must stay low for at least 200 ns (four ``reg_clk`` cycles) with
   both clocks running.
@@ -116,56 +136,56 @@ The rules below hold for each instance.
 - In test mode (``scan_mode`` at 1) the synchronizers are bypassed, so both
   resets must be held high while the chains shift and capture.
 
-The block bounds the path from each reset pin to its registers to one core
-period (12.475 ns). The chip reset tree before the pin has no constraint
-from the block beyond a clean edge.
+The constraints of both modes bound the path from each reset pin to its
+registers to one core period (12.475 ns), counted from the pin, with no hold
+check. The chip reset tree before the pin has no constraint from the block
+beyond a clean edge.
 
 5. Power
 ========
 
 The block is supplied through horizontal met5 straps, which are its ``VDD``
 and ``VSS`` pins. They are 1.6 um wide and run across the core from x = 10.12
-to 2,819.34 um (``VSS`` to 2,819.91 um). Each net has a strap every 27.2 um,
-and the two nets alternate 13.6 um apart. Below them, met4 straps run
-north-south down to the met1 rails, and the met5 straps join the SRAM
-macros' met4 supply rings. The table gives the grid of run r06.
+to 2,744.36 um. Each net has a strap every 27.2 um, and the two nets alternate
+13.6 um apart. Below them, met4 straps run north-south down to the met1 rails,
+and the met5 straps join the SRAM macros' met4 supply rings. The table gives
+the grid of run r08 after the ECO.
 
 ======  ======  =============================  ======================================
 Net     Straps  Strap centres (y, um)          Feed points assumed at sign-off
 ======  ======  =============================  ======================================
-VDD     68      38.08 + 27.2 n, to 1,860.48    x 11.12 and 2,818.34 on every strap
-VSS     69      24.48 + 27.2 n, to 1,874.08    x 11.12 and 2,818.91 on every strap
+VDD     67      38.08 + 27.2 n, to 1,833.28    x 11.12 and 2,743.36 on every strap
+VSS     67      24.48 + 27.2 n, to 1,819.68    x 11.12 and 2,743.36 on every strap
 ======  ======  =============================  ======================================
 
 The chip must join every strap at both ends, west and east, because sign-off
-fed the grid there (136 ``VDD`` and 138 ``VSS`` points, generated by
+fed the grid there (134 points on each net, generated by
 ``make power-sources``). Joining fewer straps, or one end only, raises the
 drop above the figure below and must be analysed at chip level.
 
-Static IR drop inside the block was 0.27% (4.81 mV) on ``VDD`` and 0.26%
-(4.67 mV) on ``VSS`` in run r06, at 1.80 V with 78.7 mW, where each SRAM
-macro counts its typical Liberty power plus the specification's 5 mW. The
-limit is 3% per rail for the block and the chip's grid together, because
-their drops add, so the chip grid up to the feed points may take at most
-2.73% at each instance.
+IR_TEXT
 
-The power reports of run r06 (``make power-reports``, tt, 1.80 V, 25 C,
-parasitics extracted with the kit's max rules) give the figures below. The
-SRAM figure is an estimate, because the macros have a typical model only.
+The power reports of run r08 after the ECO (``make power-reports``, tt,
+1.80 V, 25 C, parasitics extracted with the kit's max rules) give the figures
+below in mW. The SRAM figures are estimates, because the macros have a
+typical model only.
 
-==============================  ===========  ===========
-Group                           Full load    Idle
-==============================  ===========  ===========
-Clock tree                      6.472 mW     1.791 mW
-Registers                       2.396 mW     0.034 mW
-Combinational logic             4.623 mW     0.000 mW
-Standard cells                  13.490 mW    1.826 mW
-SRAM macros, 5 mW each          35.000 mW    35.000 mW
-==============================  ===========  ===========
+=====================================  =========  ======
+Group                                  Full load  Idle
+=====================================  =========  ======
+Clock tree                             9.318      2.930
+Registers                              2.387      0.034
+Combinational logic                    4.737      0.000
+Standard cells                         16.443     2.964
+SRAM macros, typical Liberty (7)       29.756     29.756
+SRAM macros, 5 mW each (7)             35.000     35.000
+Block, macros at Liberty plus 5 mW     81.198     67.720
+=====================================  =========  ======
 
 Full load is the bench's sustained workload and idle is its run with both
-clocks running and no traffic. Idle standard-cell power is 13.5% of full load
-against the 15% limit.
+clocks running and no traffic. Idle standard-cell power is 18.0% of full load
+(2.964 of 16.443 mW), so the 15% limit is not met. Nearly all of it (2.930 mW)
+is the clock tree.
 
 6. Placement
 ============
@@ -181,7 +201,8 @@ The rules below apply to each of the four instances.
   multiple of 2.72 um, which keeps the pins on the chip routing tracks and
   the block edges on row boundaries.
 - **Keep-out.** No chip wiring crosses the block on met1 to met4, which carry
-  the block's signals and which its SRAM macros obstruct. On met5 the chip
+  the block's signals and which its SRAM macros obstruct. The abstract
+  obstructs li1 to met4 over the die outside the pin shapes. On met5 the chip
   adds only its supply connections to the block straps. No chip cell is
   placed inside the die.
 - **Halo.** A placement halo of 10 um around each instance keeps chip cells
@@ -193,31 +214,37 @@ The rules below apply to each of the four instances.
 
 Every flip-flop is a scan flip-flop on one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The flow stitches the chains by location
-after global placement, so their lengths and order change with every run.
-The stitch writes the order of each run to ``scan_chains.txt`` in its
-reports folder. The table gives the chains of run r06.
+after global placement, so their lengths and order change with every run, and
+the ECO keeps them. The stitch writes the order of each run to
+``scan_chains.txt`` in its reports folder. The table gives the chains of run
+r08, which the ECO's database carries unchanged.
 
-=====  ===========  =========  ==========================================
+=====  ===========  =========  ===============================================
 Chain  Clock        Registers  Note
-=====  ===========  =========  ==========================================
+=====  ===========  =========  ===============================================
 0-6    ``clk``      611, 612   611 on chains 0 and 3, 612 on the others
-7      ``reg_clk``  50         register port only
-=====  ===========  =========  ==========================================
+7      ``reg_clk``  50         register port and its reset synchronizer
+=====  ===========  =========  ===============================================
 
-The chains total 4,332 registers. No chain mixes the two clocks, so no lockup
-element is needed, and the chip may join the chains of the four instances
-chain by chain without mixing clocks either. The protocol is listed below.
+The chains total 4,332 registers, and the scan shift simulation of run r08
+after the ECO (``make scan-sim``) shifted every chain without error. No chain
+mixes the two clocks, so no lockup element is needed, and the chip may join
+the chains of the four instances chain by chain without mixing clocks either.
+The protocol is listed below.
 
 - ``scan_mode`` is static, at 1 for the whole test and 0 in functional
   operation. It opens every clock gate and bypasses the reset synchronizers.
-- ``scan_en`` is 1 to shift and 0 to capture, with a 20 ns budget on
-  ``clk``. The sign-off of run r06 held it at 1 in mode ``shift``, so it did
-  not time the paths from ``scan_en``.
+- ``scan_en`` is 1 to shift and 0 to capture. In mode ``shift`` only
+  ``scan_mode`` is held by the constraints. ``scan_en`` has a 20 ns input
+  budget from each domain's clock, so its paths are timed in the 50 ns cycle
+  of the clock that captures them, and its combinations across the two clocks
+  are false paths.
 - Both clocks run at 20 MHz (50 ns) for shift and capture. Scan inputs and
   outputs have 20 ns budgets in and out. Capture at the functional rate is not
   timed.
-- In functional mode the scan pins keep the budgets of the block
-  specification (5.0 ns), with chain 7 on ``reg_clk``.
+- In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the scan
+  pins keep the 5.0 ns budgets of the block specification, with chain 7 on
+  ``reg_clk``.
 
 8. Registers
 ============
@@ -255,8 +282,8 @@ No transistor netlist in the kit                   1
 The list keeps 336 cells and removes 111. The script writes
 ``approved_cells.txt``, ``removed_cells.tsv`` (each cell with its reasons),
 ``cell_classes.tsv`` and the dont-use line (``dont_use.mk``), which adds the
-platform's own dont-use cells and holds 141 cells. Synthesis and every
-OpenROAD step use that line. It is run as follows, with the kit's files as
+platform's own dont-use cells and holds 141 cells. Synthesis, every OpenROAD
+step and the ECO use that line. It is run as follows, with the kit's files as
 defaults, and ``make test-cells`` runs its tests.
 
 ::
@@ -270,27 +297,29 @@ The off-list count (``make offlist FLOW_VARIANT=NAME``, script
 from synthesis to the final database, and prints one line per stage with the
 number of instances whose cell is not on the list, followed by each such
 cell. It fails on any count above zero, and the SRAM macros are outside the
-list. Run r06 printed ``offlist 1_2_yosys 0`` and a zero for each of the six
-databases after it.
+list. For run r08 after the ECO it printed ``offlist 1_2_yosys 0``, a zero
+for each of the six databases of run r08 after it (``1_synth`` to
+``6_final``) and a zero for the ECO's final database.
 
 10. Sources of the figures
 ==========================
 
 Every figure above is from the run that its section names. The commands
-below make each one again for another run, where NAME is its flow variant.
+below make each one again for another run, where NAME is its flow variant
+(``r08_eco`` for run r08 after the ECO).
 
-=================================  =========================================================================
+=================================  ==========================================================================
 Figures                            Made by
-=================================  =========================================================================
-Outline, pins, straps (2, 5)       The run's ``6_final.odb``, read in OpenROAD
+=================================  ==========================================================================
+Outline, pins, straps (1, 2, 5)    ``make views FLOW_VARIANT=NAME``, abstract ``cluster_splitter.lef``
 Feed points (5)                    ``make power-sources``, which writes ``signoff/power_sources.toml``
 IR drop (5)                        ``signoff run`` on the run, check ``ir``
 Clock latency (3)                  ``scripts/clock_latency.tcl``, as below
-Port register spread (3)           ``signoff run`` on the run, figure ``port_skew_ns``
+Port register spread (3)           ``signoff run`` on the run, check ``clocks``
 Power (5)                          ``make power-reports FLOW_VARIANT=NAME``
-Scan chains (7)                    ``scan_chains.txt``, ``make check-floorplan FLOW_VARIANT=NAME CHECK_STAGE=6_final``
+Scan chains (7)                    ``scan_chains.txt``, ``make scan-sim``, ``make check-floorplan``
 Approved cells, off-list (9)       ``make cells``, ``make offlist FLOW_VARIANT=NAME``
-=================================  =========================================================================
+=================================  ==========================================================================
 
 The latency script reads the three SPEF files, named after their corners,
 that sign-off extracts into the ``parasitics`` folder of its output (OUT)::

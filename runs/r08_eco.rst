@@ -205,10 +205,12 @@ with its cross-clock combinations as false paths. It met setup in mode
 those combinations as crossings without a bound (pending in the full run).
 The early sign-off in CI judges ``constrained`` without the pending list and
 failed on it, so the committed constraint is the bound again, and the
-``scan_en`` miss is pending. Both forms hold ``scan_en`` to less than the
-specification's 20 ns budget plus a bound of at most 12.475 ns
-(``max_delay_ns``) can give. The complete sign-off below ran with the second
-form; the shift-mode figures with the committed bound come from a partial
+``scan_en`` miss is pending (-39.1 ns at ss, -24.2 at tt, -18.5 at ff). A
+crossing bound may be at most 12.475 ns (``max_delay_ns``) and counts the
+20 ns budget inside it, so neither form closes both checks; the next step is
+to time ``scan_en`` in the flow, so that its tree is built for a budget,
+and to bound only the 50 registers of chain 7 that cross. The complete
+sign-off below ran with the second form; the shift-mode figures with the committed bound come from a partial
 run (``--only slack,constrained,exceptions,sdc``) on the same database.
 
 The three worst setup paths at ss and hold paths at tt and ff in mode
