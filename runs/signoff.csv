@@ -12,12 +12,12 @@ cluster_splitter,core_area_um2,4.98288e+06
 cluster_splitter,die_area_um2,5.0797e+06
 cluster_splitter,engine_cycles_per_cluster,15.2
 cluster_splitter,excepted_endpoints,14934
-cluster_splitter,exceptions,15
+cluster_splitter,exceptions,16
 cluster_splitter,hold_slack_ns,-0.004849
 cluster_splitter,max_delays_ns,12.475
 cluster_splitter,period_ns,12.475
 cluster_splitter,power_mw,81.5928
-cluster_splitter,setup_slack_ns,-39.1208
+cluster_splitter,setup_slack_ns,0.009853
 cluster_splitter,synth_cells,44684
 cluster_splitter,timed_endpoints,23649
 cluster_splitter,wire_length_um,3.28054e+06
