@@ -10,9 +10,9 @@ charge-weighted row and column sums and pixel count.
 ![Routed block, run r08 after the ECO](runs/r08_eco_route.png)
 
 The design is **not signed off**. Run r08 after its ECO stage is the best
-routed database: its sign-off ends SIGNOFF OPEN, with every failing item on
-the pending list (`signoff/pending`), and four of the project's own checks
-fail or stay open (idle ratio, core clock skew). The open items are listed
+routed database: its complete sign-off ends SIGNOFF OPEN (24 checks pass,
+every failing item on the pending list `signoff/pending`), and two of the
+project's own checks fail (idle ratio, core clock skew). The open items are listed
 under Status.
 
 ## Targets and measured results
@@ -68,7 +68,9 @@ Closed:
 - ECO stage on the routed database (`make eco`, run by `make signoff`): on
   run r08 it took setup from -1.73 to +0.015 ns and hold from -0.84 to
   +0.039 ns at the flow's corners, and slew pins from 619 to 117.
-- Setup in mode `func` at every corner, and hold at ss and ff.
+- Setup in mode `func` at every corner, and hold at ss and ff. The unit
+  gate enables at the clock root meet setup after the ECO, with no RTL
+  change.
 - Mode `shift` leaves `scan_en` free (only `scan_mode` held); the flow's own
   setting is in `flow/constraints/flow_scan.sdc`.
 - Hand-off views (`make views`) and their check, and the power reports
@@ -95,11 +97,10 @@ Open (rows in `signoff/pending`, details in `runs/r08_eco.rst`):
   setup in the complete sign-off, but its cross-clock combinations then
   have no bound, which the early sign-off of CI rejects; the bound stays
   committed. The flow must time `scan_en` so that its tree is built.
-- The unit gate enables now meet setup after the ECO; no RTL change was
-  made.
 - A double-spacing rule on the clock trunks did not route (GRT-0273 on 36
   nets); clock nets keep the default rule.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made: the block's closure is still in progress.
+  The views and power reports are built on run r08 after the ECO.
 - The one surviving mutant (`rows_odd_stage` without reset) is listed in the
   verification plan.
 
@@ -120,7 +121,7 @@ It runs the cell-list, model and case checks, `signoff run
 signoff/cluster_splitter.toml --only lock,design,bench,mutants,coverage`, the
 four-state reset simulation, the flow through global placement with the
 off-list count, the floorplan and scan check and `signoff run --early`. On a
-clean clone of commit `e104dca` it took 15 minutes.
+clean clone of commit `51a7318` it took 14 minutes.
 
 `make signoff` builds the flow to GDS (variant `base`, or
 `FLOW_VARIANT=NAME`), runs the ECO rounds on the routed database into
