@@ -27,7 +27,7 @@ The SRAM macros have a typical timing view only, so the timing models use it
 at every corner, and every figure on an SRAM path in them is an estimate.
 
 The figures in these notes come from run r08 after the ECO (flow of commit
-``6ceb0de``, ECO stage of commit ``0e4ab10``), its hand-off views and its
+``6ceb0de``, ECO stage of commit ``5649145``), its hand-off views and its
 sign-off, unless a section says otherwise. The block is not signed off. The
 sign-off of run r08 after the ECO meets setup in both modes at every corner
 (worst slack 0.010 ns at ss) and leaves the following items open:
@@ -37,7 +37,8 @@ sign-off of run r08 after the ECO meets setup in both modes at every corner
   distribution) and one capacitance pin over at ss in mode ``func``
 - port skew on ``clk`` at ss (section 3)
 - one net over the antenna ratio (717 against 400)
-- the crossing bound of mode ``shift`` on the paths from ``scan_en``
+- setup of ``scan_en`` in mode ``shift``, which misses its one-period bound
+  from the port by 39.1 ns at ss
 
 The idle power target is not met either (section 5).
 
@@ -259,9 +260,9 @@ The protocol is listed below.
   operation. It opens every clock gate and bypasses the reset synchronizers.
 - ``scan_en`` is 1 to shift and 0 to capture. In mode ``shift`` only
   ``scan_mode`` is held by the constraints. ``scan_en`` has a 20 ns input
-  budget from each domain's clock, so its paths are timed in the 50 ns cycle
-  of the clock that captures them, and its combinations across the two clocks
-  are false paths.
+  budget from each domain's clock, and its paths are bounded at 12.475 ns
+  from the port. Run r08 misses that bound (section 1), so the tester should
+  hold ``scan_en`` stable for a whole shift cycle before the capturing edge.
 - Both clocks run at 20 MHz (50 ns) for shift and capture. Scan inputs and
   outputs have 20 ns budgets in and out. Capture at the functional rate is not
   timed.
