@@ -5,14 +5,19 @@
 source $::env(FLOW_DIR)/dont_use.tcl
 
 # Signals stay on met1 to met4; met5 carries the grid alone. The lower
-# layers keep extra room for pin access, and the upper ones for the SRAM
-# buses that leave the channels. With 0.45 and 0.35 on met1 and met2,
-# detailed routing started from 30,000 violations and took about 13
-# minutes an iteration (run r05), so more is left to the router there.
+# layers keep extra room for pin access, and met4 for the SRAM buses that
+# leave the channels. With 0.45 and 0.35 on met1 and met2, detailed
+# routing started from 30,000 violations and took about 13 minutes an
+# iteration (run r05), so more is left to the router there.
+# met3 is the horizontal layer of the channel between the SRAM rows and of
+# the strip above them. With 0.20 held back on it, global routing took 27
+# clock nets 0.5 to 2.3 mm round those channels (run r13: core clock skew
+# 1.59 ns at ss). Routed again from r13's tree database with met3 left
+# whole, 2 clock nets went round, and the guides were 8% shorter.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.60
 set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.20
+set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.15
 
 # The tree's non-default rules stop the maze router on a clock net during
