@@ -8,14 +8,18 @@
 # paths for hold, so that the flow's hold repair covers them.
 unset_case_analysis [get_ports scan_en]
 
-# The enable switches only in mode shift. Timed against the functional
-# clock it would reach the clock gates a subtree's latency early, and setup
-# repair would chase it; left false for setup (runs r06 to r13), placement
-# repair strung buffers on it and the enable reached its last SE pin 31.7 ns
-# after the port, beyond the 30 ns that the shift cycle leaves after the
-# tester's 20 ns. It is bounded from the port instead, clock latency left
-# out, so that its distribution is built as a tree: the 5 ns input delay of
-# this constraint set and 7.5 ns inside the block.
+# The enable switches only in mode shift. Left false for setup (runs r06
+# to r13), placement repair strung buffers on it, and the enable reached
+# its last SE pin 31.7 ns after the port, beyond the 30 ns that the shift
+# cycle leaves after the tester's 20 ns. It is bounded from the port
+# instead, so that repair builds its distribution as a tree: 5 ns outside
+# and 7.475 ns inside the block. Once the tree is built, the functional
+# input delay counts from the registers' mean clock arrival (its reference
+# pin), and the bound grows by that arrival as the constraints are read,
+# so that it holds about the part
+# inside the block alone (trial run r14, with a bound of 12.475 ns: the
+# tree stage chased 1 ns on 3,800 SE pins).
+set_max_delay [expr {12.475 + [mean_clock_arrival clk]}] -ignore_clock_latency -from [get_ports scan_en]
+
 # The test mode input stays held: timing it would string repair buffers
 # down the reset bypass (run r04).
-set_max_delay 12.475 -ignore_clock_latency -from [get_ports scan_en]
