@@ -15,11 +15,11 @@ unset_case_analysis [get_ports scan_en]
 # instead, so that repair builds its distribution as a tree: 5 ns outside
 # and 7.475 ns inside the block. Once the tree is built, the functional
 # input delay counts from the registers' mean clock arrival (its reference
-# pin), and the bound grows by that arrival as the constraints are read,
-# so that it holds about the part
-# inside the block alone (trial run r14, with a bound of 12.475 ns: the
-# tree stage chased 1 ns on 3,800 SE pins).
-set_max_delay [expr {12.475 + [mean_clock_arrival clk]}] -ignore_clock_latency -from [get_ports scan_en]
+# pin), so the bound grows by the mean arrival at the slow corner as the
+# constraints are read, and holds about the part inside the block alone
+# (trial run r14, with a bound of 12.475 ns: the tree stage chased 1 ns on
+# 3,800 SE pins). Before the tree the mean arrival is 0.
+set_max_delay [expr {12.475 + [mean_clock_arrival clk slow]}] -ignore_clock_latency -from [get_ports scan_en]
 
 # The test mode input stays held: timing it would string repair buffers
 # down the reset bypass (run r04).
