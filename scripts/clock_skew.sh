@@ -29,10 +29,10 @@ while [ $# -gt 0 ]; do
     shift
 done
 
-# The SPEF beside the database is taken unless one is named
-if [ -z "$SPEF" ] && [ -f "${DATABASE%.odb}.spef" ]; then
-    SPEF=${DATABASE%.odb}.spef
-fi
+# Unless a SPEF is named, a routed database is extracted at each corner
+# with that corner's rules (slow: maximum RC, fast: minimum RC), as
+# sign-off defines its corners. The flow's own SPEF beside the database is
+# nominal RC, which read run r13's slow spread 0.22 ns short.
 
 for file in "$DATABASE" ${SPEF:+"$SPEF"}; do
     if [ ! -f "$file" ]; then

@@ -66,9 +66,24 @@ if {$broken} {
 # without wires while the clocks are ideal
 set_propagated_clock [all_clocks]
 
+proc routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+set rules [dict get {slow max fast min} $corner]
 if {$spef ne ""} {
     read_spef $spef
     puts "parasitics: $spef"
+} elseif {[routed]} {
+    set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules_file
+    write_spef $scratch/$corner.spef
+    read_spef $scratch/$corner.spef
+    puts "parasitics: extracted with [file tail $rules_file]"
 } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     estimate_parasitics -placement
