@@ -6,6 +6,7 @@
 # database, and its final report and GDS come from the stock ORFS steps.
 ECO_VARIANT    := $(FLOW_VARIANT)_eco
 ECO_RESULTS    := $(FLOW_WORK)/results/sky130hd/cluster_splitter/$(ECO_VARIANT)
+ECO_LOGS       := $(FLOW_WORK)/logs/sky130hd/cluster_splitter/$(ECO_VARIANT)
 ECO_ROUNDS     ?= 3
 ECO_CORES      ?= 8
 ECO_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -26,7 +27,7 @@ ECO_STAMP = $(ECO_RESULTS)/eco.stamp
 
 eco:
 	@mkdir -p $(ECO_RESULTS)
-	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_ROUNDS) cores $(ECO_CORES)"; \
+	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_ROUNDS) cores $(ECO_CORES)"; \
 	  md5sum < $(FLOW_RESULTS)/6_final.odb; } | md5sum > $(ECO_STAMP).new
 	@if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && [ -f $(ECO_RESULTS)/6_final.odb ]; then \
 	  echo "eco: $(ECO_VARIANT) is current"; rm -f $(ECO_STAMP).new; \
@@ -39,7 +40,7 @@ eco:
 # over its slew or capacitance limit and setup and hold are met at the
 # flow's corners.
 eco-rounds:
-	@mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/eco_*
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && rm -f $(ECO_RESULTS)/eco_*
 	@input=$(FLOW_RESULTS)/6_final.odb; [ -f $$input ] || input=$(FLOW_RESULTS)/6_1_fill.odb; \
 	sdc=$(FLOW_RESULTS)/6_1_fill.sdc; spef="$(ECO_SPEF)"; \
 	for round in $$(seq 0 $(ECO_ROUNDS)); do \
@@ -55,7 +56,20 @@ eco-rounds:
 	  if [ -f $(ECO_RESULTS)/eco_$$round.odb ]; then \
 	    input=$(ECO_RESULTS)/eco_$$round.odb; sdc=$(ECO_RESULTS)/eco_$$round.sdc; \
 	  fi; \
-	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && break; \
+	  trims=0; \
+	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
+	    next=$$((round + 1)); \
+	    if TRIM_DB=$$input TRIM_SPEF=$$spef.slow.spef TRIM_PLAN=$(ECO_RESULTS)/eco_$$next.trim \
+	       TRIM_REPORT=$(ECO_LOGS)/eco_$${next}_trim.rpt openroad -exit -no_init -threads 1 \
+	       $(FLOW_ROOT)/flow/clock_trim.tcl > $(ECO_LOGS)/eco_$${next}_trim.log 2>&1; then \
+	      trims=$$(grep -c '^bypass\|^insert' $(ECO_RESULTS)/eco_$$next.trim); \
+	      echo "eco round $$next: clock trim plan of $$trims changes: $$(tail -1 $(ECO_LOGS)/eco_$${next}_trim.log)"; \
+	    else \
+	      rm -f $(ECO_RESULTS)/eco_$$next.trim; \
+	      echo "eco round $$next: no clock trim plan: $$(grep 'CLOCK TRIM FAIL' $(ECO_LOGS)/eco_$${next}_trim.log)"; \
+	    fi; \
+	  fi; \
+	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && [ $$trims -eq 0 ] && break; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -120,6 +120,57 @@ set connections [dict create]
 foreach net [signal_nets $block] { dict set connections [$net getName] [net_pins $net] }
 
 log_cmd global_route -start_incremental
+
+# The clock trim plan for this round (flow/clock_trim.tcl, written by
+# eco.mk from the last round's database and slow-corner parasitics)
+proc apply_trim_plan {plan round} {
+    set block [ord::get_db_block]
+    set channel [open $plan]
+    set lines [split [read $channel] \n]
+    close $channel
+    set bypassed 0
+    set inserted 0
+    foreach line $lines {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        switch [lindex $line 0] {
+            bypass {
+                set inst [$block findInst [lindex $line 1]]
+                if {$inst eq "NULL"} { error "clock trim: no instance [lindex $line 1]" }
+                set input [$inst findITerm A]
+                set output [$inst findITerm X]
+                if {$input eq "NULL" || $output eq "NULL"} { error "clock trim: [lindex $line 1] is no buffer" }
+                set in_net [$input getNet]
+                set out_net [$output getNet]
+                foreach iterm [$out_net getITerms] {
+                    if {[$iterm getInst] eq $inst} continue
+                    $iterm disconnect
+                    $iterm connect $in_net
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $out_net
+                incr bypassed
+            }
+            insert {
+                lassign $line - pin_name count
+                set pin [get_pins $pin_name]
+                set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+                set x [ord::dbu_to_microns [lindex $location 0]]
+                set y [ord::dbu_to_microns [lindex $location 1]]
+                for {set stage 0} {$stage < $count} {incr stage} {
+                    set name clock_trim_${round}_$inserted
+                    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects $pin] \
+                        -load_pins $pin -location [list $x $y] -buffer_name $name -net_name ${name}_net
+                    incr inserted
+                }
+            }
+            default { error "clock trim: unreadable plan line '$line'" }
+        }
+    }
+    puts "ECO round $round: clock trim took out $bypassed stages and put in $inserted"
+}
+set trim_plan $::env(RESULTS_DIR)/eco_$round.trim
+if {[file exists $trim_plan]} { apply_trim_plan $trim_plan $round }
+
 repair_design_helper
 source $::env(FLOW_DIR)/eco_split.tcl
 split_long_nets $reports/eco_${round}_split.rpt sky130_fd_sc_hd__buf_8

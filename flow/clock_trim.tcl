@@ -1,0 +1,299 @@
+# ------------------------------------------------------------------
+# clock_trim.tcl : post-route trim of the core clock tree's chains
+# ------------------------------------------------------------------
+
+# The tree stage balances the branches with delay chains against wires
+# estimated from the placement; the routed wires differ, most where the
+# router takes a clock net round a channel. This script reads a routed
+# database with its extracted slow-corner parasitics and plans, for the
+# registers of clk, the fewest chain changes that bring every register's
+# late arrival into one window:
+#
+#   bypass INST          a chain stage on the way to late registers is
+#                        taken out (its loads move to its input net)
+#   insert PIN K         K clkbuf_2 stages go in front of the input PIN of
+#                        a tree cell or register whose registers are all
+#                        early
+#
+# A change applies to a whole subtree, and one is planned only where every
+# register below it lands inside the window. The ECO round applies the
+# plan ahead of its repair (flow/eco.tcl), and the next round plans again
+# from the rerouted result.
+#
+# Environment: TRIM_DB, TRIM_SPEF, TRIM_PLAN (written), TRIM_REPORT.
+
+set root   [file normalize [file join [file dirname [info script]] ..]]
+set clock  clk
+# Sign-off's limit is 0.6 ns; the window leaves room for the rerouted
+# nets of the changes and for the fast corner
+set window 0.50
+set stage_cell sky130_fd_sc_hd__clkbuf_2
+
+proc give_up {message} {
+    puts "CLOCK TRIM FAIL: $message"
+    exit 1
+}
+
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    read_liberty $root/build/platform/$macro.lib
+}
+read_db $::env(TRIM_DB)
+read_sdc $root/flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(TRIM_SPEF)
+sta::find_timing_cmd 1
+
+# ==================================================================
+# Tree
+# ==================================================================
+
+proc arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time]} {
+        give_up "no arrival at [get_full_name $pin]"
+    }
+    return $time
+}
+
+# The clock input of a tree cell
+proc tree_input {inst} {
+    foreach name {A CLK} {
+        set pin [get_pins -quiet [get_full_name $inst]/$name]
+        if {[llength $pin] == 1} { return $pin }
+    }
+    give_up "no clock input on [get_full_name $inst]"
+}
+
+# Each register pin's path of tree cells, root first. A node is named by
+# its input pin; the register pin is the last node.
+set sinks [dict create]
+set parent [dict create]
+set node_arrival [dict create]
+foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set name [get_full_name $pin]
+    dict set sinks $name [arrival $pin]
+    dict set node_arrival $name [arrival $pin]
+    set node $name
+    set current $pin
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set inst [get_cells -of_objects $driver]
+        set input [tree_input $inst]
+        set input_name [get_full_name $input]
+        if {[dict exists $parent $node]} break
+        dict set parent $node $input_name
+        if {[dict exists $node_arrival $input_name]} break
+        dict set node_arrival $input_name [arrival $input]
+        set node $input_name
+        set current $input
+    }
+}
+if {[dict size $sinks] == 0} {
+    give_up "no register clocked by $clock"
+}
+
+# Subtree ranges: earliest and latest register below each node
+set low [dict create]
+set high [dict create]
+set below [dict create]
+dict for {sink time} $sinks {
+    set node $sink
+    while {1} {
+        if {![dict exists $low $node] || $time < [dict get $low $node]} { dict set low $node $time }
+        if {![dict exists $high $node] || $time > [dict get $high $node]} { dict set high $node $time }
+        dict lappend below $node $sink
+        if {![dict exists $parent $node]} break
+        set node [dict get $parent $node]
+    }
+}
+set children [dict create]
+dict for {node up} $parent { dict lappend children $up $node }
+
+# A node behind a clock gate stops with it; stages put in anywhere else
+# run at idle too
+set gated [dict create]
+proc mark_gated {node state} {
+    dict set ::gated $node $state
+    set is_gate [string match *dlclkp* [get_property [get_cells -of_objects [get_pins $node]] ref_name]]
+    if {[dict exists $::children $node]} {
+        foreach child [dict get $::children $node] { mark_gated $child [expr {$state || $is_gate}] }
+    }
+}
+set roots {}
+foreach node [dict keys $below] {
+    if {![dict exists $parent $node]} { lappend roots $node }
+}
+set late_order [lsort -stride 2 -index 1 -real -decreasing $sinks]
+foreach node $roots { mark_gated $node 0 }
+
+# A chain stage that may be taken out: a balancing cell with one load
+proc stage_delay {node} {
+    set inst [get_cells -of_objects [get_pins $node]]
+    set name [get_name $inst]
+    if {![string match clock_balance_* $name]} { return "" }
+    set output [get_pins -of_objects $inst -filter "direction==output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    if {[llength $loads] != 1} { return "" }
+    return [expr {[arrival [lindex $loads 0]] - [dict get $::node_arrival $node]}]
+}
+
+# One inserted clkbuf_2 in front of a single pin: the median input to load
+# pin delay of the balancing clkbuf_2 stages already in the tree
+set stage_delays {}
+dict for {node time} $node_arrival {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $node]]]
+    if {[string match clock_balance_* [$inst getName]] && [[$inst getMaster] getName] eq $stage_cell} {
+        set delay [stage_delay $node]
+        if {$delay ne ""} { lappend stage_delays $delay }
+    }
+}
+if {[llength $stage_delays] < 5} {
+    set insert_delay 0.25
+    puts "clock trim: [llength $stage_delays] clkbuf_2 stages to measure, 0.25 ns taken"
+} else {
+    set insert_delay [lindex [lsort -real $stage_delays] [expr {[llength $stage_delays] / 2}]]
+}
+
+set times [dict values $sinks]
+set first [tcl::mathfunc::min {*}$times]
+set last  [tcl::mathfunc::max {*}$times]
+puts [format "clock trim: %d registers, late arrivals %.3f to %.3f ns (spread %.3f) at ss, %d tree nodes, clkbuf_2 stage %.3f ns" \
+    [dict size $sinks] $first $last [expr {$last - $first}] [dict size $parent] $insert_delay]
+
+# ==================================================================
+# Plan for one window top
+# ==================================================================
+
+# Late registers: from the latest down, the stage nearest the root on the
+# register's path whose removal leaves its whole subtree inside the window
+proc plan_late {top shift} {
+    upvar $shift moved
+    set bypass {}
+    foreach {sink time} $::late_order {
+        if {$time - [dict get $moved $sink] <= $top} continue
+        set path {}
+        set node $sink
+        while {[dict exists $::parent $node]} {
+            set node [dict get $::parent $node]
+            set path [linsert $path 0 $node]
+        }
+        foreach node $path {
+            if {$time - [dict get $moved $sink] <= $top} break
+            if {$node in $bypass} continue
+            set delay [stage_delay_cached $node]
+            if {$delay eq ""} continue
+            set ok 1
+            foreach other [dict get $::below $node] {
+                set new [expr {[dict get $::sinks $other] - [dict get $moved $other] - $delay}]
+                if {$new < $top - $::window} { set ok 0; break }
+            }
+            if {!$ok} continue
+            foreach other [dict get $::below $node] { dict set moved $other [expr {[dict get $moved $other] + $delay}] }
+            lappend bypass $node
+        }
+        if {$time - [dict get $moved $sink] > $top} { return "" }
+    }
+    return [list $bypass]
+}
+
+proc stage_delay_cached {node} {
+    if {![dict exists $::stage_cache $node]} {
+        dict set ::stage_cache $node [stage_delay $node]
+    }
+    return [dict get $::stage_cache $node]
+}
+set stage_cache [dict create]
+
+# Early registers: top-down, the highest node whose registers all fit
+# after K stages; a register itself is the last resort
+proc plan_early {node top moved inserts} {
+    upvar $inserts planned
+    set lo ""; set hi ""
+    foreach sink [dict get $::below $node] {
+        set time [expr {[dict get $::sinks $sink] - [dict get $moved $sink]}]
+        if {$lo eq "" || $time < $lo} { set lo $time }
+        if {$hi eq "" || $time > $hi} { set hi $time }
+    }
+    set bottom [expr {$top - $::window}]
+    if {$lo >= $bottom} { return 1 }
+    set count [expr {int(ceil(($bottom - $lo) / $::insert_delay))}]
+    # Stages go behind the clock gates where a gate is on the way: in front
+    # of one they would run while it is off
+    set free [expr {[dict get $::gated $node] || ![dict exists $::children $node]}]
+    if {$free && $hi + $count * $::insert_delay <= $top} {
+        lappend planned [list $node $count]
+        return 1
+    }
+    if {![dict exists $::children $node]} { return 0 }
+    foreach child [dict get $::children $node] {
+        if {![plan_early $child $top $moved planned]} { return 0 }
+    }
+    return 1
+}
+
+proc plan {top} {
+    set moved [dict create]
+    foreach sink [dict keys $::sinks] { dict set moved $sink 0.0 }
+    set late [plan_late $top moved]
+    if {$late eq ""} { return "" }
+    set inserts {}
+    foreach root_node $::roots {
+        if {![plan_early $root_node $top $moved inserts]} { return "" }
+    }
+    set cells 0
+    foreach item $inserts { incr cells [lindex $item 1] }
+    return [list [lindex $late 0] $inserts $cells]
+}
+
+# ==================================================================
+# Window top
+# ==================================================================
+
+# From the latest register down in 10 ps steps, the top whose plan adds
+# the fewest cells less those taken out
+set best ""
+for {set top $last} {$top > $last - 1.5} {set top [expr {$top - 0.01}]} {
+    set result [plan $top]
+    if {$result eq ""} continue
+    lassign $result bypass inserts cells
+    set cost [expr {$cells - [llength $bypass]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $top $bypass $inserts $cells]
+    }
+}
+if {$best eq ""} {
+    give_up "no window top between [format %.3f $last] and [format %.3f [expr {$last - 1.5}]] ns can be reached"
+}
+lassign $best cost top bypass inserts cells
+
+# ==================================================================
+# Result
+# ==================================================================
+
+set channel [open $::env(TRIM_PLAN) w]
+puts $channel "# clock_trim.tcl: plan for the ECO round, window [format %.3f [expr {$top - $window}]] to [format %.3f $top] ns at ss"
+foreach node $bypass { puts $channel "bypass [get_full_name [get_cells -of_objects [get_pins $node]]]" }
+foreach item $inserts { puts $channel "insert [lindex $item 0] [lindex $item 1]" }
+close $channel
+
+set channel [open $::env(TRIM_REPORT) w]
+puts $channel [format "registers %d, late arrivals %.3f to %.3f ns at ss (spread %.3f)" \
+    [dict size $sinks] $first $last [expr {$last - $first}]]
+puts $channel [format "window %.3f to %.3f ns: %d stages taken out, %d stages in %d places, clkbuf_2 stage %.3f ns" \
+    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts] $insert_delay]
+foreach node $bypass {
+    puts $channel [format "  bypass %-50s %.3f ns, %d registers" [get_full_name [get_cells -of_objects [get_pins $node]]] \
+        [stage_delay_cached $node] [llength [dict get $below $node]]]
+}
+foreach item $inserts {
+    lassign $item node count
+    puts $channel [format "  insert %-50s %d, registers %d at %.3f to %.3f ns%s" $node $count \
+        [llength [dict get $below $node]] [dict get $low $node] [dict get $high $node] \
+        [expr {[dict get $gated $node] ? "" : ", not gated"}]]
+}
+close $channel
+puts [format "clock trim: window %.3f to %.3f ns, %d stages out, %d in (%d places)" \
+    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts]]
