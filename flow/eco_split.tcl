@@ -7,12 +7,15 @@
 # or2 driving 536 fF, the scan_mode port net) stays over its slew or
 # capacitance limit through every round. Each such net, read from the
 # extracted parasitics, gets a buffer halfway between its driver and the
-# centroid of its loads; the next round judges the two halves.
+# centroid of its loads; the next round judges the two halves. A clock
+# net gets a clkbuf_16 instead (run r13: trunks and matcher entry trees
+# routed round the channels reached 1.75 ns), and the next round's clock
+# trim balances the latency that it adds.
 proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-proc split_long_nets {report buffer_cell} {
+proc split_long_nets {report buffer_cell {clock_cell sky130_fd_sc_hd__clkbuf_16}} {
     report_check_types -max_slew -max_capacitance -violators -scenes slow > $report
     set channel [open $report]
     set names {}
@@ -36,7 +39,9 @@ proc split_long_nets {report buffer_cell} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set split 0
     dict for {name net} $nets {
-        if {[[sta::sta_to_db_net $net] getSigType] in {CLOCK POWER GROUND}} continue
+        set type [[sta::sta_to_db_net $net] getSigType]
+        if {$type in {POWER GROUND}} continue
+        set cell [expr {$type eq "CLOCK" ? $clock_cell : $buffer_cell}]
         set boxes {}
         foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
             if {[string match *conb* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -57,9 +62,9 @@ proc split_long_nets {report buffer_cell} {
         }
         set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
         set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
-        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location [list $x $y] \
+        insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
             -buffer_name eco_split -net_name eco_split_net
-        puts [format "eco split: %s (%d loads) at %.1f %.1f um" $name [llength $loads] $x $y]
+        puts [format "eco split: %s (%d loads) at %.1f %.1f um, %s" $name [llength $loads] $x $y $cell]
         incr split
     }
     puts "eco split: $split nets"
