@@ -27,6 +27,11 @@ set clock  clk
 # Sign-off's limit is 0.6 ns; the window leaves room for the rerouted
 # nets of the changes and for the fast corner
 set window 0.50
+# The gates near the root keep their clock while the registers move, and
+# the port budgets count from the registers' mean arrival, so a plan may
+# raise the mean by this much at most (a plan on run r13 that raised it by
+# 1.04 ns cost the port gate enables about 1 ns of setup)
+set max_rise 0.20
 set stage_cell sky130_fd_sc_hd__clkbuf_2
 
 proc give_up {message} {
@@ -129,11 +134,12 @@ foreach node [dict keys $below] {
 set late_order [lsort -stride 2 -index 1 -real -decreasing $sinks]
 foreach node $roots { mark_gated $node 0 }
 
-# A chain stage that may be taken out: a balancing cell with one load
+# A chain stage that may be taken out: a balancing or trim cell with one
+# load
 proc stage_delay {node} {
     set inst [get_cells -of_objects [get_pins $node]]
     set name [get_name $inst]
-    if {![string match clock_balance_* $name]} { return "" }
+    if {![string match clock_balance_* $name] && ![string match clock_trim_* $name]} { return "" }
     set output [get_pins -of_objects $inst -filter "direction==output"]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
     if {[llength $loads] != 1} { return "" }
@@ -220,10 +226,9 @@ proc plan_early {node top moved inserts} {
     set bottom [expr {$top - $::window}]
     if {$lo >= $bottom} { return 1 }
     set count [expr {int(ceil(($bottom - $lo) / $::insert_delay))}]
-    # Stages go behind the clock gates where a gate is on the way: in front
-    # of one they would run while it is off
-    set free [expr {[dict get $::gated $node] || ![dict exists $::children $node]}]
-    if {$free && $hi + $count * $::insert_delay <= $top} {
+    # Stages go behind the clock gates only: in front of one they would run
+    # while it is off, and an ungated register may launch a gate's enable
+    if {[dict get $::gated $node] && $hi + $count * $::insert_delay <= $top} {
         lappend planned [list $node $count]
         return 1
     }
@@ -244,8 +249,16 @@ proc plan {top} {
         if {![plan_early $root_node $top $moved inserts]} { return "" }
     }
     set cells 0
-    foreach item $inserts { incr cells [lindex $item 1] }
-    return [list [lindex $late 0] $inserts $cells]
+    set rise 0.0
+    foreach item $inserts {
+        lassign $item node count
+        incr cells $count
+        set rise [expr {$rise + $count * $::insert_delay * [llength [dict get $::below $node]]}]
+    }
+    dict for {sink shift} $moved { set rise [expr {$rise - $shift}] }
+    set rise [expr {$rise / [dict size $::sinks]}]
+    if {$rise > $::max_rise} { return "" }
+    return [list [lindex $late 0] $inserts $cells $rise]
 }
 
 # ==================================================================
@@ -258,16 +271,17 @@ set best ""
 for {set top $last} {$top > $last - 1.5} {set top [expr {$top - 0.01}]} {
     set result [plan $top]
     if {$result eq ""} continue
-    lassign $result bypass inserts cells
+    lassign $result bypass inserts cells rise
     set cost [expr {$cells - [llength $bypass]}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $top $bypass $inserts $cells]
+    if {$best eq "" || $cost <= [lindex $best 0]} {
+        set best [list $cost $top $bypass $inserts $cells $rise]
     }
 }
 if {$best eq ""} {
-    give_up "no window top between [format %.3f $last] and [format %.3f [expr {$last - 1.5}]] ns can be reached"
+    give_up "no window top between [format %.3f $last] and [format %.3f [expr {$last - 1.5}]] ns can be reached\
+        within a mean rise of $max_rise ns"
 }
-lassign $best cost top bypass inserts cells
+lassign $best cost top bypass inserts cells rise
 
 # ==================================================================
 # Result
@@ -282,8 +296,8 @@ close $channel
 set channel [open $::env(TRIM_REPORT) w]
 puts $channel [format "registers %d, late arrivals %.3f to %.3f ns at ss (spread %.3f)" \
     [dict size $sinks] $first $last [expr {$last - $first}]]
-puts $channel [format "window %.3f to %.3f ns: %d stages taken out, %d stages in %d places, clkbuf_2 stage %.3f ns" \
-    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts] $insert_delay]
+puts $channel [format "window %.3f to %.3f ns: %d stages taken out, %d stages in %d places, clkbuf_2 stage %.3f ns, mean rise %.3f ns" \
+    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts] $insert_delay $rise]
 foreach node $bypass {
     puts $channel [format "  bypass %-50s %.3f ns, %d registers" [get_full_name [get_cells -of_objects [get_pins $node]]] \
         [stage_delay_cached $node] [llength [dict get $below $node]]]
@@ -295,5 +309,5 @@ foreach item $inserts {
         [expr {[dict get $gated $node] ? "" : ", not gated"}]]
 }
 close $channel
-puts [format "clock trim: window %.3f to %.3f ns, %d stages out, %d in (%d places)" \
-    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts]]
+puts [format "clock trim: window %.3f to %.3f ns, %d stages out, %d in (%d places), mean rise %.3f ns" \
+    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts] $rise]

@@ -65,11 +65,11 @@ eco-rounds:
 	      trims=$$(grep -c '^bypass\|^insert' $(ECO_RESULTS)/eco_$$next.trim); \
 	      echo "eco round $$next: clock trim plan of $$trims changes: $$(tail -1 $(ECO_LOGS)/eco_$${next}_trim.log)"; \
 	    else \
-	      rm -f $(ECO_RESULTS)/eco_$$next.trim; \
-	      echo "eco round $$next: no clock trim plan: $$(grep 'CLOCK TRIM FAIL' $(ECO_LOGS)/eco_$${next}_trim.log)"; \
+	      rm -f $(ECO_RESULTS)/eco_$$next.trim; trims=failed; \
+	      echo "eco round $$next: no clock trim plan: $$(grep 'CLOCK TRIM FAIL' $(ECO_LOGS)/eco_$${next}_trim.log || tail -3 $(ECO_LOGS)/eco_$${next}_trim.log)"; \
 	    fi; \
 	  fi; \
-	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && [ $$trims -eq 0 ] && break; \
+	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && [ "$$trims" = 0 ] && break; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -169,7 +169,13 @@ proc apply_trim_plan {plan round} {
     puts "ECO round $round: clock trim took out $bypassed stages and put in $inserted"
 }
 set trim_plan $::env(RESULTS_DIR)/eco_$round.trim
-if {[file exists $trim_plan]} { apply_trim_plan $trim_plan $round }
+if {[file exists $trim_plan]} {
+    apply_trim_plan $trim_plan $round
+    # The port budgets' reference arrival and the repairs below follow the
+    # trimmed tree
+    read_constraints
+    set before [report_round $stem eco_${round}_trimmed]
+}
 
 repair_design_helper
 source $::env(FLOW_DIR)/eco_split.tcl
