@@ -265,14 +265,15 @@ proc plan {top} {
 # Window top
 # ==================================================================
 
-# From the latest register down in 10 ps steps, the top whose plan adds
-# the fewest cells less those taken out
+# From the latest register down in 10 ps steps, the top whose plan makes
+# the fewest changes. Counting a stage taken out as a gain chose, on run
+# r14, a window below every register and 70 stages out.
 set best ""
 for {set top $last} {$top > $last - 1.5} {set top [expr {$top - 0.01}]} {
     set result [plan $top]
     if {$result eq ""} continue
     lassign $result bypass inserts cells rise
-    set cost [expr {$cells - [llength $bypass]}]
+    set cost [expr {$cells + [llength $bypass]}]
     if {$best eq "" || $cost <= [lindex $best 0]} {
         set best [list $cost $top $bypass $inserts $cells $rise]
     }

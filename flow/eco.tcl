@@ -172,7 +172,10 @@ set trim_plan $::env(RESULTS_DIR)/eco_$round.trim
 if {[file exists $trim_plan]} {
     apply_trim_plan $trim_plan $round
     # The port budgets' reference arrival and the repairs below follow the
-    # trimmed tree
+    # trimmed tree. A stage taken out leaves the estimates inconsistent,
+    # which stopped repair_design (EST-0104, run r14, round 1).
+    estimate_parasitics -placement
+    read_corner_spefs $::env(ECO_SPEF)
     read_constraints
     set before [report_round $stem eco_${round}_trimmed]
 }
