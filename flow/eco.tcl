@@ -130,7 +130,12 @@ proc apply_trim_plan {plan round} {
     close $channel
     set bypassed 0
     set inserted 0
-    foreach line $lines {
+    # Stages go in before any comes out: a removed cell leaves the
+    # estimates inconsistent, and insert_buffer then stops (EST-0104, run
+    # r14, round 2)
+    set inserts [lsearch -all -inline -glob $lines "insert *"]
+    set others [lsearch -all -inline -not -glob $lines "insert *"]
+    foreach line [concat $inserts $others] {
         if {[string match "#*" $line] || [string trim $line] eq ""} continue
         switch [lindex $line 0] {
             bypass {
