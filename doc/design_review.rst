@@ -168,21 +168,50 @@ M4     The plan did not show the idle ratio reaching 15%: the saving       minor
 M5     The shared stand-in's centroid lies inside bank 3.                  minor     Withdrawn with M1; r10's stand-ins sit beside their pins.           Placement check of the tree stage
 M6     Wording: "every branch is balanced", the subtree delay row and      minor     Reworded for r10 (register branches balanced, SRAM branches not).   Reading of the specification
        the idle list no longer matched the plan.
+T1     (Post-route clock trim, ECO.) A plan on r13_eco's last round        serious   A plan may raise the mean arrival by 0.20 ns at most, and ties go   Sign-off ``slack`` setup at ss on run r14 after the ECO, and
+       raised the mean register arrival by 1.04 ns to pull every register            to the lower window. The planner gives up on r13_eco.               the planner's mean rise in the ECO log
+       up to one late group. The root gates keep their clock, so the port
+       gate enables lose about 1 ns at ss (sd_valid to the seed-queue
+       port gate +0.029 to -1.015 ns, estimated).
+T2     The round's setup and hold repair was decided by the figures read   serious   The constraints are read again after the plan is applied, and the   The ECO log's figures after each trim; sign-off hold at ff in
+       before the plan was applied, so a round that only trims would                 round's figures taken then decide the repair.                       both modes
+       repair nothing (estimated: 50 hold misses at ff, 30 of them scan
+       shift paths).
+T3     No stage can come out on the way to r13's latest registers, so the  serious   Bounded by T1's limit. The late groups are fixed at their nets by   Core skew script on run r14 after the ECO
+       window stays at their arrival and 4,218 of 4,282 registers would              the routing change (met3 whole) and the clock net split.
+       be raised about 1.1 ns.
+T4     Trim stages and clock net splits could never come out again, so     serious   Trim stages can come out like balancing stages. A split in the      Per-round trim reports of run r14's ECO; core skew script
+       rounds can only add latency, and a split in the last round is                 last round stays unbalanced and is judged by the skew script.
+       never balanced.
+T5     A planner that failed read as nothing to trim, so the rounds could  minor     A failed planner keeps the rounds going and is printed in the ECO   ECO log
+       stop as if converged.                                                         log.
+T6     The bypass of a stage has not run inside a round with incremental   minor     Rounds 1 and 2 of run r14 took seven stages out with the router     Sign-off ``lvs`` and ``drc`` of r14's final database, which
+       global routing open.                                                          open. No round was checked on its own.                              carries those rounds
+T7     Seven ungated registers would get stages of their own, which run    minor     No stage goes in front of an ungated register.                      Planner report; idle power script
+       at idle and delay the core reset release and a gate enable.
+T8     The specification did not describe the trim, and a commit message   minor     Step 6 of section 5.1, and the run record of r14 names each         Reading of the specification
+       gave a stage count without its database.                                      database.
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
-The covering runs stand as follows after run r13, its ECO and its
+The covering runs stand as follows after run r14, its ECO and its
 sign-off. C1 is closed: the floorplan check fails r06 and passes r07 to
-r13, and the die goal passes. C3 is closed: the unit gate enables meet
-setup after the ECO with no RTL change (the worst, 0.030 ns at ss in r13,
-is a port gate's enable). C4 is open with 88 slew pins at ss (73 antenna
-diodes, the rest clock nets) and none over capacitance; the ECO's typical
-corner and net split closed the hold miss at tt, the capacitance pins and
-the antenna net of r08. C5 is open: ``scan_en`` misses its one-period bound
-from the port by 39.24 ns at ss, since the bound counts the 20 ns input
-budget and the flow, which does not time ``scan_en``, chained buffers on
-it. In C2 the clock slew limit, the port skew (0.474 ns) and the idle ratio
-(13.7%) are met, and the core skew (1.589 ns at ss) fails: after routing,
-some clock nets run 2.5 to 3.1 mm round the congested logic. K1 is answered
-by those measurements and open; K3 is closed by the idle ratio of r13.
-C6 was tried and failed to converge, so the default rule stays. M2 is open.
-The records of runs r07, r08 and r10 to r13 give the figures.
+r14, and the die goal passes. C3 is closed: the unit gate enables meet
+setup after the ECO with no RTL change (in r14 the tightest gate enable is
+``pc_ready`` to the register block's events gate, +0.125 ns at ss). C4 is
+open with 11 slew pins at ss, none at tt and none over capacitance: one
+reset-derived net whose loads sit in two groups 1 mm apart, and SRAM data
+inputs at the end of long nets with many antenna diodes. C5 is open:
+``scan_en`` misses its one-period bound from the port by 18.36 ns at ss,
+since the bound counts the 20 ns input budget and the tree's latency
+through the input delay's reference pin; the flow now times the enable, so
+it reaches its last SE pin 6.07 ns after the port (31.7 ns in r13). C2 is
+closed: the clock slew limit, the port skew (0.165 ns), the idle ratio
+(12.9%) and the core skew (0.476 ns at ss, 0.173 ns at ff) are met, after
+global routing kept all of met3 and the ECO trimmed the chains. K1 is
+closed by those measurements; K3 is closed by the idle ratio. C6 was tried
+and failed to converge, so the default rule stays. M2 is open. Of the trim
+findings, T1 to T5, T7 and T8 are closed by the changes in the table and
+run r14; T6 is covered by the lvs and drc of r14's final database, which
+carries the seven stages that its first two ECO rounds took out, but no
+round was checked on its own. The records of runs r07, r08, r10 to r13 and
+r14 give the figures.

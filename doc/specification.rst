@@ -166,7 +166,7 @@ registers and the register port toggle, which is what the idle power target of
 --------------
 
 Every register and every SRAM clock pin of ``clk`` passes the same cells
-between the port and its subtree. The tree is built in five steps.
+between the port and its subtree. The tree is built in six steps.
 
 1. Every gate is sized to ``sdlclkp_4``. Where a sink has fewer gates above
    it than the deepest (two on ``clk``, one on ``reg_clk``), a ``clkbuf_4``
@@ -199,6 +199,17 @@ between the port and its subtree. The tree is built in five steps.
    The SRAM clock pins get no chain and do not set the registers' target.
    Before the chains, a leaf whose clock slew exceeds 0.20 ns at ss is split
    into groups of at most five registers behind a ``clkbuf_8`` each.
+6. After routing, each ECO round trims the tree against its extracted wires
+   at ss (``flow/clock_trim.tcl``). It takes a 0.5 ns window of register
+   arrival and plans the fewest changes that bring every register of
+   ``clk`` into it: a balancing or trim stage comes out where all registers
+   behind it are late, and ``clkbuf_2`` stages go in ahead of a subtree
+   whose registers are all early, always behind a gate. The gates near the
+   root keep their clock while the registers move, and the port budgets
+   count from the registers' mean arrival, so a plan may raise that mean
+   by 0.20 ns at most, and none is made otherwise. A clock net still over
+   the slew limit gets a ``clkbuf_16`` halfway along it, and the next
+   round's trim balances it.
 
 With no traffic every unit gate is closed, so only the port buffer, the net
 to the root point, the root stand-in and its trunks to the SRAM clock pins,
@@ -210,7 +221,8 @@ the idle ratio was 17.8%. The SRAM pins now take the latency of their trunk,
 hub and stand-in alone, about 0.6 to 1.7 ns ahead of the registers after
 the tree stage of run r13 (3.2 to 4.3 ns at ss, placement parasitics),
 which moves that much setup slack from the macros' inputs to their read
-data. Run r13 after the ECO measured an idle ratio of 13.7%.
+data. Run r14 after the ECO measured an idle ratio of 12.9%, with the SRAM
+pins 1.10 ns ahead of the registers' mean at ss.
 
 The insertion-delay target follows from the stage delays at ss and the
 floorplan's distances, as in the table below. The clock pins sit at the
@@ -330,7 +342,11 @@ pixel buffer 94.1 um, each with a soft placement blockage. Every macro keeps a
 10 um halo, which is also a hard placement blockage, because global
 placement does not read instance halos. Each macro's top edge
 lies 0.8 um above a multiple of 6.9 um, which routed on this kit where other
-offsets overflowed. Signals use met1 to met4. The power grid is met1
+offsets overflowed. Signals use met1 to met4, clock nets met3 and met4. Global routing holds
+back part of met1, met2 and met4 for pin access and the SRAM buses, but
+none of met3: the channel between the SRAM rows and the strip above them
+run horizontally, and with 20% of met3 held back, 27 clock nets went 0.5
+to 2.3 mm round them (run r14 record). The power grid is met1
 followpins, met4 vertical straps and met5 horizontal straps, which cross the
 macros and join their met4 supply rings. Static IR drop is at most 3% per
 rail, counting 5 mW for each macro. Clock and reset pins sit at the south

@@ -8,10 +8,11 @@ Run table
 ==============
 
 Each row is one run that decided something, with its record beside this
-file (r10 to r13 in ``r10_sram_clock.rst``). Slack is at the slow corner in mode ``func`` and hold at the fast
+file (r10 to r13 in ``r10_sram_clock.rst``, r14 in ``r14_route_layers.rst``). Slack is at the slow corner in mode ``func`` and hold at the fast
 corner, from the flow's report of the last stage reached, except for runs
-r06, r07, r08, r10 and r13, whose figures are sign-off's (r08, r10 and
-r13 after their ECO, hold at the worst corner: tt for r08 and r13). Cells are those of synthesis. A dash marks
+r06, r07, r08, r10, r13 and r14, whose figures are sign-off's (r08, r10,
+r13 and r14 after their ECO, hold at the worst corner: tt for r08 and r13,
+ff for r14). Cells are those of synthesis. A dash marks
 a figure that the stage does not give.
 
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
@@ -30,4 +31,5 @@ r10    ``731e3f9``   GDS, ECO, sign-off   +0.03     0.00        +0.047    0     
 r11    ``731e3f9``   GDS                  --        --          --        0         0      --              44,691
 r12    uncommitted   clock tree           --        --          --        --        --     --              44,691
 r13    ``81ab291``   GDS, ECO, sign-off   +0.03     0.00        +0.027    0         0      --              44,691
+r14    ``8b90a7a``   GDS, ECO, sign-off   +0.03     0.00        +0.047    0         0      --              44,691
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
