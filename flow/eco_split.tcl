@@ -15,25 +15,6 @@ proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# Halves along the longer side until a group of loads spans at most 400 um
-# (width plus height)
-proc load_groups {loads} {
-    set boxes [lmap load $loads {box_centre [[sta::sta_to_db_pin $load] getBBox]}]
-    set xs [lmap box $boxes {lindex $box 0}]
-    set ys [lmap box $boxes {lindex $box 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] < 2 || $width + $height <= 400 * [[ord::get_db_block] getDbUnitsPerMicron]} {
-        return [list $loads]
-    }
-    set index [expr {$width >= $height ? 0 : 1}]
-    set order [lsort -real -index 0 [lmap load $loads box $boxes {list [lindex $box $index] $load}]]
-    set half [expr {[llength $order] / 2}]
-    set first [lmap entry [lrange $order 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set second [lmap entry [lrange $order $half end] {lindex $entry 1}]
-    return [concat [load_groups $first] [load_groups $second]]
-}
-
 proc split_long_nets {report buffer_cell {clock_cell sky130_fd_sc_hd__clkbuf_16}} {
     report_check_types -max_slew -max_capacitance -violators -scenes slow > $report
     set channel [open $report]
@@ -71,31 +52,6 @@ proc split_long_nets {report buffer_cell {clock_cell sky130_fd_sc_hd__clkbuf_16}
         }
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         if {[llength $boxes] != 1 || [llength $loads] == 0} continue
-
-        # Loads far apart get a buffer each at their group's centre (run
-        # r14: a reset-derived net with its loads 1 mm apart kept 1.2 ns
-        # behind one buffer halfway)
-        set groups [load_groups $loads]
-        if {[llength $groups] > 1} {
-            foreach group $groups {
-                set sum_x 0.0
-                set sum_y 0.0
-                foreach load $group {
-                    lassign [box_centre [[sta::sta_to_db_pin $load] getBBox]] x y
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                }
-                set x [expr {$sum_x / [llength $group] / $dbu}]
-                set y [expr {$sum_y / [llength $group] / $dbu}]
-                insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
-                    -buffer_name eco_split -net_name eco_split_net
-                puts [format "eco split: %s (%d of %d loads) at %.1f %.1f um, %s" $name [llength $group] \
-                    [llength $loads] $x $y $cell]
-            }
-            incr split
-            continue
-        }
-
         lassign [box_centre [lindex $boxes 0]] driver_x driver_y
         set sum_x 0.0
         set sum_y 0.0
