@@ -253,3 +253,26 @@ Run r14 after the ECO is the hand-off database. Views (``make views``,
 view check passes) and power reports were built on it. Not run: an LVS of
 ECO round 1 on its own (review finding T6); the final database, which
 carries the seven stages that rounds 1 and 2 took out, passes lvs and drc.
+
+Trial r15: split by load groups
+===============================
+
+Run r15 was r14's routed database copied under a new name, with an ECO
+split that gives each group of loads more than 400 um from the others a
+buffer of its own at the group's centre (commit ``524029c``). Round 1 took
+the same 6 stages out and ended with 11 slew pins at ss, but worse ones:
+the ``scan_mode`` port net, which the halfway split had served, now drove
+two buffers 1 mm apart from the port's ``buf_2`` and reached 2.42 ns, and
+two of the new buffers 2.43 and 2.56 ns at their inputs. The trial was
+stopped in round 2 and the change reverted (commit ``42437c7``). A split
+that keeps the halfway buffer and groups the loads behind it is the next
+try.
+
+A ``make eco FLOW_VARIANT=r14`` issued before that revert had taken effect
+found the ECO scripts changed and ran ``r14_eco``'s rounds again, and was
+stopped in round 2. It replaced the round databases, SPEF files and logs of
+rounds 0 to 2. The final database, GDS, netlists and SPEF of ``r14_eco``,
+the views, the power reports and the sign-off output had been written
+before and were not touched (``6_final.odb`` is unchanged, and equal to
+``6_1_fill.odb``). The ECO stamp was written again for the committed
+scripts.
