@@ -91,8 +91,9 @@ Open (rows in `signoff/pending`, details in `runs/r14_route_layers.rst`):
   two groups 1 mm apart behind one split buffer (1.205 ns, with its four
   antenna diodes), and SRAM data inputs at the end of long nets with many
   antenna diodes (worst 1.14 ns). The ECO's split puts one buffer on each
-  such net, halfway to its loads; splitting the loads by place is the next
-  step.
+  such net, halfway to its loads. A buffer for each group of loads instead
+  (trial r15) left the `scan_mode` port net at 2.42 ns and was reverted;
+  grouping the loads behind the halfway buffer is the next step.
 - `scan_en` in mode `shift` misses its 12.475 ns bound by 18.36 ns at ss.
   The bound counts the port's 20 ns input budget and, through the input
   delay's reference pin, the tree's 5 ns latency. The locked bound
