@@ -208,8 +208,9 @@ between the port and its subtree. The tree is built in six steps.
    root keep their clock while the registers move, and the port budgets
    count from the registers' mean arrival, so a plan may raise that mean
    by 0.20 ns at most, and none is made otherwise. A clock net still over
-   the slew limit gets a ``clkbuf_16`` halfway along it, and the next
-   round's trim balances it.
+   the slew limit gets ``clkbuf_16`` cells along the way that its route
+   takes round the macros (``flow/eco_split.tcl``), and the next round's
+   trim balances them.
 
 With no traffic every unit gate is closed, so only the port buffer, the net
 to the root point, the root stand-in and its trunks to the SRAM clock pins,

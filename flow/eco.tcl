@@ -185,8 +185,17 @@ if {[file exists $trim_plan]} {
     set before [report_round $stem eco_${round}_trimmed]
 }
 
-repair_design_helper
+# From the second round on, a net that the extraction still finds over its
+# limits has had a repair_design pass whose estimate misjudged it (run r14:
+# a bank's data input, rebuffered beside its driver in each round, stayed
+# at 1.14 ns), so it is split along its route before repair_design. The
+# nets that repair_design leaves over its limits by its own estimate are
+# split after it, in every round.
 source $::env(FLOW_DIR)/eco_split.tcl
+if {$round >= 2} {
+    split_long_nets $reports/eco_${round}_measured_split.rpt sky130_fd_sc_hd__buf_8
+}
+repair_design_helper
 split_long_nets $reports/eco_${round}_split.rpt sky130_fd_sc_hd__buf_8
 
 # Rebuffering reads the trees of the global routes, and a net that the

@@ -127,11 +127,21 @@ proc arrival {vertex edge side} {
 }
 
 set arrivals {}
-set macro_pins 0
+set macro_arrivals {}
 foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} {
-        incr macro_pins
+        # Macro clock pins are shown apart and not judged (review M2)
+        set vertex [lindex [$pin vertices] 0]
+        # The clock's rising edge, as at the registers: a falling edge's
+        # arrival would carry half a period
+        set times {}
+        foreach side {min max} {
+            set time [arrival $vertex rise $side]
+            if {$time eq ""} { give_up "no propagated $clock arrival at macro pin [get_full_name $pin]" }
+            lappend times [expr {$time * 1e9}]
+        }
+        dict set macro_arrivals [get_full_name $pin] $times
         continue
     }
     set vertex [lindex [$pin vertices] 0]
@@ -157,7 +167,7 @@ if {[dict size $arrivals] == 0} {
 
 puts ""
 puts [format "corner %s, %d register clock pins on %s (%d macro clock pins left out)" \
-    $corner [dict size $arrivals] $clock $macro_pins]
+    $corner [dict size $arrivals] $clock [dict size $macro_arrivals]]
 puts ""
 puts [format "%-6s %-9s %-9s %-9s  %s" side earliest latest spread "latest pin / earliest pin"]
 
@@ -169,6 +179,23 @@ foreach {side index} {early 0 late 1} {
     set side_spread [expr {$last - $first}]
     set spread [expr {max($spread, $side_spread)}]
     puts [format "%-6s %-9.3f %-9.3f %-9.3f  %s / %s" $side $first $last $side_spread $last_pin $first_pin]
+}
+
+# The macro clock pins apart, for information: whether the core skew
+# target counts them is not settled (review M2), and the flow clocks the
+# SRAMs ahead of the registers on purpose
+if {[dict size $macro_arrivals] > 0} {
+    set early_all [lmap {pin times} $arrivals {lindex $times 0}]
+    set late_all [lmap {pin times} $arrivals {lindex $times 1}]
+    set macro_early [lmap {pin times} $macro_arrivals {lindex $times 0}]
+    set macro_late [lmap {pin times} $macro_arrivals {lindex $times 1}]
+    puts ""
+    puts [format "macro clock pins, not judged: early %.3f to %.3f, late %.3f to %.3f ns;\
+        spread over registers and macro pins %.3f ns" \
+        [tcl::mathfunc::min {*}$macro_early] [tcl::mathfunc::max {*}$macro_early] \
+        [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late] \
+        [expr {max([tcl::mathfunc::max {*}$late_all {*}$macro_late] - [tcl::mathfunc::min {*}$late_all {*}$macro_late], \
+                   [tcl::mathfunc::max {*}$early_all {*}$macro_early] - [tcl::mathfunc::min {*}$early_all {*}$macro_early])}]]
 }
 
 puts ""
