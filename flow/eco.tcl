@@ -232,14 +232,14 @@ check_placement -verbose
 puts "ECO round $round: $changed cells new or resized"
 
 # Wires of every net whose pins changed or moved are rerouted
-set rerouted 0
+set ::eco_rerouted {}
 foreach net [signal_nets $block] {
     set name [$net getName]
     if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} continue
-    incr rerouted
+    lappend ::eco_rerouted $name
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "ECO round $round: $rerouted nets changed"
+puts "ECO round $round: [llength $::eco_rerouted] nets changed"
 log_cmd global_route -end_incremental
 
 # ==================================================================
@@ -247,29 +247,52 @@ log_cmd global_route -end_incremental
 # ==================================================================
 
 # The router can stop with DRT-1231 on pins of nets that were not
-# touched. Their wires are removed and the route is run once more.
+# touched. A stopped route leaves its unfinished wires in the database,
+# and a second route keeps them as they are (run r16, round 2: the same
+# 232 shorts from the stop to the last iteration), so the wires of the
+# round's changed nets are removed again, with those of every net at the
+# pins without access, and the route is run once more.
 proc route {arguments} {
     utl::teeStringBegin
     set failed [catch { log_cmd detailed_route {*}$arguments } message]
     set output [utl::teeStringEnd]
     if {!$failed} return
 
+    set block [ord::get_db_block]
     set pins {}
     foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $output] { lappend pins $pin }
-    set nets 0
+    if {[llength $pins] == 0} { error $message }
+    set nets [dict create]
     foreach pin [lsort -unique $pins] {
-        set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
+        set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
         if {$inst eq "NULL"} { error $message }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr nets
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
         }
     }
-    if {$nets == 0} { error $message }
-    puts "ECO: wires of $nets nets at pins without access removed, routing again"
+    set access [dict size $nets]
+    foreach name $::eco_rerouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set nets $name $net }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO: wires of $access nets at pins without access and of [expr {[dict size $nets] - $access}]\
+        more changed nets removed, routing again"
     log_cmd detailed_route {*}$arguments
+}
+
+# A route that leaves violations gives a database that sign-off's drc
+# would fail, so the round stops
+proc route_violations {report} {
+    if {![file exists $report]} { error "ECO: no router violation report $report" }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
 }
 
 set route_arguments [list -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -279,6 +302,10 @@ route $route_arguments
 for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
     repair_antennas
     route $route_arguments
+}
+set violations [route_violations $reports/eco_${round}_drc.rpt]
+if {$violations > 0} {
+    error "ECO round $round: $violations routing violations remain ($reports/eco_${round}_drc.rpt)"
 }
 check_antennas -report_file $reports/eco_${round}_antennas.log
 
