@@ -38,7 +38,8 @@ eco:
 # Round 0 measures V's routed database. Each later round starts from the
 # last one's database and parasitics, and the rounds stop once no pin is
 # over its slew or capacitance limit and setup and hold are met at the
-# flow's corners.
+# flow's corners, or at a round that the router leaves with violations,
+# whose database is not used.
 eco-rounds:
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && rm -f $(ECO_RESULTS)/eco_*
 	@input=$(FLOW_RESULTS)/6_final.odb; [ -f $$input ] || input=$(FLOW_RESULTS)/6_1_fill.odb; \
@@ -47,6 +48,11 @@ eco-rounds:
 	  start=$$(date +%s); \
 	  ECO_INPUT=$$input ECO_ROUND=$$round ECO_SPEF=$$spef \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round || exit 1; \
+	  if grep -q '^unrouted' $(ECO_RESULTS)/eco_$$round.result; then \
+	    echo "eco round $$round: $$(cut -d' ' -f2 $(ECO_RESULTS)/eco_$$round.result) routing violations left," \
+	      "no database written; the rounds end on the database before it"; \
+	    break; \
+	  fi; \
 	  read slew capacitance setup hold < $(ECO_RESULTS)/eco_$$round.result || exit 1; \
 	  case "$$slew.$$capacitance" in *[!0-9.]* | .* | *.) echo "eco round $$round: unreadable result"; exit 1;; esac; \
 	  case "$$setup:$$hold" in :* | *: | *[!0-9.:-]*) echo "eco round $$round: unreadable result"; exit 1;; *-*) met=no;; *) met=yes;; esac; \

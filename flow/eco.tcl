@@ -185,18 +185,23 @@ if {[file exists $trim_plan]} {
     set before [report_round $stem eco_${round}_trimmed]
 }
 
-# From the second round on, a net that the extraction still finds over its
-# limits has had a repair_design pass whose estimate misjudged it (run r14:
-# a bank's data input, rebuffered beside its driver in each round, stayed
-# at 1.14 ns), so it is split along its route before repair_design. The
-# nets that repair_design leaves over its limits by its own estimate are
-# split after it, in every round.
+# Round 1 repairs slew and capacitance with repair_design, and splits the
+# nets that it leaves over its limits by its own estimate. From the second
+# round on, the extraction decides: a net that it still finds over its
+# limits had a repair_design pass whose estimate misjudged it (run r14: a
+# bank's data input, rebuffered beside its driver in each round, stayed at
+# 1.14 ns), so it is split along its route, and repair_design does not run
+# again. In run r16's second round it found 49 violations by its estimate
+# where the extraction found 3, and put a buf_12 in the column channel
+# between the lower banks to drive a net 640 um up the channel; the router
+# then left 232 shorts there.
 source $::env(FLOW_DIR)/eco_split.tcl
-if {$round >= 2} {
+if {$round == 1} {
+    repair_design_helper
+    split_long_nets $reports/eco_${round}_split.rpt sky130_fd_sc_hd__buf_8
+} else {
     split_long_nets $reports/eco_${round}_measured_split.rpt sky130_fd_sc_hd__buf_8
 }
-repair_design_helper
-split_long_nets $reports/eco_${round}_split.rpt sky130_fd_sc_hd__buf_8
 
 # Rebuffering reads the trees of the global routes, and a net that the
 # router or a diode changed in an earlier round has a route to only some of
@@ -303,9 +308,15 @@ for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
     repair_antennas
     route $route_arguments
 }
+# A round that the router leaves with violations writes no database, and
+# its result says so: the rounds end on the last round's database
 set violations [route_violations $reports/eco_${round}_drc.rpt]
 if {$violations > 0} {
-    error "ECO round $round: $violations routing violations remain ($reports/eco_${round}_drc.rpt)"
+    puts "ECO round $round: $violations routing violations remain ($reports/eco_${round}_drc.rpt)"
+    set channel [open $stem.result w]
+    puts $channel "unrouted $violations"
+    close $channel
+    exit
 }
 check_antennas -report_file $reports/eco_${round}_antennas.log
 

@@ -16,7 +16,12 @@
 # - a net with one group gets buffers evenly along that path, at most
 #   500 um apart and at least one halfway; a net with several groups gets
 #   a buffer at each group's centre, and buffers at most 500 um apart on
-#   the path to it.
+#   the path to it;
+# - no buffer goes into the narrow channels between the macro columns
+#   (soft blockages under 80 um wide in flow/macros.tcl, 40 um between the
+#   halos), which their vertical pin wires fill: a buffer's place moves
+#   along the path to the nearest cell outside them. The channel between
+#   the bank rows, 94 um high, takes buffers as before.
 #
 # Run r14 showed why the path counts. Halfway on the straight line, the
 # split buffer of a net from the middle band to a lower bank's data input
@@ -32,6 +37,7 @@ namespace eval eco_split {
     variable step 10.0
     variable group_distance 400.0
     variable buffer_spacing 500.0
+    variable narrow 80.0
 }
 
 # Grid cells whose centres lie in a macro or a hard blockage (the macros'
@@ -51,24 +57,37 @@ proc eco_split::build_grid {} {
     set y0 [expr {[$core yMin] / $dbu}]
     set nx [expr {int(ceil(([$core xMax] - [$core xMin]) / $dbu / $step))}]
     set ny [expr {int(ceil(([$core yMax] - [$core yMin]) / $dbu / $step))}]
+    variable channel
+    variable narrow
+    array unset channel
     set boxes {}
+    set channels {}
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
-        lappend boxes [$blockage getBBox]
+        set box [$blockage getBBox]
+        if {[$blockage isSoft]} {
+            if {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) < $narrow * $dbu} {
+                lappend channels $box
+            }
+        } else {
+            lappend boxes [$blockage getBBox]
+        }
     }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
     }
-    foreach box $boxes {
-        set i1 [expr {max(0, int(ceil(([$box xMin] / $dbu - $x0) / $step - 0.5)))}]
-        set i2 [expr {min($nx - 1, int(floor(([$box xMax] / $dbu - $x0) / $step - 0.5)))}]
-        set j1 [expr {max(0, int(ceil(([$box yMin] / $dbu - $y0) / $step - 0.5)))}]
-        set j2 [expr {min($ny - 1, int(floor(([$box yMax] / $dbu - $y0) / $step - 0.5)))}]
-        for {set i $i1} {$i <= $i2} {incr i} {
-            for {set j $j1} {$j <= $j2} {incr j} { set blocked($i,$j) 1 }
+    foreach {name list} [list blocked $boxes channel $channels] {
+        foreach box $list {
+            set i1 [expr {max(0, int(ceil(([$box xMin] / $dbu - $x0) / $step - 0.5)))}]
+            set i2 [expr {min($nx - 1, int(floor(([$box xMax] / $dbu - $x0) / $step - 0.5)))}]
+            set j1 [expr {max(0, int(ceil(([$box yMin] / $dbu - $y0) / $step - 0.5)))}]
+            set j2 [expr {min($ny - 1, int(floor(([$box yMax] / $dbu - $y0) / $step - 0.5)))}]
+            for {set i $i1} {$i <= $i2} {incr i} {
+                for {set j $j1} {$j <= $j2} {incr j} { set ${name}($i,$j) 1 }
+            }
         }
     }
-    puts "eco split: grid of $nx x $ny cells of $step um, [array size blocked] blocked"
+    puts "eco split: grid of $nx x $ny cells of $step um, [array size blocked] blocked,\
+        [array size channel] in channels"
 }
 
 proc eco_split::cell_of {x y} {
@@ -90,16 +109,18 @@ proc eco_split::centre_of {cell} {
     list [expr {$x0 + ($i + 0.5) * $step}] [expr {$y0 + ($j + 0.5) * $step}]
 }
 
-# The free cell nearest to a cell (the cell itself when free)
-proc eco_split::free_cell {cell} {
+# The free cell nearest to a cell (the cell itself when free), if asked
+# outside the channels too
+proc eco_split::free_cell {cell {outside_channels 0}} {
     variable nx
     variable ny
     variable blocked
+    variable channel
     set seen($cell) 1
     set queue [list $cell]
     for {set head 0} {$head < [llength $queue]} {incr head} {
         set here [lindex $queue $head]
-        if {![info exists blocked($here)]} { return $here }
+        if {![info exists blocked($here)] && !($outside_channels && [info exists channel($here)])} { return $here }
         lassign [split $here ,] i j
         foreach {di dj} {1 0 -1 0 0 1 0 -1} {
             set a [expr {$i + $di}]
@@ -188,6 +209,22 @@ proc eco_split::insert {cell pins location} {
     return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
 }
 
+# The path index nearest to the given one whose cell lies outside the
+# narrow channels between the macro columns (run r16, round
+# 2: a buffer in the column channel between the lower banks left 232 shorts
+# there); the driver's own cell is not used. Empty if there is none.
+proc eco_split::outside_channel {path index} {
+    variable channel
+    set last [expr {[llength $path] - 1}]
+    for {set distance 0} {$distance <= $last} {incr distance} {
+        foreach candidate [list [expr {$index - $distance}] [expr {$index + $distance}]] {
+            if {$candidate < 1 || $candidate > $last} continue
+            if {![info exists channel([lindex $path $candidate])]} { return $candidate }
+        }
+    }
+    return ""
+}
+
 # Buffers for one group of loads: the group's own buffer at its centre if
 # asked, then buffers along the path from the driver, nearest the loads
 # first. Returns the number of buffers.
@@ -208,10 +245,16 @@ proc eco_split::buffer_group {cell group parents_name own_buffer} {
     set length [expr {$last * $step}]
     set fewest [expr {$own_buffer ? 1 : 2}]
     set segments [expr {max($fewest, int(ceil($length / $buffer_spacing)))}]
+    set indices {}
+    for {set k 1} {$k < $segments} {incr k} {
+        set index [outside_channel $path [expr {int(round($last * $k / double($segments)))}]]
+        if {$index ne ""} { lappend indices $index }
+    }
     set points {}
-    if {$own_buffer} { lappend points [centre_of $target] }
-    for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
-        lappend points [centre_of [lindex $path [expr {int(round($last * $k / double($segments)))}]]]
+    if {$own_buffer} { lappend points [centre_of [free_cell $target 1]] }
+    foreach index [lsort -integer -decreasing -unique $indices] {
+        if {$own_buffer && $index == $last} continue
+        lappend points [centre_of [lindex $path $index]]
     }
     foreach point $points {
         set pins [list [insert $cell $pins $point]]
