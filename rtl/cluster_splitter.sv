@@ -36,6 +36,7 @@ module cluster_splitter #(
 
     // test
     input  logic        scan_en,
+    input  logic        scan_en_reg,
     input  logic        scan_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]  scan_in,
@@ -50,6 +51,7 @@ module cluster_splitter #(
     logic core_rst_n;
     logic port_rst_n;
     logic test_enable;
+    logic register_test_enable;
 
     reset_sync u_core_reset (
         .clk       (clk),
@@ -65,7 +67,10 @@ module cluster_splitter #(
         .rst_out_n (port_rst_n)
     );
 
-    assign test_enable = scan_en | scan_mode;
+    // Each clock domain has its own shift enable: scan_en for the clk
+    // registers and gates, scan_en_reg for the reg_clk ones
+    assign test_enable          = scan_en | scan_mode;
+    assign register_test_enable = scan_en_reg | scan_mode;
 
     // Chains are stitched after placement
     assign scan_out = 8'd0;
@@ -335,6 +340,7 @@ module cluster_splitter #(
         .clk                         (clk),
         .rst_n                       (core_rst_n),
         .test_enable                 (test_enable),
+        .register_test_enable        (register_test_enable),
         .reg_clk                     (reg_clk),
         .reg_rst_n                   (port_rst_n),
         .rg_req                      (rg_req),

@@ -48,6 +48,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank0 (
         .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data[0]),
@@ -58,6 +59,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank1 (
         .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data[1]),
@@ -68,6 +70,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank2 (
         .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data[2]),
@@ -78,6 +81,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank3 (
         .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data[3]),

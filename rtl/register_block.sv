@@ -8,6 +8,7 @@ module register_block #(
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     test_enable,
+    input  logic                     register_test_enable,
     input  logic                     reg_clk,
     input  logic                     reg_rst_n,
 
@@ -99,14 +100,14 @@ module register_block #(
     clock_gate u_gate_request (
         .clk_in      (reg_clk),
         .enable      (request_start),
-        .test_enable (test_enable),
+        .test_enable (register_test_enable),
         .clk_out     (clk_request)
     );
 
     clock_gate u_gate_read_data (
         .clk_in      (reg_clk),
         .enable      (read_capture),
-        .test_enable (test_enable),
+        .test_enable (register_test_enable),
         .clk_out     (clk_read)
     );
 

@@ -116,6 +116,7 @@ module seed_queue (
 
     sram_512x32 u_sram_low (
         .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (input_valid),
         .write_address (write_pointer[8:0]),
         .write_data    (low_word),
@@ -126,6 +127,7 @@ module seed_queue (
 
     sram_512x32 u_sram_high (
         .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (input_valid),
         .write_address (write_pointer[8:0]),
         .write_data    (input_data[63:32]),
