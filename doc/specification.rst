@@ -125,6 +125,29 @@ Header store             ``sky130_sram_1kbyte_1rw1r_32x256_8``     ingest write 
 Seed queue low and high  ``sky130_sram_2kbyte_1rw1r_32x512_8``     seed write     matcher
 =======================  ========================================  =============  ===========
 
+Each port's clock passes a clock gate inside the memory wrapper. The gate
+is open in each cycle in which the port is selected (``write_enable`` for
+port 0, ``read_enable`` for port 1) and in the one cycle after, which a
+register in the wrapper keeps (the select of the last edge that the gate
+passed). The select also stays on the macro's ``csb`` pin, so the extra
+edge is an unselected one. It is needed because the macro latches its
+select on each rising edge and keeps the selected row's wordline and sense
+enable on while its clock is low, with precharge off: an access ends only
+at the next rising edge. A port stopped right after an access would keep
+its row open, and a write on the other port into that row would meet the
+open port's bitlines. After the extra edge the port's clock stops until its
+next access.
+
+In the macro's simulation model, the read data goes unknown after every
+rising edge (after 1 ns), and its Liberty view gives only falling-edge arcs
+from the clock to the read data, so nothing times how long the read data
+holds after the next rising edge. Every read-data register (the pixel
+rows, the header register and the three look-ahead places of the seed
+queue) therefore loads in the cycle after its read and at no other time,
+at the edge that ends the read, and the bench asserts it. The SRAM clock
+pins count in the core skew, so a read pin is at most 0.6 ns ahead of its
+read-data registers at the same edge.
+
 The macros have typical Liberty only, so they are timed with a 10% derate.
 Their 0.04 ns slew limit on address and mask pins is met by no cell of the
 kit, so those pins are held to the constraints' own maximum transition and
@@ -171,20 +194,24 @@ between the port and its subtree. The tree is built in six steps.
 1. Every gate is sized to ``sdlclkp_4``. Where a sink has fewer gates above
    it than the deepest (two on ``clk``, one on ``reg_clk``), a ``clkbuf_4``
    stands in for each missing gate, because its delay at ss is within
-   0.05 ns of the gate's at the same load. The port gates take the lower
-   level, beside the bank gates, behind the one stand-in of the upper level,
-   which also carries the SRAM clock pins and the root registers.
+   0.05 ns of the gate's at the same load. The port gates and the fourteen
+   SRAM port gates take the lower level, beside the bank gates, behind the
+   one stand-in of the upper level, which also carries the root registers.
 2. The upper level (the eight unit gates and one stand-in) sits in one
    column at the root point, the centroid of all registers. Each cell of
-   the lower level (bank and port gates, stand-ins) sits at the centroid of
-   its own sinks, and each stand-in for an SRAM clock pin beside that pin.
+   the lower level (bank, port and SRAM port gates, stand-ins) sits at the
+   centroid of its own sinks, so each SRAM port gate sits beside its macro
+   pin. Each SRAM port gate drives its pin, and the wrapper's register of
+   the last select, through a ``clkbuf_8`` beside the pin, whose load gave
+   a ``clkbuf_4`` 0.7 ns of slew.
 3. Each cell of the lower level is driven by a ``clkbuf_16`` trunk of its
    own at the root point, one wire on met3 and met4 to its region, and each
    cell of the upper level drives its trunks through one ``clkbuf_16``
-   (100 trunks in run r07). The SRAM stand-ins share trunks: those whose
+   (100 trunks in run r07). The SRAM port gates share trunks: those whose
    pins lie within 1,400 um (width plus height, halved along the longer
-   side until they do) get one trunk to a hub ``clkbuf_16`` at their
-   centroid, which drives their stand-ins (seven hubs in run r13). These
+   side until they do, with each gate first moved beside its pin) get one
+   trunk to a hub ``clkbuf_16`` at their centroid, which drives their
+   gates. These
    cells are fixed, so that the tree builder neither moves the unit gates
    nor buffers the trunks again.
 4. The tree builder buffers the net from the port to the root point and
@@ -196,7 +223,14 @@ between the port and its subtree. The tree is built in six steps.
    delay cells (``clkdlybuf4s50_2``) and small clock buffers (``clkbuf_2``)
    behind its gate, so that the chain stops with the gate. A chain that
    drives more than one pin ends on a ``clkbuf_8`` to hold the clock slew.
-   The SRAM clock pins get no chain and do not set the registers' target.
+   The SRAM branches (below each pin's ``clkbuf_8``) do not set the
+   registers' target. Once the registers are balanced, each SRAM clock pin
+   gets a chain between its port gate and its ``clkbuf_8``, counted short
+   of the registers' mean late arrival, in up to three passes, so that it
+   lies inside their spread and its chain stops with the gate. The mean,
+   not the latest, because the read data leaves the macro on the falling
+   edge and loses what the pin gains in lateness, while an earlier pin
+   costs the hold margin of the write port's inputs.
    Before the chains, a leaf whose clock slew exceeds 0.20 ns at ss is split
    into groups of at most five registers behind a ``clkbuf_8`` each.
 6. After routing, each ECO round trims the tree against its extracted wires
@@ -207,23 +241,29 @@ between the port and its subtree. The tree is built in six steps.
    whose registers are all early, always behind a gate. The gates near the
    root keep their clock while the registers move, and the port budgets
    count from the registers' mean arrival, so a plan may raise that mean
-   by 0.20 ns at most, and none is made otherwise. A clock net still over
+   by 0.20 ns at most, and none is made otherwise. The SRAM clock pins
+   follow: a pin that lies outside the window, counting any stage that the
+   plan takes out above its gate, is moved to the registers' mean after the
+   plan, within half a ``clkbuf_2`` stage (about 0.13 ns at ss), by
+   balancing stages taken out behind its gate and stages put in front of
+   its ``clkbuf_8``, never in front of the gate. A pin inside the window is
+   left alone, so that the rounds can end. A clock net still over
    the slew limit gets ``clkbuf_16`` cells along the way that its route
    takes round the macros (``flow/eco_split.tcl``), and the next round's
    trim balances them.
 
-With no traffic every unit gate is closed, so only the port buffer, the net
-to the root point, the root stand-in and its trunks to the SRAM clock pins,
-port gates and root registers toggle. The fourteen SRAM branches can never
-be gated, because the macros are clocked by the root clock in the RTL, so
-they are the largest part of the idle power. In run r08 each of them also
-carried a delay chain up to the registers' latency (91 cells in all), and
-the idle ratio was 17.8%. The SRAM pins now take the latency of their trunk,
-hub and stand-in alone, about 0.6 to 1.7 ns ahead of the registers after
-the tree stage of run r13 (3.2 to 4.3 ns at ss, placement parasitics),
-which moves that much setup slack from the macros' inputs to their read
-data. Run r14 after the ECO measured an idle ratio of 12.9%, with the SRAM
-pins 1.10 ns ahead of the registers' mean at ss.
+With no traffic every unit gate and every SRAM port gate is closed, so only
+the port buffer, the net to the root point and its stages, the root
+stand-in and its trunks, the hubs in front of the SRAM port gates, the
+clock pins of the closed gates and the root registers toggle. The
+SRAM clock pins count in the core skew like any other sink of ``clk``.
+Before the SRAM port gates, the macros were clocked by the root clock, so
+their branches could not be gated: in run r08 each carried a delay chain up
+to the registers' latency (91 cells in all) and the idle ratio was 17.8%,
+and runs r10 to r18 left the chains out, with the SRAM pins 0.90 to 1.77 ns
+ahead of the registers' mean at ss (2.034 ns of core skew at ss with them in
+run r18, 0.475 without). Behind their gates the chains stop with no
+traffic.
 
 The insertion-delay target follows from the stage delays at ss and the
 floorplan's distances, as in the table below. The clock pins sit at the
@@ -244,8 +284,8 @@ Subtree, two to four levels                            1.70      4.85
 =====================================================  ========  ========
 
 The target is therefore 5.0 ns at ss with placement parasitics, and every
-register branch is balanced up to the latest register within 0.5 ns (the
-SRAM branches are not balanced, see above). Extraction
+register branch is balanced up to the latest register within 0.5 ns, and
+every SRAM pin to the registers' mean. Extraction
 adds to it, so sign-off's figure is the one reported in the run records.
 
 The registers of each input handshake (``cl_ready``, ``sd_ready``, the

@@ -48,9 +48,10 @@ proc is_tree_cell {inst} {
     return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|dlygate|s?dlclkp)} $master]
 }
 
-# Latest arrival at any register below an input pin. An SRAM clock pin
-# counts for its own chain only, so that a slow macro pin never sets the
-# target of the registers around it.
+# Latest arrival at any register below an input pin. The SRAM branches,
+# behind the clkbuf_8 beside each macro clock pin, are balanced apart (see
+# SRAM branches), so that a macro pin or the select register beside it
+# never sets the target of the registers around it.
 proc latest_below {iterm} {
     set key [sink_pin $iterm]
     if {[info exists ::latest($key)]} {
@@ -58,7 +59,9 @@ proc latest_below {iterm} {
     }
     set inst [$iterm getInst]
     set latest -1e9
-    if {[is_tree_cell $inst]} {
+    if {[string match clock_sram_* [$inst getName]]} {
+        set latest -1e9
+    } elseif {[is_tree_cell $inst]} {
         set net [clock_output $inst]
         if {$net ne ""} {
             foreach load [clock_loads $net] {
@@ -150,11 +153,8 @@ proc chain_cells {deficit strong} {
     return [list $cells $added]
 }
 
-# SRAM clock pins get no chain. Their branches cannot be gated, and run
-# r08's fourteen chains (91 cells) ran at idle; the macros' address and
-# data inputs had 3.4 ns or more of setup slack after the tree, so the
-# earlier macro clock costs the inputs and gives the read data what the
-# chains held back.
+# SRAM clock pins are left out here and balanced after the registers
+# (SRAM branches, below).
 #
 # Top-down from the port: a load whose latest register is early against the
 # clock's latest gets a chain, and its own loads then count with the
@@ -184,7 +184,7 @@ proc balance_loads {loads target} {
                 lappend chains [list $chain_loads $cells]
             }
         }
-        if {[is_tree_cell $inst]} {
+        if {[is_tree_cell $inst] && ![string match clock_sram_* [$inst getName]]} {
             set next [clock_output $inst]
             if {$next ne ""} {
                 lappend ::pending [list [clock_loads $next] [expr {$target - $added}]]
@@ -307,6 +307,75 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         }
     }
     puts "clock balance pass $pass: [expr {$::balance_count - $before}] buffers"
+    if {$::balance_count == $before} {
+        break
+    }
+}
+
+# ==================================================================
+# SRAM branches
+# ==================================================================
+
+# Each SRAM clock pin sits behind its own port gate and a clkbuf_8 beside
+# the pin (clock_structure.tcl), which also clocks the port's register of
+# the last select, without the subtree and chains of a
+# register branch, so it comes early. A chain between the gate and the
+# clkbuf_8 brings it to the registers' mean late arrival: the pin then
+# lies inside the registers' spread, and the chain stops with the gate
+# (run r08's chains in front of the pins ran at idle). The mean, not the
+# latest, since the read data leaves the macro on the falling edge and
+# loses what the pin gains in lateness.
+proc sram_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_sram_* [$inst getName]]} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+proc register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock balance: no register arrival on $clock"
+    }
+    return [expr {$sum / $count}]
+}
+
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set target [register_mean clk]
+    set before $::balance_count
+    foreach driver [sram_drivers] {
+        set output [clock_output $driver]
+        set pin ""
+        foreach load [clock_loads $output] {
+            if {[[$load getInst] isBlock]} { set pin $load }
+        }
+        if {$pin eq ""} {
+            error "clock balance: [$driver getName] drives no macro clock pin"
+        }
+        set arrival [get_property [get_pins [sink_pin $pin]] arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "clock balance: no arrival at [sink_pin $pin]"
+        }
+        if {$target - $arrival <= $::balance_tolerance} continue
+        lassign [chain_cells [expr {$target - $arrival}] 0] cells added
+        if {[llength $cells] > 0} {
+            insert_chain [list [$driver findITerm A]] $cells
+        }
+    }
+    puts [format "clock balance SRAM pass %d: register mean %.3f ns, %d buffers" \
+        $pass $target [expr {$::balance_count - $before}]]
     if {$::balance_count == $before} {
         break
     }

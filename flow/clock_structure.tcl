@@ -67,7 +67,7 @@ proc centroid {iterms} {
 
 # The root point is the centroid of the registers. The unit gates sit
 # there, so that with no traffic only the short nets from the clock port
-# to the gates and the branch to the SRAM clock pins toggle.
+# to the gates and the trunks to the SRAM port gates toggle.
 set registers {}
 foreach inst [$block getInsts] {
     if {[regexp {__s?df} [[$inst getMaster] getName]]} {
@@ -115,8 +115,7 @@ foreach inst [$block getInsts] {
 # Every register and SRAM clock pin passes the same number of cells
 # between the port buffer and its subtree. Where a sink has fewer gates
 # above it than the deepest, a clkbuf_4 stands in for each missing gate
-# (its delay is within 0.05 ns of sdlclkp_4 at ss), or a clkbuf_8 beside
-# an SRAM clock pin, whose load gave a clkbuf_4 0.7 ns of slew. The tree builder
+# (its delay is within 0.05 ns of sdlclkp_4 at ss). The tree builder
 # skips a net that holds a cell of its buffer list, so clkbuf_4 stays off
 # that list. A stand-in on the root
 # net sits at the root point with the unit gates, and one at the lower
@@ -130,8 +129,7 @@ proc stand_in {net sinks x y} {
     set name clock_level_$::stand_in_count
     incr ::stand_in_count
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set cell [expr {[[[lindex $sinks 0] getInst] isBlock] ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
-    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets [$net getName]] \
         -load_pins [lmap iterm $sinks {get_pins [pin_name $iterm]}] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net]
@@ -143,15 +141,33 @@ proc is_port_gate {inst} {
     return [regexp {u_gate_(port|input|events)\.} [$inst getName]]
 }
 
-# Sinks of one stand-in at the lower level: one SRAM clock pin, whose two
-# pins lie at opposite corners of the macro, or the registers together
-proc sink_groups {sinks} {
-    set groups [dict create]
-    foreach iterm $sinks {
-        set key [expr {[[$iterm getInst] isBlock] ? [pin_name $iterm] : "registers"}]
-        dict lappend groups $key $iterm
+# A gate in an SRAM wrapper drives one macro clock pin, and the register
+# that keeps its port's select of the last edge
+proc sram_pin {inst} {
+    if {![is_gate $inst]} {
+        return ""
     }
-    return [dict values $groups]
+    foreach iterm [clock_sinks [output_net $inst]] {
+        if {[[$iterm getInst] isBlock]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_sram_gate {inst} {
+    return [expr {[sram_pin $inst] ne ""}]
+}
+
+# Every SRAM clock pin is behind its own port gate, so the plain sinks
+# of a lower-level net are registers, which share one stand-in
+proc sink_groups {sinks} {
+    foreach iterm $sinks {
+        if {[[$iterm getInst] isBlock]} {
+            error "SRAM clock pin [pin_name $iterm] has no port gate"
+        }
+    }
+    return [list $sinks]
 }
 
 proc level_net {net levels at_root} {
@@ -162,7 +178,7 @@ proc level_net {net levels at_root} {
         set inst [$iterm getInst]
         if {![is_gate $inst]} {
             lappend sinks $iterm
-        } elseif {$at_root && [is_port_gate $inst]} {
+        } elseif {$at_root && ([is_port_gate $inst] || [is_sram_gate $inst])} {
             lappend front $iterm
         } else {
             lappend gates $inst
@@ -175,8 +191,10 @@ proc level_net {net levels at_root} {
         return
     }
 
-    # At the root, port gates and plain sinks share one stand-in, so that
-    # the port gates take the lower level beside the bank gates
+    # At the root, port gates, SRAM port gates and plain sinks share one
+    # stand-in, so that those gates take the lower level beside the bank
+    # gates: an SRAM port gate then sits beside its macro pin, and its
+    # pin passes the same gate levels as the registers
     if {$at_root && $levels > 1} {
         set cell [stand_in $net [concat $front $sinks] $::root_x $::root_y]
         lappend ::level_one_cells $cell
@@ -194,6 +212,17 @@ foreach port {clk reg_clk} {
     set levels [gate_depth $net]
     puts "clock $port: $levels gate levels"
     level_net $net $levels 1
+}
+
+# Each SRAM port gate goes beside its macro pin now, so that the hubs
+# below are grouped and placed by the pins and not by the placer's spot
+# for the gate
+foreach inst [$block getInsts] {
+    if {[is_sram_gate $inst]} {
+        lassign [centroid [list [sram_pin $inst]]] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # ==================================================================
@@ -220,8 +249,8 @@ proc trunk {net pins x y} {
     return $inst
 }
 
-# The SRAM stand-ins share trunks: one trunk from the root point to a hub
-# buffer at the centroid of a group of stand-ins whose pins lie within
+# The SRAM port gates share trunks: one trunk from the root point to a hub
+# buffer at the centroid of a group of gates whose pins lie within
 # 1,400 um (width plus height), halved along the longer side until they do
 proc drives_macro {inst} {
     foreach iterm [clock_sinks [output_net $inst]] {
@@ -274,10 +303,46 @@ foreach inst [$block getInsts] {
         set hub [trunk [output_net $driver] [lmap iterm $group {get_pins [pin_name $iterm]}] \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         trunk [output_net $driver] [get_pins [$hub getName]/A] {*}$root_um
-        puts "clock hub [$hub getName] for [llength $group] SRAM stand-ins"
+        puts "clock hub [$hub getName] for [llength $group] SRAM port gates"
     }
 }
 puts "clock trunks: $::trunk_count"
+
+# ==================================================================
+# SRAM pin drivers
+# ==================================================================
+
+# A port gate drives its macro clock pin, and its port's register of the
+# last select, through a clkbuf_8 beside the pin, whose load gave a
+# clkbuf_4 0.7 ns of slew. The balancing chain of the pin goes between the
+# gate and this driver (clock_balance.tcl), so that it stops with the gate.
+set sram_driver_count 0
+foreach inst [$block getInsts] {
+    if {![is_sram_gate $inst]} {
+        continue
+    }
+    set net [output_net $inst]
+    set pins [clock_sinks $net]
+    if {[llength $pins] != 2} {
+        error "SRAM port gate [$inst getName] drives [llength $pins] pins, not a macro pin and a register"
+    }
+    lassign [centroid [list [sram_pin $inst]]] x y
+    # The register of the last select goes beside the pin too: placed by
+    # its logic, up to 1 mm away, it gave the clkbuf_8 0.6 ns of slew at ss
+    foreach iterm $pins {
+        if {![[$iterm getInst] isBlock]} {
+            [$iterm getInst] setLocation $x $y
+            [$iterm getInst] setPlacementStatus PLACED
+        }
+    }
+    set name clock_sram_$sram_driver_count
+    incr sram_driver_count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] \
+        -load_pins [lmap iterm $pins {get_pins [pin_name $iterm]}] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+puts "SRAM pin drivers: $sram_driver_count"
 
 # ==================================================================
 # Gate placement

@@ -7,7 +7,8 @@
 # router takes a clock net round a channel. This script reads a routed
 # database with its extracted slow-corner parasitics and plans, for the
 # registers of clk, the fewest chain changes that bring every register's
-# late arrival into one window:
+# late arrival into one window, and then moves each SRAM clock pin of clk
+# to the registers' mean late arrival:
 #
 #   bypass INST          a chain stage on the way to late registers is
 #                        taken out (its loads move to its input net)
@@ -16,7 +17,10 @@
 #                        early
 #
 # A change applies to a whole subtree, and one is planned only where every
-# register below it lands inside the window. The ECO round applies the
+# register below it lands inside the window. An SRAM clock pin changes
+# only behind its own port gate: stages go in front of the clkbuf_8 that
+# drives it, or balancing stages between the gate and that clkbuf_8 come
+# out (clock_structure.tcl, clock_balance.tcl). The ECO round applies the
 # plan ahead of its repair (flow/eco.tcl), and the next round plans again
 # from the rerouted result.
 #
@@ -75,8 +79,16 @@ proc tree_input {inst} {
 set sinks [dict create]
 set parent [dict create]
 set node_arrival [dict create]
+# The register of the last select beside each SRAM clock pin shares the
+# pin's clkbuf_8 and moves with the pin
+proc behind_sram_driver {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    return [expr {[llength $driver] == 1 && [string match clock_sram_* [get_name [get_cells -of_objects $driver]]]}]
+}
+
 foreach pin [all_registers -clock $clock -clock_pins] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    if {[behind_sram_driver $pin]} continue
     set name [get_full_name $pin]
     dict set sinks $name [arrival $pin]
     dict set node_arrival $name [arrival $pin]
@@ -117,6 +129,38 @@ dict for {sink time} $sinks {
 set children [dict create]
 dict for {node up} $parent { dict lappend children $up $node }
 
+# SRAM clock pins: each one's path of tree cells from the pin up to the
+# clock port, nearest first, and how many of those nodes lie behind its
+# port gate. A node is named by its input pin.
+set sram_pins [dict create]
+set sram_paths [dict create]
+set sram_behind [dict create]
+foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set name [get_full_name $pin]
+    dict set sram_pins $name [arrival $pin]
+    set path {}
+    set behind ""
+    set current $pin
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set inst [get_cells -of_objects $driver]
+        set input [tree_input $inst]
+        if {$behind eq "" && [string match *dlclkp* [get_property $inst ref_name]]} {
+            set behind [llength $path]
+        }
+        lappend path [get_full_name $input]
+        dict set node_arrival [get_full_name $input] [arrival $input]
+        set current $input
+    }
+    if {$behind eq "" || $behind < 1} {
+        give_up "SRAM clock pin $name has no port gate with a driver behind it"
+    }
+    dict set sram_paths $name $path
+    dict set sram_behind $name $behind
+}
+
 # A node behind a clock gate stops with it; stages put in anywhere else
 # run at idle too
 set gated [dict create]
@@ -143,6 +187,8 @@ proc stage_delay {node} {
     set output [get_pins -of_objects $inst -filter "direction==output"]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
     if {[llength $loads] != 1} { return "" }
+    # A stage that drives a macro pin carries its load
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getMaster] isBlock]} { return "" }
     return [expr {[arrival [lindex $loads 0]] - [dict get $::node_arrival $node]}]
 }
 
@@ -285,6 +331,64 @@ if {$best eq ""} {
 lassign $best cost top bypass inserts cells rise
 
 # ==================================================================
+# SRAM clock pins
+# ==================================================================
+
+# A stage that the register plan takes out above an SRAM port gate moves
+# the pins below it too. A pin that then lies outside the window goes to
+# the registers' mean after the plan, within half a clkbuf_2 stage:
+# balancing stages behind its gate come out, the largest first, until it
+# is no longer above the mean, and clkbuf_2 stages go in front of its
+# clkbuf_8 for what is then below the mean. A pin inside the window is left alone, so
+# that the rounds can end. The mean and not the window's edge: the read
+# data leaves the macro on the falling edge, so a late pin costs the read
+# paths, and an early one the write port's hold.
+set register_mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) + $rise}]
+set half_stage [expr {$insert_delay / 2.0}]
+set sram_plan {}
+set sram_lines {}
+set sram_outside 0
+dict for {pin time} $sram_pins {
+    set path [dict get $sram_paths $pin]
+    set behind [lrange $path 0 [expr {[dict get $sram_behind $pin] - 1}]]
+    set shift 0.0
+    foreach node $path {
+        if {$node in $bypass} { set shift [expr {$shift + [stage_delay_cached $node]}] }
+    }
+    set start [expr {$time - $shift}]
+    set new $start
+    set action "kept"
+    if {$new < $top - $window || $new > $top} {
+        set taken 0
+        if {$new - $register_mean > $half_stage} {
+            set stages {}
+            foreach node [lrange $behind 1 end] {
+                set delay [stage_delay_cached $node]
+                if {$delay ne ""} { lappend stages [list $node $delay] }
+            }
+            foreach entry [lsort -real -index 1 -decreasing $stages] {
+                lassign $entry node delay
+                if {$new - $register_mean <= $half_stage} break
+                lappend sram_plan "bypass [get_full_name [get_cells -of_objects [get_pins $node]]]"
+                set new [expr {$new - $delay}]
+                incr taken
+            }
+        }
+        set count 0
+        if {$register_mean - $new > $half_stage} {
+            set count [expr {int(round(($register_mean - $new) / $insert_delay))}]
+            lappend sram_plan "insert [lindex $path 0] $count"
+            set new [expr {$new + $count * $insert_delay}]
+        }
+        set action "$taken stages out, $count in"
+    }
+    set inside [expr {$new >= $top - $window && $new <= $top ? "inside" : "OUTSIDE"}]
+    if {$inside eq "OUTSIDE"} { incr sram_outside }
+    lappend sram_lines [format "  sram %-45s %.3f ns, %.3f after the register plan, %.3f planned, %s, %s the window" \
+        $pin $time $start $new $action $inside]
+}
+
+# ==================================================================
 # Result
 # ==================================================================
 
@@ -292,6 +396,7 @@ set channel [open $::env(TRIM_PLAN) w]
 puts $channel "# clock_trim.tcl: plan for the ECO round, window [format %.3f [expr {$top - $window}]] to [format %.3f $top] ns at ss"
 foreach node $bypass { puts $channel "bypass [get_full_name [get_cells -of_objects [get_pins $node]]]" }
 foreach item $inserts { puts $channel "insert [lindex $item 0] [lindex $item 1]" }
+foreach line $sram_plan { puts $channel $line }
 close $channel
 
 set channel [open $::env(TRIM_REPORT) w]
@@ -309,6 +414,9 @@ foreach item $inserts {
         [llength [dict get $below $node]] [dict get $low $node] [dict get $high $node] \
         [expr {[dict get $gated $node] ? "" : ", not gated"}]]
 }
+puts $channel [format "SRAM clock pins %d, register mean after the plan %.3f ns, %d changes, %d left outside the window" \
+    [dict size $sram_pins] $register_mean [llength $sram_plan] $sram_outside]
+foreach line $sram_lines { puts $channel $line }
 close $channel
-puts [format "clock trim: window %.3f to %.3f ns, %d stages out, %d in (%d places), mean rise %.3f ns" \
-    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts] $rise]
+puts [format "clock trim: window %.3f to %.3f ns, %d stages out, %d in (%d places), mean rise %.3f ns, %d SRAM pin changes" \
+    [expr {$top - $window}] $top [llength $bypass] $cells [llength $inserts] $rise [llength $sram_plan]]

@@ -48,6 +48,7 @@ module header_store (
 
     sram_256x32 u_sram (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_slot),

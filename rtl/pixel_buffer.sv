@@ -48,6 +48,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank0 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
@@ -59,6 +60,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank1 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
@@ -70,6 +72,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank2 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
@@ -81,6 +84,7 @@ module pixel_buffer (
 
     sram_512x32 u_bank3 (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),

@@ -116,6 +116,7 @@ module seed_queue (
 
     sram_512x32 u_sram_low (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (input_valid),
         .write_address (write_pointer[8:0]),
@@ -127,6 +128,7 @@ module seed_queue (
 
     sram_512x32 u_sram_high (
         .clk           (clk),
+        .rst_n         (rst_n),
         .test_enable   (test_enable),
         .write_enable  (input_valid),
         .write_address (write_pointer[8:0]),

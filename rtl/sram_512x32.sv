@@ -4,6 +4,7 @@
 
 module sram_512x32 (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        test_enable,
     input  logic        write_enable,
     input  logic [8:0]  write_address,
@@ -16,26 +17,47 @@ module sram_512x32 (
     logic [31:0] port0_data;
     logic        clk_write;
     logic        clk_read;
+    logic        write_last;
+    logic        read_last;
 
-    // Each port is clocked only in the cycles in which it is selected, so
-    // that its clock branch stops with no traffic. The macro latches its
-    // select on every rising edge, so the select stays on the pin as well.
-    // Behind the gate the read data holds its last value where an
-    // unselected edge would have made it unknown: each read-data register
-    // loads in the cycle after its read and at no other time.
+    // Each port is clocked in the cycles in which it is selected and in
+    // the one cycle after, and is stopped otherwise, so that its clock
+    // branch stops with no traffic. The extra edge is an unselected one:
+    // the macro latches its select on each rising edge and keeps the
+    // selected row's wordline on while its clock is low, so an access
+    // ends only at the next rising edge. A port stopped right after an
+    // access would keep its row open, and a write on the other port into
+    // that row would meet the open port's bitlines. The select stays on
+    // the macro's pin as well.
     clock_gate u_gate_write (
         .clk_in      (clk),
-        .enable      (write_enable),
+        .enable      (write_enable | write_last),
         .test_enable (test_enable),
         .clk_out     (clk_write)
     );
 
     clock_gate u_gate_read (
         .clk_in      (clk),
-        .enable      (read_enable),
+        .enable      (read_enable | read_last),
         .test_enable (test_enable),
         .clk_out     (clk_read)
     );
+
+    always_ff @(posedge clk_write or negedge rst_n) begin
+        if (!rst_n) begin
+            write_last <= 1'b0;
+        end else begin
+            write_last <= write_enable;
+        end
+    end
+
+    always_ff @(posedge clk_read or negedge rst_n) begin
+        if (!rst_n) begin
+            read_last <= 1'b0;
+        end else begin
+            read_last <= read_enable;
+        end
+    end
 
     // Port 0 only writes, port 1 only reads
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (

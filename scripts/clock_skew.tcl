@@ -131,7 +131,8 @@ set macro_arrivals {}
 foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} {
-        # Macro clock pins are shown apart and not judged (review M2)
+        # SRAM clock pins are sinks of the core clock and are judged
+        # with the registers (review finding M2)
         set vertex [lindex [$pin vertices] 0]
         # The clock's rising edge, as at the registers: a falling edge's
         # arrival would carry half a period
@@ -161,41 +162,55 @@ if {[dict size $arrivals] == 0} {
     give_up "no register clocked by $clock"
 }
 
+# Every clock pin of every SRAM macro must have been found as a sink of the
+# core clock, so that a pass cannot come from the registers alone
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[regexp {^clk[01]$} [[$iterm getMTerm] getName]] && ![dict exists $macro_arrivals $name]} {
+            give_up "SRAM clock pin $name is not clocked by $clock"
+        }
+    }
+}
+
 # ==================================================================
 # Spread
 # ==================================================================
 
+# The judged spread counts every sink of the core clock, the SRAM clock
+# pins included; the spread of the registers alone is printed beside it
 puts ""
-puts [format "corner %s, %d register clock pins on %s (%d macro clock pins left out)" \
-    $corner [dict size $arrivals] $clock [dict size $macro_arrivals]]
+puts [format "corner %s, %d register clock pins and %d SRAM clock pins on %s" \
+    $corner [dict size $arrivals] [dict size $macro_arrivals] $clock]
 puts ""
-puts [format "%-6s %-9s %-9s %-9s  %s" side earliest latest spread "latest pin / earliest pin"]
+puts [format "%-6s %-16s %-9s %-9s %-9s  %s" side sinks earliest latest spread "latest pin / earliest pin"]
 
+set all_arrivals [dict merge $arrivals $macro_arrivals]
 set spread 0.0
+set register_spread 0.0
 foreach {side index} {early 0 late 1} {
-    set order [lsort -real -index 1 [lmap {pin times} $arrivals {list $pin [lindex $times $index]}]]
-    lassign [lindex $order 0] first_pin first
-    lassign [lindex $order end] last_pin last
-    set side_spread [expr {$last - $first}]
-    set spread [expr {max($spread, $side_spread)}]
-    puts [format "%-6s %-9.3f %-9.3f %-9.3f  %s / %s" $side $first $last $side_spread $last_pin $first_pin]
+    foreach {label set} [list "all" $all_arrivals "registers only" $arrivals] {
+        set order [lsort -real -index 1 [lmap {pin times} $set {list $pin [lindex $times $index]}]]
+        lassign [lindex $order 0] first_pin first
+        lassign [lindex $order end] last_pin last
+        set side_spread [expr {$last - $first}]
+        if {$label eq "all"} {
+            set spread [expr {max($spread, $side_spread)}]
+        } else {
+            set register_spread [expr {max($register_spread, $side_spread)}]
+        }
+        puts [format "%-6s %-16s %-9.3f %-9.3f %-9.3f  %s / %s" $side $label $first $last $side_spread $last_pin $first_pin]
+    }
 }
 
-# The macro clock pins apart, for information: whether the core skew
-# target counts them is not settled (review M2), and the flow clocks the
-# SRAMs ahead of the registers on purpose
 if {[dict size $macro_arrivals] > 0} {
-    set early_all [lmap {pin times} $arrivals {lindex $times 0}]
-    set late_all [lmap {pin times} $arrivals {lindex $times 1}]
     set macro_early [lmap {pin times} $macro_arrivals {lindex $times 0}]
     set macro_late [lmap {pin times} $macro_arrivals {lindex $times 1}]
     puts ""
-    puts [format "macro clock pins, not judged: early %.3f to %.3f, late %.3f to %.3f ns;\
-        spread over registers and macro pins %.3f ns" \
+    puts [format "SRAM clock pins: early %.3f to %.3f, late %.3f to %.3f ns" \
         [tcl::mathfunc::min {*}$macro_early] [tcl::mathfunc::max {*}$macro_early] \
-        [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late] \
-        [expr {max([tcl::mathfunc::max {*}$late_all {*}$macro_late] - [tcl::mathfunc::min {*}$late_all {*}$macro_late], \
-                   [tcl::mathfunc::max {*}$early_all {*}$macro_early] - [tcl::mathfunc::min {*}$early_all {*}$macro_early])}]]
+        [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
 }
 
 puts ""
@@ -206,7 +221,7 @@ report_clock_skew
 
 puts ""
 if {$spread > $limit} {
-    puts [format "CLOCK SKEW FAIL %s: spread %.3f ns over %.3f ns" $corner $spread $limit]
+    puts [format "CLOCK SKEW FAIL %s: spread %.3f ns over %.3f ns (registers only %.3f ns)" $corner $spread $limit $register_spread]
     exit 1
 }
-puts [format "CLOCK SKEW PASS %s: spread %.3f ns, limit %.3f ns" $corner $spread $limit]
+puts [format "CLOCK SKEW PASS %s: spread %.3f ns, limit %.3f ns (registers only %.3f ns)" $corner $spread $limit $register_spread]
