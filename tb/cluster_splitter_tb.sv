@@ -40,56 +40,58 @@ module cluster_splitter_tb;
     // Ports and design
     // ------------------------------------------------------------------
 
-    logic        clk       = 1'b0;
-    logic        rst_n     = 1'b1;
-    logic        reg_clk   = 1'b0;
-    logic        reg_rst_n = 1'b1;
-    logic        cl_valid  = 1'b0;
+    logic        clk         = 1'b0;
+    logic        rst_n       = 1'b1;
+    logic        reg_clk     = 1'b0;
+    logic        reg_rst_n   = 1'b1;
+    logic        cl_valid    = 1'b0;
     logic        cl_ready;
-    logic        cl_last   = 1'b0;
-    logic [63:0] cl_data   = '0;
-    logic        sd_valid  = 1'b0;
+    logic        cl_last     = 1'b0;
+    logic [63:0] cl_data     = '0;
+    logic        sd_valid    = 1'b0;
     logic        sd_ready;
-    logic [63:0] sd_data   = '0;
+    logic [63:0] sd_data     = '0;
     logic        pc_valid;
-    logic        pc_ready  = 1'b0;
+    logic        pc_ready    = 1'b0;
     logic [63:0] pc_data;
-    logic        rg_req    = 1'b0;
-    logic        rg_write  = 1'b0;
-    logic [15:0] rg_addr   = '0;
-    logic [31:0] rg_wdata  = '0;
+    logic        rg_req      = 1'b0;
+    logic        rg_write    = 1'b0;
+    logic [15:0] rg_addr     = '0;
+    logic [31:0] rg_wdata    = '0;
     logic        rg_ack;
     logic [31:0] rg_rdata;
-    logic        scan_en   = 1'b0;
-    logic        scan_mode = 1'b0;
-    logic [7:0]  scan_in   = '0;
+    logic        scan_en     = 1'b0;
+    logic        scan_en_reg = 1'b0;
+    logic        scan_mode   = 1'b0;
+    logic [7:0]  scan_in     = '0;
     logic [7:0]  scan_out;
 
     cluster_splitter dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .reg_clk   (reg_clk),
-        .reg_rst_n (reg_rst_n),
-        .cl_valid  (cl_valid),
-        .cl_ready  (cl_ready),
-        .cl_last   (cl_last),
-        .cl_data   (cl_data),
-        .sd_valid  (sd_valid),
-        .sd_ready  (sd_ready),
-        .sd_data   (sd_data),
-        .pc_valid  (pc_valid),
-        .pc_ready  (pc_ready),
-        .pc_data   (pc_data),
-        .rg_req    (rg_req),
-        .rg_write  (rg_write),
-        .rg_addr   (rg_addr),
-        .rg_wdata  (rg_wdata),
-        .rg_ack    (rg_ack),
-        .rg_rdata  (rg_rdata),
-        .scan_en   (scan_en),
-        .scan_mode (scan_mode),
-        .scan_in   (scan_in),
-        .scan_out  (scan_out)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .reg_clk     (reg_clk),
+        .reg_rst_n   (reg_rst_n),
+        .cl_valid    (cl_valid),
+        .cl_ready    (cl_ready),
+        .cl_last     (cl_last),
+        .cl_data     (cl_data),
+        .sd_valid    (sd_valid),
+        .sd_ready    (sd_ready),
+        .sd_data     (sd_data),
+        .pc_valid    (pc_valid),
+        .pc_ready    (pc_ready),
+        .pc_data     (pc_data),
+        .rg_req      (rg_req),
+        .rg_write    (rg_write),
+        .rg_addr     (rg_addr),
+        .rg_wdata    (rg_wdata),
+        .rg_ack      (rg_ack),
+        .rg_rdata    (rg_rdata),
+        .scan_en     (scan_en),
+        .scan_en_reg (scan_en_reg),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
     );
 
     logic armed = 1'b0;

@@ -22,56 +22,58 @@ module reset_xcheck_tb;
     // Ports and design
     // ------------------------------------------------------------------
 
-    logic        clk       = 1'b0;
-    logic        rst_n     = 1'bx;
-    logic        reg_clk   = 1'b0;
-    logic        reg_rst_n = 1'bx;
-    logic        cl_valid  = 1'bx;
+    logic        clk         = 1'b0;
+    logic        rst_n       = 1'bx;
+    logic        reg_clk     = 1'b0;
+    logic        reg_rst_n   = 1'bx;
+    logic        cl_valid    = 1'bx;
     logic        cl_ready;
-    logic        cl_last   = 1'bx;
-    logic [63:0] cl_data   = 'x;
-    logic        sd_valid  = 1'bx;
+    logic        cl_last     = 1'bx;
+    logic [63:0] cl_data     = 'x;
+    logic        sd_valid    = 1'bx;
     logic        sd_ready;
-    logic [63:0] sd_data   = 'x;
+    logic [63:0] sd_data     = 'x;
     logic        pc_valid;
-    logic        pc_ready  = 1'bx;
+    logic        pc_ready    = 1'bx;
     logic [63:0] pc_data;
-    logic        rg_req    = 1'bx;
-    logic        rg_write  = 1'bx;
-    logic [15:0] rg_addr   = 'x;
-    logic [31:0] rg_wdata  = 'x;
+    logic        rg_req      = 1'bx;
+    logic        rg_write    = 1'bx;
+    logic [15:0] rg_addr     = 'x;
+    logic [31:0] rg_wdata    = 'x;
     logic        rg_ack;
     logic [31:0] rg_rdata;
-    logic        scan_en   = 1'bx;
-    logic        scan_mode = 1'bx;
-    logic [7:0]  scan_in   = 'x;
+    logic        scan_en     = 1'bx;
+    logic        scan_en_reg = 1'bx;
+    logic        scan_mode   = 1'bx;
+    logic [7:0]  scan_in     = 'x;
     logic [7:0]  scan_out;
 
     cluster_splitter dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .reg_clk   (reg_clk),
-        .reg_rst_n (reg_rst_n),
-        .cl_valid  (cl_valid),
-        .cl_ready  (cl_ready),
-        .cl_last   (cl_last),
-        .cl_data   (cl_data),
-        .sd_valid  (sd_valid),
-        .sd_ready  (sd_ready),
-        .sd_data   (sd_data),
-        .pc_valid  (pc_valid),
-        .pc_ready  (pc_ready),
-        .pc_data   (pc_data),
-        .rg_req    (rg_req),
-        .rg_write  (rg_write),
-        .rg_addr   (rg_addr),
-        .rg_wdata  (rg_wdata),
-        .rg_ack    (rg_ack),
-        .rg_rdata  (rg_rdata),
-        .scan_en   (scan_en),
-        .scan_mode (scan_mode),
-        .scan_in   (scan_in),
-        .scan_out  (scan_out)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .reg_clk     (reg_clk),
+        .reg_rst_n   (reg_rst_n),
+        .cl_valid    (cl_valid),
+        .cl_ready    (cl_ready),
+        .cl_last     (cl_last),
+        .cl_data     (cl_data),
+        .sd_valid    (sd_valid),
+        .sd_ready    (sd_ready),
+        .sd_data     (sd_data),
+        .pc_valid    (pc_valid),
+        .pc_ready    (pc_ready),
+        .pc_data     (pc_data),
+        .rg_req      (rg_req),
+        .rg_write    (rg_write),
+        .rg_addr     (rg_addr),
+        .rg_wdata    (rg_wdata),
+        .rg_ack      (rg_ack),
+        .rg_rdata    (rg_rdata),
+        .scan_en     (scan_en),
+        .scan_en_reg (scan_en_reg),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
     );
 
     // ------------------------------------------------------------------
@@ -145,13 +147,14 @@ module reset_xcheck_tb;
 
         // Transfer requests and test controls go idle at the release, and
         // every data input and pc_ready stay unknown
-        cl_valid  = 1'b0;
-        sd_valid  = 1'b0;
-        rg_req    = 1'b0;
-        scan_en   = 1'b0;
-        scan_mode = 1'b0;
-        rst_n     = 1'b1;
-        reg_rst_n = 1'b1;
+        cl_valid    = 1'b0;
+        sd_valid    = 1'b0;
+        rg_req      = 1'b0;
+        scan_en     = 1'b0;
+        scan_en_reg = 1'b0;
+        scan_mode   = 1'b0;
+        rst_n       = 1'b1;
+        reg_rst_n   = 1'b1;
 
         repeat (CHECK_CYCLES) @(posedge clk);
         checking = 1'b0;
