@@ -159,6 +159,7 @@ proc net_source {net} {
 set registers {}
 set plain     {}
 set unshifted {}
+set enable_of {}
 foreach inst [$block getInsts] {
     if {[regexp {__(df|dl[rx]|edf)[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
         lappend plain [$inst getName]
@@ -169,13 +170,16 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set registers $name $inst
 
+    # Each clock domain has its own shift enable, checked by chain below
     lassign [net_source [[$inst findITerm SCE] getNet]] source parity
-    if {$source ne "scan_en" || $parity} {
+    if {$source ni {scan_en scan_en_reg} || $parity} {
         lappend unshifted $name
+    } else {
+        dict set enable_of $name $source
     }
 }
 if {[llength $unshifted]} {
-    problem "[llength $unshifted] scan registers have SCE from elsewhere than scan_en: [lrange $unshifted 0 9]"
+    problem "[llength $unshifted] scan registers have SCE from neither scan_en nor scan_en_reg: [lrange $unshifted 0 9]"
 }
 if {[llength $plain]} {
     problem "[llength $plain] registers have no scan input: [lrange $plain 0 9]"
@@ -200,6 +204,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set from     "scan_in\[$chain\]"
     set length   0
     set clocks   {}
+    set enables  {}
     set last     ""
     set complete 0
     while {1} {
@@ -238,6 +243,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             dict incr clocks [expr {$parity ? "~$clock" : $clock}]
         }
 
+        dict incr enables [expr {[dict exists $enable_of $name] ? [dict get $enable_of $name] : "other"}]
+
         set last $target
         set from $name
         set net  [[$target findITerm Q] getNet]
@@ -247,12 +254,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[dict keys $clocks] ne [list $wanted]} {
         problem "chain $chain clocks $clocks, expected $wanted alone"
     }
+    set wanted_enable [expr {$chain == $chains - 1 ? "scan_en_reg" : "scan_en"}]
+    if {[dict keys $enables] ne [list $wanted_enable]} {
+        problem "chain $chain SCE from $enables, expected $wanted_enable alone"
+    }
     if {$last ne "" && [string match {*.stage1$*} [$last getName]]} {
         puts "TRACE NOTE chain $chain ends on a synchronizer's first stage ([$last getName])"
     }
-    set clock_names [join [dict keys $clocks] +]
+    set clock_names  [join [dict keys $clocks] +]
+    set enable_names [join [dict keys $enables] +]
     puts "TRACE chain $chain clock [expr {$clock_names eq "" ? "none" : $clock_names}] registers $length\
-        [expr {$complete ? "complete" : "incomplete"}]"
+        [expr {$complete ? "complete" : "incomplete"}] enable [expr {$enable_names eq "" ? "none" : $enable_names}]"
 }
 close $order
 

@@ -25,9 +25,10 @@ module scan_shift_tb;
     // Design
     // ==============================================================
 
-    logic        clk       = 1'b0;
-    logic        reg_clk   = 1'b0;
-    logic [7:0]  scan_in   = 8'd0;
+    logic        clk          = 1'b0;
+    logic        reg_clk      = 1'b0;
+    logic        shift_enable = 1'b1;
+    logic [7:0]  scan_in      = 8'd0;
     wire  [7:0]  scan_out;
     wire         cl_ready;
     wire         sd_ready;
@@ -36,32 +37,35 @@ module scan_shift_tb;
     wire         rg_ack;
     wire  [31:0] rg_rdata;
 
-    // Shift mode: both test controls high, resets released, no traffic
+    // Shift mode: scan_mode and both shift enables high, resets released,
+    // no traffic. scan_en shifts the clk chains and scan_en_reg the reg_clk
+    // chain, and a tester switches the two together.
     cluster_splitter dut (
-        .clk       (clk),
-        .rst_n     (1'b1),
-        .reg_clk   (reg_clk),
-        .reg_rst_n (1'b1),
-        .cl_valid  (1'b0),
-        .cl_ready  (cl_ready),
-        .cl_last   (1'b0),
-        .cl_data   (64'd0),
-        .sd_valid  (1'b0),
-        .sd_ready  (sd_ready),
-        .sd_data   (64'd0),
-        .pc_valid  (pc_valid),
-        .pc_ready  (1'b1),
-        .pc_data   (pc_data),
-        .rg_req    (1'b0),
-        .rg_write  (1'b0),
-        .rg_addr   (16'd0),
-        .rg_wdata  (32'd0),
-        .rg_ack    (rg_ack),
-        .rg_rdata  (rg_rdata),
-        .scan_en   (1'b1),
-        .scan_mode (1'b1),
-        .scan_in   (scan_in),
-        .scan_out  (scan_out)
+        .clk         (clk),
+        .rst_n       (1'b1),
+        .reg_clk     (reg_clk),
+        .reg_rst_n   (1'b1),
+        .cl_valid    (1'b0),
+        .cl_ready    (cl_ready),
+        .cl_last     (1'b0),
+        .cl_data     (64'd0),
+        .sd_valid    (1'b0),
+        .sd_ready    (sd_ready),
+        .sd_data     (64'd0),
+        .pc_valid    (pc_valid),
+        .pc_ready    (1'b1),
+        .pc_data     (pc_data),
+        .rg_req      (1'b0),
+        .rg_write    (1'b0),
+        .rg_addr     (16'd0),
+        .rg_wdata    (32'd0),
+        .rg_ack      (rg_ack),
+        .rg_rdata    (rg_rdata),
+        .scan_en     (shift_enable),
+        .scan_en_reg (shift_enable),
+        .scan_mode   (1'b1),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
     );
 
     // ==============================================================
