@@ -104,6 +104,24 @@ module pixel_buffer (
 
     always_ff @(posedge clk_rows) begin
         rows_data <= read_data;
+        rows_load_on_arrival : assert (!rst_n || test_enable || read_arriving);
     end
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // Behind the port gates the read data holds its last value, where the
+    // ungated macro drove it unknown after an unselected edge, so the read
+    // register must load in the cycle after each read and at no other time.
+    // A gated clock is high at a falling edge of clk exactly when its
+    // registers loaded on the rising edge before, and read_enable two falling
+    // edges back is the read that such a load belongs to. The check inside
+    // the register's block follows whichever clock the register is on.
+    rows_load_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+        !$past(read_enable, 2) || clk_rows);
+
+    rows_load_only_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+        !clk_rows || $past(read_enable, 2));
 
 endmodule

@@ -200,7 +200,22 @@ module seed_queue (
 
         always_ff @(posedge clk_place) begin
             stored <= read_data;
+            place_load_on_arrival : assert (!rst_n || test_enable || read_arriving);
         end
+
+        // Behind the port gates the read data holds its last value, where the
+        // ungated macro drove it unknown after an unselected edge, so each
+        // read must load the place at the tail in the next cycle, and no place
+        // may load at any other time. A gated clock is high at a falling edge
+        // of clk exactly when its registers loaded on the rising edge before,
+        // and read_enable two falling edges back is the read that such a load
+        // belongs to. The check inside the place's block follows whichever
+        // clock the place is on.
+        place_load_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+            !($past(read_enable, 2) && $past(buffer_tail) == 2'(place)) || clk_place);
+
+        place_load_only_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+            !clk_place || ($past(read_enable, 2) && $past(buffer_tail) == 2'(place)));
 
         assign buffer_data[place] = stored;
     end
