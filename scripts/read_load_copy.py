@@ -49,6 +49,12 @@ COPIES = {
             ("always_ff @(posedge clk_header) begin", "always_ff @(posedge clk) begin"),
         ]},
     ),
+    "header_arrival_held": (
+        "the arrival flag of the header store stays set after the first read, so header_data loads in every cycle from then on",
+        {"rtl/header_store.sv": [
+            ("            read_arriving <= read_enable;\n", "            read_arriving <= read_arriving | read_enable;\n"),
+        ]},
+    ),
     "header_late": (
         "header_data loads two cycles after its read instead of one",
         {"rtl/header_store.sv": LATE_STAGE},
@@ -57,6 +63,12 @@ COPIES = {
         "the seed look-ahead places are clocked by clk, so each loads in every cycle",
         {"rtl/seed_queue.sv": [
             ("always_ff @(posedge clk_place) begin", "always_ff @(posedge clk) begin"),
+        ]},
+    ),
+    "places_arrival_held": (
+        "the arrival flag of the seed queue stays set after the first read, so a place loads in every cycle from then on",
+        {"rtl/seed_queue.sv": [
+            ("            read_arriving <= read_enable;\n", "            read_arriving <= read_arriving | read_enable;\n"),
         ]},
     ),
     "places_late": (
