@@ -95,8 +95,8 @@ hold 0x435350 in ``[31:8]``, 1 in ``[7:4]`` and an engine count of 1 to 3.
 A watchdog ends the run when no word or register access has been transferred
 for 150 us of simulated time, or when a run reaches 4 ms.
 
-2. Protocol checks
-==================
+2. Protocol and load checks
+===========================
 
 The module ``port_protocol_checker`` watches the ports in every run. Its
 checks are listed in the following table.
@@ -123,6 +123,115 @@ The two acknowledge limits are counted from the later of the request edge
 and the third ``reg_clk`` edge after both resets are high, because the
 specification lets an access raised in the first cycle after a reset wait
 until the synchronizers have released the logic.
+
+2.1 Read-data loads
+-------------------
+
+Each SRAM wrapper gates the clock of its read port with the read select, so
+a macro's read data holds its last value between reads. The ungated macro
+model drove it unknown after an unselected edge, and a read register that
+loaded late, or in every cycle, then passed unknown data on. Behind the gate
+such a register takes valid data, and the word comparison does not see
+``rows_data`` or ``header_data`` loading in every cycle (section 2.2). Every
+read-data register must therefore load in the cycle after its read and at no
+other time, which assertions in the RTL check beside each register, because
+the bench reads nothing inside ``dut``. They are listed in the table below,
+where ``g_place[0]`` to ``g_place[2]`` are the three look-ahead places of the
+seed queue.
+
+==========================  ================  ==============  =========================================
+Register                    Module            Gated clock     Assertions
+==========================  ================  ==============  =========================================
+``rows_data``               ``pixel_buffer``  ``clk_rows``    ``rows_load_after_read``,
+                                                              ``rows_load_only_after_read``,
+                                                              ``rows_load_on_arrival``
+``header_data``             ``header_store``  ``clk_header``  ``header_load_after_read``,
+                                                              ``header_load_only_after_read``,
+                                                              ``header_load_on_arrival``
+``g_place[i].stored``       ``seed_queue``    ``clk_place``   ``g_place[i].place_load_after_read``,
+                                                              ``g_place[i].place_load_only_after_read``,
+                                                              ``g_place[i].place_load_on_arrival``
+==========================  ================  ==============  =========================================
+
+The three forms check the following.
+
+- ``*_load_after_read`` is sampled at every falling ``clk`` edge. A gated
+  clock is high there exactly when its registers loaded on the rising edge
+  before, and ``read_enable`` two falling edges back is the read taken on the
+  rising edge before that. After every read the register's gated clock must
+  be high. In the seed queue it is the place at the tail, as ``buffer_tail``
+  stood at the previous falling edge, that must load.
+- ``*_load_only_after_read`` is the converse. A gated clock that is high at a
+  falling edge needs that read, and in the seed queue that place at the tail.
+- ``*_load_on_arrival`` is an immediate assertion inside the register's own
+  ``always_ff`` block, so it runs on whatever clock the register is on. Every
+  load needs ``read_arriving``, the unit's flag of a read in the previous
+  cycle. It catches a register moved off its gated clock, which the two
+  sampled checks do not see.
+
+All three are off while the unit's core reset is low or its test enable is
+high, because ``scan_mode`` opens every clock gate in one step of
+``reset_core``. Which simulations carry them is given below.
+
+==================================================  =================================================
+Simulation                                          Read-data assertions
+==================================================  =================================================
+Sign-off ``bench`` and ``coverage`` (RTL)           All, in all twelve runs
+Four-state reset simulation (Icarus, RTL)           ``*_load_on_arrival`` only, because Icarus skips
+                                                    concurrent assertions
+Sign-off ``gatesim`` (both netlists)                None, because synthesis drops assertions
+Idle power and scan shift simulations (netlists)    None, as for ``gatesim``
+Sign-off ``mutants``                                None, because Yosys reads the RTL without
+                                                    assertions, so a mutant is caught only by the
+                                                    word comparison and the port checks
+==================================================  =================================================
+
+2.2 Copies with a misplaced load
+--------------------------------
+
+The script ``scripts/read_load_copy.py COPY`` copies the tracked files of the
+repository to ``build/read_load/COPY`` and makes one edit in the RTL there,
+which must match exactly once. The bench was run on each copy as sign-off
+runs it, with ``signoff run signoff/cluster_splitter.toml --only bench --out
+build/signoff/bench`` from the copy's folder. To see what the word
+comparison finds alone, the same Verilator build was repeated with
+``--no-assert`` and its twelve runs were run on it, as a diagnosis outside
+any check. The results are listed below.
+
+=======================  ======================================  ====================================  ===============================
+Copy                     Edit                                    Bench                                 Bench without assertions
+=======================  ======================================  ====================================  ===============================
+``rows_every_cycle``     ``rows_data`` clocked by ``clk``        12 of 12 runs fail on                 12 of 12 runs pass
+                                                                 ``rows_load_on_arrival`` at 231 ns
+``rows_arrival_held``    ``read_arriving`` of the pixel buffer   11 of 12 fail on                      12 of 12 pass
+                         stays set after the first read          ``rows_load_only_after_read``
+                                                                 (``idle`` has no read and passes)
+``rows_late``            Row gate enabled by a second stage      11 of 12 fail on                      11 of 12 fail on an output word
+                         after ``read_arriving``, with the unit  ``rows_load_after_read``
+                         gate kept open for it
+``header_every_cycle``   ``header_data`` clocked by ``clk``      12 of 12 fail on                      12 of 12 pass
+                                                                 ``header_load_on_arrival``
+``header_arrival_held``  As ``rows_arrival_held``, in the        11 of 12 fail on                      12 of 12 pass
+                         header store                            ``header_load_only_after_read``
+``header_late``          As ``rows_late``, in the header store   11 of 12 fail on                      11 of 12 fail, 8 on an output
+                                                                 ``header_load_after_read``            word, 1 on a counter and 2 on
+                                                                                                       the watchdog
+``places_every_cycle``   The three places clocked by ``clk``     12 of 12 fail on                      11 of 12 fail on an output word
+                                                                 ``g_place[0].place_load_on_arrival``
+``places_arrival_held``  As ``rows_arrival_held``, in the seed   11 of 12 fail on                      11 of 12 fail on an output word
+                         queue                                   ``g_place[1]`` or ``g_place[2]``
+                                                                 ``.place_load_only_after_read``
+``places_late``          Place gates enabled by a registered     11 of 12 fail on                      11 of 12 fail on an output word
+                         copy of ``buffer_load``                 ``g_place[0].place_load_after_read``
+=======================  ======================================  ====================================  ===============================
+
+The every-cycle copies fail at 231 ns, the first ``clk`` edge after the core
+reset is released, and the others soon after the first read of a run (13,872
+to 14,034 ns in ``workload``). Each of the nine assertions, three forms in
+three units, is the first failure in at least one copy. Four copies pass every run with the
+assertions off, because the held read data equals what the register took in
+the cycle after the read, so only the assertions show them. The RTL as
+committed passes all twelve runs (run b1 of section 7).
 
 3. Runs
 =======
@@ -374,21 +483,21 @@ Figure                              Run       Meaning
 5. Four-state reset simulation
 ==============================
 
-The script ``scripts/reset_xcheck.sh`` (``make xcheck``) simulates the RTL
-of ``design.json`` in Icarus Verilog 13 with ``-g2012``, together with the
-kit's functional cell models (``-DFUNCTIONAL``, no unit delay) for the clock
-gates and the kit's OpenRAM models for the macros. The small bench
+The script ``scripts/reset_xcheck.sh`` (``make xcheck``) simulates the RTL of
+``design.json`` in Icarus Verilog 13 with ``-g2012``, together with the kit's
+functional cell models (``-DFUNCTIONAL``, no unit delay) for the clock gates
+and the kit's OpenRAM models for the macros. The small bench
 ``tests/xcheck/reset_xcheck_tb.sv`` starts from the simulator's unknown state,
-holds every input other than the clocks unknown, applies both resets for
-200 ns from 1 ns, and releases them. At the release ``cl_valid``,
-``sd_valid``, ``rg_req``, ``scan_en`` and ``scan_mode`` go low, while every
+holds every input other than the clocks unknown, applies both resets for 200
+ns from 1 ns, and releases them. At the release ``cl_valid``, ``sd_valid``,
+``rg_req``, ``scan_en``, ``scan_en_reg`` and ``scan_mode`` go low, while every
 data input and ``pc_ready`` stay unknown. From 100 ns into the reset until 800
 ``clk`` cycles after it, ``cl_ready``, ``sd_ready``, ``pc_valid`` and
 ``scan_out`` are sampled at every falling ``clk`` edge and ``rg_ack`` at every
 falling ``reg_clk`` edge, and none may be X or Z. A read of ``ID`` then must
 be acknowledged and return 0x435350 in ``[31:8]``, which shows that the
-simulation left reset. The script prints one ``XCHECK PASS`` or
-``XCHECK FAIL`` line and exits nonzero on a failure.
+simulation left reset. The script prints one ``XCHECK PASS`` or ``XCHECK
+FAIL`` line and exits nonzero on a failure.
 
 Icarus reads the RTL directly once concurrent assertions are skipped
 (``-gsupported-assertions``), so no synthesized netlist is needed. The OpenRAM
@@ -403,6 +512,8 @@ judge the netlists from random start states.
 ``scripts/reset_xcheck.sh --broken`` runs the same bench on a copy of the RTL
 whose seed queue write pointer has lost its reset. ``make xcheck`` runs both
 and requires the copy to fail on unknown samples. The results are given below.
+Both were run again with ``scan_en_reg`` connected and the read-data
+assertions in the RTL, with the same outcome.
 
 ================  =======  ====================================================
 RTL               Verdict  Output
@@ -494,6 +605,42 @@ repeated. Coverage reaches 99.0% of lines (616 of 622) and 99.0% of branches
 state machines, in the seed matcher and the split engine, and the engine's
 move from hand-off straight to the next load.
 
+7.1 After the SRAM port clock gates
+-----------------------------------
+
+The RTL that added ``scan_en_reg`` and the clock gates of the SRAM ports
+was run again with the bench connecting ``scan_en_reg`` and with the
+read-data assertions of section 2.1, in two sign-off runs in one clone on
+three cores of a shared machine. Gate-level simulation (``gatesim``) was not
+run, because it reads the netlists of flow variant ``base``, which were not
+built for this RTL. The results are listed below.
+
+Run b1 is ``signoff run signoff/cluster_splitter.toml --only
+lock,design,bench --out build/signoff/b1`` and run b2 is ``signoff run
+signoff/cluster_splitter.toml --only mutants,coverage --out
+build/signoff/b2``. Both end ``SIGNOFF PARTIAL`` with every check that they
+ran passing.
+
+=====  ================================  ==================================================
+Run    Checks                            Result
+=====  ================================  ==================================================
+b1     ``lock``, ``design``, ``bench``   Pass, 16 of 16 bench items. Every figure equals
+                                         the table above, and the twelve runs took 3.2 s.
+b2     ``coverage``, ``mutants``         Pass. Coverage 99.04% of lines (619 of 625) and
+                                         98.99% of branches (295 of 298), with the same
+                                         three places unreached as above. Mutants 29 of
+                                         30 over all modules and 20 of 20 in control
+                                         logic.
+=====  ================================  ==================================================
+
+In run b2 two mutants of the first set and three of the control set were
+proved equivalent. One of the first set, the read select of pixel buffer
+bank 0 stuck at selected (``sram_512x32.sv``), was set aside by the rule for
+RAM pins, because the gated port clock has no edge while the select is low.
+The one survivor is again the missing reset of ``rows_odd_stage``, so the
+RTL change and the assertions left the mutant figures as they were. The
+assertions themselves play no part in the mutant check (section 2.1).
+
 In phase 0 of ``seeds`` the clusters of 31 pixel words leave exactly every
 32.0 cycles, which is the input rate, so the limit of 32 is met with no
 margin. The clusters of one or two pixel words leave every 25.0 cycles, which
@@ -534,19 +681,22 @@ must fail, and ``make signoff`` runs them after the flow. The scan shift
 simulation (``make scan-sim``) writes the netlist from the database, traces
 each chain through the scan inputs, and shifts a walking one, a walking zero
 and pseudo-random bits through all eight chains in Icarus with the kit's
-models (unit delay on the flip-flops), in mode ``shift``. Every chain must
-show its traced length at ``scan_out`` and every register its bit. The idle
-power script (``make idle-power``) runs the bench's ``idle`` and ``workload``
-runs on the same netlist in Verilator, reads the activity and the extracted
-parasitics into OpenSTA at the typical corner, and compares the standard-cell
-power of the idle window with that of the whole workload. The skew script
-(``make clock-skew``) takes the spread of clock arrival over the ``clk``
-registers at the slow and the fast corner, one corner a session, each
+models (unit delay on the flip-flops), in mode ``shift``. The bench holds
+``scan_mode``, ``scan_en`` and ``scan_en_reg`` high together, as a tester
+does. The trace requires the SE pins of chains 0 to 6 to be driven from
+``scan_en`` and those of chain 7, the ``reg_clk`` chain, from ``scan_en_reg``.
+Every chain must show its traced length at ``scan_out`` and every register its
+bit. The idle power script (``make idle-power``) runs the bench's ``idle`` and
+``workload`` runs on the same netlist in Verilator, reads the activity and the
+extracted parasitics into OpenSTA at the typical corner, and compares the
+standard-cell power of the idle window with that of the whole workload. The
+skew script (``make clock-skew``) takes the spread of clock arrival over the
+``clk`` registers at the slow and the fast corner, one corner a session, each
 extracted with that corner's rules (maximum RC at ss, minimum at ff). The
 results on run r06 and on run r16 after its ECO (the hand-off database) are
-listed below. Run r06 was measured with the flow's nominal-RC SPEF, which
-the script read until commit ``8f2fca5``; run r13 after its ECO read 1.589
-and 0.772 ns that way and 1.797 and 0.636 ns with each corner's rules.
+listed below. Run r06 was measured with the flow's nominal-RC SPEF, which the
+script read until commit ``8f2fca5``; run r13 after its ECO read 1.589 and
+0.772 ns that way and 1.797 and 0.636 ns with each corner's rules.
 
 =====================  ==================================================  ==================================================  ==============================
 Check                  Result on run r06                                   Result on run r16 after the ECO                     Broken input
@@ -561,3 +711,26 @@ Clock skew             0.409 ns at ss, 0.173 ns at ff (limit 0.6 ns)       passe
 Since commit ``e8f7e3c`` the skew script also prints the spread with the
 SRAM clock pins counted, which it does not judge (review entry M2): on run
 r16 after the ECO it is 2.039 ns at ss and 0.690 ns at ff.
+
+The scan shift simulation was not run on a routed database of the RTL with
+``scan_en_reg``, since none was built. It was run on the placed database of
+the CI flow (``make flow-ci``, ``3_3_place_gp.odb`` of variant ``ci``),
+whose flow still puts every SE pin on ``scan_en``. The results are listed
+below.
+
+==================================================================  ===================================================
+Database and bench                                                  Result
+==================================================================  ===================================================
+``3_3_place_gp.odb`` as placed                                      Fails on chain 7: every chain shifts its traced
+                                                                    length (4,332 registers), and the trace finds
+                                                                    chain 7's 50 SE pins on ``scan_en``
+Scratch copy of it with chain 7's SE pins moved to ``scan_en_reg``  ``SCAN SHIFT PASS``, 4,332 of 4,332 registers
+Same copy, bench with ``scan_en_reg`` held at 0                     Chain 7 fails (469 output bits and 838 register
+                                                                    samples wrong), chains 0 to 6 pass
+==================================================================  ===================================================
+
+The scratch copy was written by a few OpenROAD commands under ``build/``,
+which reconnect the SCE pin of each register that the trace lists on chain
+7, and the bench with ``scan_en_reg`` held at 0 was a copy of
+``tb/scan_shift_tb.sv`` compiled by hand in the same way as the script
+does. Neither is part of the repository.
