@@ -16,8 +16,8 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ==================================================================
 
-# Functional mode: scan shift and test mode are both off
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Functional mode: scan shift in both domains and test mode are off
+set_case_analysis 0 [get_ports {scan_en scan_en_reg scan_mode}]
 
 # ==================================================================
 # Drivers, loads and derates
@@ -76,17 +76,19 @@ set_input_delay  {*}$register_clock -min 0.1  $register_inputs
 set_output_delay {*}$register_clock -max 20.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0  $register_outputs
 
-# Test (south); chain 7 holds the reg_clk registers
-set core_scan_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Test (south); chain 7 and its shift enable scan_en_reg are on reg_clk
+set core_scan_inputs      [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set register_scan_inputs  [get_ports {scan_en_reg scan_in[7]}]
+set register_scan_outputs [get_ports {scan_out[7]}]
 set_input_delay  {*}$core_clock     -max 5.0 $core_scan_inputs
 set_input_delay  {*}$core_clock     -min 0.1 $core_scan_inputs
 set_output_delay {*}$core_clock     -max 5.0 $core_scan_outputs
 set_output_delay {*}$core_clock     -min 0.0 $core_scan_outputs
-set_input_delay  {*}$register_clock -max 5.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$register_clock -min 0.1 [get_ports {scan_in[7]}]
-set_output_delay {*}$register_clock -max 5.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay  {*}$register_clock -max 5.0 $register_scan_inputs
+set_input_delay  {*}$register_clock -min 0.1 $register_scan_inputs
+set_output_delay {*}$register_clock -max 5.0 $register_scan_outputs
+set_output_delay {*}$register_clock -min 0.0 $register_scan_outputs
 
 # ==================================================================
 # Asynchronous inputs and clock crossings

@@ -16,9 +16,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ==================================================================
 
-# Scan test: test mode is on. The shift enable is left free, so that this
-# mode times both the shift and the capture cycle, and the enable itself
-# (every SE pin and every clock gate's SCE pin) against its input budget.
+# Scan test: test mode is on. The shift enables are left free, so that this
+# mode times both the shift and the capture cycle, and each enable against
+# its input budget on the clock of its own domain.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ==================================================================
@@ -78,26 +78,21 @@ set_input_delay  {*}$register_clock -min 0.1  $register_inputs
 set_output_delay {*}$register_clock -max 20.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0  $register_outputs
 
-# Test (south); chain 7 holds the reg_clk registers
-set core_scan_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Test (south); chain 7 holds the reg_clk registers. Each shift enable
+# reaches the SE pins of its own domain alone: scan_en those of chains 0
+# to 6, scan_en_reg those of chain 7.
+set core_scan_inputs      [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set register_scan_inputs  [get_ports {scan_en_reg scan_in[7]}]
+set register_scan_outputs [get_ports {scan_out[7]}]
 set_input_delay  {*}$core_clock     -max 20.0 $core_scan_inputs
 set_input_delay  {*}$core_clock     -min 0.1  $core_scan_inputs
 set_output_delay {*}$core_clock     -max 20.0 $core_scan_outputs
 set_output_delay {*}$core_clock     -min 0.0  $core_scan_outputs
-set_input_delay  {*}$register_clock -max 20.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$register_clock -min 0.1  [get_ports {scan_in[7]}]
-set_output_delay {*}$register_clock -max 20.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$register_clock -min 0.0  [get_ports {scan_out[7]}]
-
-# The shift enable reaches the SE pins of both domains, so its paths are
-# bounded from the port at one core period, which holds its distribution
-# inside the block to 12.475 ns and leaves the rest of the 50 ns shift
-# cycle to the tester. The crossing bound below would otherwise hold its
-# 20 ns budget to 12.475 ns, and a false path would leave it unbounded.
-set_input_delay  {*}$register_clock -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay  {*}$register_clock -min 0.1  -add_delay [get_ports scan_en]
-set_max_delay 12.475 -ignore_clock_latency -from [get_ports scan_en]
+set_input_delay  {*}$register_clock -max 20.0 $register_scan_inputs
+set_input_delay  {*}$register_clock -min 0.1  $register_scan_inputs
+set_output_delay {*}$register_clock -max 20.0 $register_scan_outputs
+set_output_delay {*}$register_clock -min 0.0  $register_scan_outputs
 
 # ==================================================================
 # Asynchronous inputs and clock crossings
