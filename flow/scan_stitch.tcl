@@ -159,6 +159,17 @@ proc drive_port {name net} {
     $bterm connect $net
 }
 
+# The swap put every SCE on scan_en. The reg_clk registers take the shift
+# enable of their own domain, so that no enable path crosses between the
+# asynchronous clocks.
+set register_enable [port_net scan_en_reg]
+foreach entry $registers(reg_clk) {
+    set enable_pin [[lindex $entry 0] findITerm SCE]
+    $enable_pin disconnect
+    $enable_pin connect $register_enable
+}
+puts "scan enable: [llength $registers(reg_clk)] reg_clk registers on scan_en_reg"
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]

@@ -13,8 +13,9 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # ==================================================================
 
 # Each dfXX_N becomes sdfXX_N under the same name, with the same
-# connections. SCE joins scan_en; SCD stays open until the chains are
-# stitched after global placement.
+# connections. SCE joins scan_en, and SCD stays open until the chains are
+# stitched after global placement. The stitch then moves the SCE pins of
+# the reg_clk registers to scan_en_reg.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
