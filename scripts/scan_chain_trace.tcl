@@ -56,28 +56,6 @@ proc verilog_name {name} {
 }
 
 # ==================================================================
-# Netlist
-# ==================================================================
-
-# Taps, fillers and decaps have no signal pin and no use in simulation
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        set signal 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                set signal 1
-            }
-        }
-        if {!$signal} {
-            lappend physical [$master getName]
-        }
-    }
-}
-set netlist $work/cluster_splitter.v
-write_verilog -remove_cells $physical $netlist
-
-# ==================================================================
 # Sinks of a net
 # ==================================================================
 
@@ -153,12 +131,52 @@ proc net_source {net} {
 }
 
 # ==================================================================
+# Broken enable
+# ==================================================================
+
+# The broken enable moves the SCE pin of the first register of chain 7 to
+# scan_en, and the check of that chain must then fail
+if {$broken eq "enable"} {
+    set first_sink [lindex [scan_sinks [[$block findBTerm "scan_in\[7\]"] getNet]] 0]
+    lassign $first_sink kind target parity
+    if {$kind ne "register"} {
+        puts "TRACE ERROR chain 7 reaches no register for a broken enable"
+        exit 2
+    }
+    set enable_pin [$target findITerm SCE]
+    $enable_pin disconnect
+    $enable_pin connect [[$block findBTerm scan_en] getNet]
+    puts "TRACE BROKEN enable on chain 7 at position 1 ([string map {\\ ""} [$target getName]])"
+}
+
+# ==================================================================
+# Netlist
+# ==================================================================
+
+# Taps, fillers and decaps have no signal pin and no use in simulation
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            lappend physical [$master getName]
+        }
+    }
+}
+set netlist $work/cluster_splitter.v
+write_verilog -remove_cells $physical $netlist
+
+# ==================================================================
 # Scan registers
 # ==================================================================
 
 set registers {}
 set plain     {}
-set unshifted {}
 foreach inst [$block getInsts] {
     if {[regexp {__(df|dl[rx]|edf)[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
         lappend plain [$inst getName]
@@ -166,16 +184,7 @@ foreach inst [$block getInsts] {
     if {![is_scan_register $inst]} {
         continue
     }
-    set name [$inst getName]
-    dict set registers $name $inst
-
-    lassign [net_source [[$inst findITerm SCE] getNet]] source parity
-    if {$source ne "scan_en" || $parity} {
-        lappend unshifted $name
-    }
-}
-if {[llength $unshifted]} {
-    problem "[llength $unshifted] scan registers have SCE from elsewhere than scan_en: [lrange $unshifted 0 9]"
+    dict set registers [$inst getName] $inst
 }
 if {[llength $plain]} {
     problem "[llength $plain] registers have no scan input: [lrange $plain 0 9]"
@@ -187,7 +196,8 @@ puts "TRACE scan registers [dict size $registers]"
 # ==================================================================
 
 # Every link must reach exactly one next register or scan_out[chain],
-# without inversion
+# without inversion, and every register must take the shift enable of its
+# chain's clock domain at SCE
 set owner {}
 set order [open $work/chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -196,12 +206,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         problem "chain $chain scan_in\[$chain\] is missing or unconnected"
         continue
     }
-    set net      [$port getNet]
-    set from     "scan_in\[$chain\]"
-    set length   0
-    set clocks   {}
-    set last     ""
-    set complete 0
+    set net       [$port getNet]
+    set from      "scan_in\[$chain\]"
+    set length    0
+    set clocks    {}
+    set last      ""
+    set complete  0
+    set enable    [expr {$chain == $chains - 1 ? "scan_en_reg" : "scan_en"}]
+    set unshifted {}
     while {1} {
         set sinks [scan_sinks $net]
         if {[llength $sinks] != 1} {
@@ -230,6 +242,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr length
         puts $order "$chain $length $name"
 
+        lassign [net_source [[$target findITerm SCE] getNet]] source parity
+        if {$source ne $enable || $parity} {
+            lappend unshifted $name
+        }
+
         set clock_pin [$target findITerm CLK]
         if {$clock_pin eq "NULL"} {
             dict incr clocks falling
@@ -243,6 +260,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net  [[$target findITerm Q] getNet]
     }
 
+    if {[llength $unshifted]} {
+        problem "chain $chain SCE from elsewhere than $enable on [llength $unshifted] registers:\
+            [lrange $unshifted 0 9]"
+    }
     set wanted [expr {$chain == $chains - 1 ? "reg_clk" : "clk"}]
     if {[dict keys $clocks] ne [list $wanted]} {
         problem "chain $chain clocks $clocks, expected $wanted alone"
@@ -323,7 +344,7 @@ proc scd_range {text name} {
 # The broken copy either puts two neighbours of chain 3 in the other order
 # (swap) or ties the scan input of one register low (cut), and the bench
 # must then fail on that chain
-if {$broken ne ""} {
+if {$broken ne "" && $broken ne "enable"} {
     set chain 3
     set members {}
     set handle [open $work/chains.txt]
