@@ -124,7 +124,7 @@ reason = "read data is held before the acknowledge level rises and is taken into
 # ------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_en_reg = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and stitched by location after global placement"
