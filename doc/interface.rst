@@ -44,14 +44,16 @@ Port                Dir    Width  Clock         Description
 ``rg_wdata``        in     32     ``reg_clk``   Write data
 ``rg_ack``          out    1      ``reg_clk``   Register acknowledge
 ``rg_rdata``        out    32     ``reg_clk``   Read data, valid while ``rg_ack`` is high
-``scan_en``         in     1      ``clk``       Scan shift enable
+``scan_en``         in     1      ``clk``       Scan shift enable of the ``clk`` domain
+``scan_en_reg``     in     1      ``reg_clk``   Scan shift enable of the ``reg_clk`` domain
 ``scan_mode``       in     1      static        Test mode
 ``scan_in``         in     8      ``clk``       Scan chain inputs
 ``scan_out``        out    8      ``clk``       Scan chain outputs
 ==================  =====  =====  ============  ===========================================
 
-In functional operation ``scan_en`` and ``scan_mode`` are held at 0. The scan
-chains are stitched after placement, so ``scan_out`` is driven low in the RTL.
+In functional operation ``scan_en``, ``scan_en_reg`` and ``scan_mode`` are
+held at 0. The scan chains are stitched after placement, so ``scan_out`` is
+driven low in the RTL.
 
 2. Word formats
 ===============
@@ -411,8 +413,21 @@ the logic, and the acknowledge limits of section 4.1 count from the third
 6. Test
 =======
 
-In mode ``shift`` both clocks run at 20 MHz, with ``scan_en`` and
-``scan_mode`` at 1. Every flip-flop is a scan flip-flop on one of eight
-chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``reg_clk``
-registers and chains 0 to 6 the ``clk`` registers, so no chain mixes clocks.
-``scan_mode`` bypasses the reset synchronizers and opens every clock gate.
+In mode ``shift`` both clocks run at 20 MHz, with ``scan_mode`` at 1. Every
+flip-flop is a scan flip-flop on one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chain 7 holds the ``reg_clk`` registers and chains 0 to 6
+the ``clk`` registers, so no chain mixes clocks. ``scan_mode`` bypasses the
+reset synchronizers and opens every clock gate.
+
+Each clock domain has its own shift enable. It drives the scan enable of the
+chains of its domain and, with ``scan_mode``, the test enable of the clock
+gates of its domain, as the table below shows. The chains shift while the
+enables are 1 and capture while they are 0, and the two enables are switched
+together.
+
+===============  ===========  =============  ===================================
+Enable           Clock        Scan enable    Test enable
+===============  ===========  =============  ===================================
+``scan_en``      ``clk``      Chains 0 to 6  Every ``clk`` clock gate
+``scan_en_reg``  ``reg_clk``  Chain 7        The two ``reg_clk`` clock gates
+===============  ===========  =============  ===================================
