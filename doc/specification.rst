@@ -144,17 +144,21 @@ the other domain, where it clears the handshake registers synchronously.
 =========  ===========  ===================================================
 Mode       Clocks       Settings
 =========  ===========  ===================================================
-``func``   12.475 ns,   ``scan_en`` = 0, ``scan_mode`` = 0
-           50 ns
-``shift``  50 ns,       ``scan_mode`` = 1, ``scan_en`` free, so that the
-           50 ns        shift and the capture cycle are both timed
+``func``   12.475 ns,   ``scan_en`` = 0, ``scan_en_reg`` = 0,
+           50 ns        ``scan_mode`` = 0
+``shift``  50 ns,       ``scan_mode`` = 1, ``scan_en`` and ``scan_en_reg``
+           50 ns        free, so that the shift and the capture cycle are
+                        both timed
 =========  ===========  ===================================================
 
 Every flip-flop is a scan flip-flop. Eight chains are stitched by location
 after global placement, with the ``reg_clk`` registers alone on chain 7,
 because the approved list has no lockup latch. No chain ends on a
 synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and
-opens every clock gate.
+opens every clock gate. Each domain has its own shift enable, ``scan_en`` for
+chains 0 to 6 and the ``clk`` clock gates and ``scan_en_reg`` for chain 7 and
+the ``reg_clk`` clock gates, so that no enable path crosses between the two
+asynchronous clocks.
 
 Clock gates use ``sky130_fd_sc_hd__sdlclkp`` behind one wrapper. Each unit has
 a unit gate near the clock root, and the wide register groups have bank gates
@@ -263,28 +267,34 @@ Each port delay counts from the mean clock arrival at the registers, so that
 the budgets follow the tree. Every input is driven by ``buf_2`` and every
 output drives 20 fF. The budgets are listed in the table below.
 
-====================================================  ===========  ======  ======  =====
-Ports                                                 Clock        Input   Output  Edge
-====================================================  ===========  ======  ======  =====
-``cl_valid``, ``cl_last``, ``cl_data``, ``cl_ready``  ``clk``      5.0 ns  5.0 ns  west
-``sd_valid``, ``sd_data``, ``sd_ready``               ``clk``      6.2 ns  6.2 ns  north
-``pc_valid``, ``pc_data``, ``pc_ready``               ``clk``      5.6 ns  5.6 ns  east
-``rg_*``                                              ``reg_clk``  20 ns   20 ns   south
-``scan_*`` in mode ``shift``                          both         20 ns   20 ns   south
-``scan_*`` in mode ``func``                           both         5.0 ns  5.0 ns  south
-``rst_n``, ``reg_rst_n``                              own clock    bound   --      south
-====================================================  ===========  ======  ======  =====
+===============================================================  ===========  =========  ======  ======  =====
+Ports                                                            Clock        Mode       Input   Output  Edge
+===============================================================  ===========  =========  ======  ======  =====
+``cl_valid``, ``cl_last``, ``cl_data``, ``cl_ready``             ``clk``      both       5.0 ns  5.0 ns  west
+``sd_valid``, ``sd_data``, ``sd_ready``                          ``clk``      both       6.2 ns  6.2 ns  north
+``pc_valid``, ``pc_data``, ``pc_ready``                          ``clk``      both       5.6 ns  5.6 ns  east
+``rg_*``                                                         ``reg_clk``  both       20 ns   20 ns   south
+``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``      ``shift``  20 ns   20 ns   south
+``scan_en_reg``, ``scan_in[7]``, ``scan_out[7]``                 ``reg_clk``  ``shift``  20 ns   20 ns   south
+``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``      ``func``   5.0 ns  5.0 ns  south
+``scan_en_reg``, ``scan_in[7]``, ``scan_out[7]``                 ``reg_clk``  ``func``   5.0 ns  5.0 ns  south
+``rst_n``, ``reg_rst_n``                                         own clock    both       bound   --      south
+===============================================================  ===========  =========  ======  ======  =====
 
 The resets are asynchronous. Their assertion is bounded to one core period
 from the port, and the clock crossings of the handshake to one core period
 between registers, each without a hold check.
 
-The flow times the functional mode with ``scan_en`` free, so that hold
-repair covers the shift paths, and leaves its setup to mode ``shift``,
-where the paths from ``scan_en`` are bounded at one core period inside the
-block, which leaves the rest of the 50 ns cycle to the tester. The flow reads
-this setting from a constraint file of its own (``flow_scan.sdc``) after
-``func.sdc``. ``scan_mode`` is held at 0 in the flow.
+Each shift enable is timed against the clock of its own domain, and no path
+from it crosses into the other, so it needs no bound of its own.
+
+The flow times the functional mode with both shift enables free, so that
+hold repair covers the shift paths. It bounds the paths from each enable to
+7.475 ns inside the block, after its 5.0 ns functional input delay, so that
+repair builds the enable's distribution as a tree, and leaves the setup of
+the shift paths to mode ``shift``. The flow reads this setting from a
+constraint file of its own (``flow_scan.sdc``) after ``func.sdc``.
+``scan_mode`` is held at 0 in the flow.
 
 6. Physical plan
 ================
