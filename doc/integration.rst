@@ -43,7 +43,9 @@ antenna rule. The following items are open:
   and the input of one repair buffer with its antenna diode (1.104 ns).
 - setup of ``scan_en`` in mode ``shift``, which misses its one-period bound
   from the port by 18.345 ns at ss (13.479 ns at tt, 11.320 ns at ff), because
-  the bound counts the 20 ns input budget (section 7)
+  the bound counts the 20 ns input budget. The RTL and constraints after run
+  r18 give each clock domain its own shift enable and drop this bound
+  (section 7).
 
 The idle power target (section 5) is met.
 
@@ -77,6 +79,10 @@ South        met2   4     ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``clk``        
                                                                                   1,352.63, 1,354.47
 South        met2   18    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   x 1,418.87 to 1,775.83
 ===========  =====  ====  ======================================================  ========================
+
+The RTL after run r18 adds a nineteenth test pin, ``scan_en_reg``
+(section 7), which the table of run r16 does not contain. The pin script
+places it with the other test pins, 40 to 400 um east of the edge centre.
 
 Every pin lies on a routing track of the kit (met2 at x = 0.23 + 0.46 n, met3
 at y = 0.34 + 0.68 n). The die is 5,988 met2 pitches wide and 678 rows high,
@@ -286,19 +292,21 @@ The protocol is listed below.
 
 - ``scan_mode`` is static, at 1 for the whole test and 0 in functional
   operation. It opens every clock gate and bypasses the reset synchronizers.
-- ``scan_en`` is 1 to shift and 0 to capture. In mode ``shift`` only
-  ``scan_mode`` is held by the constraints. ``scan_en`` has a 20 ns input
-  budget from each domain's clock, and its paths are bounded at 12.475 ns
-  from the port, counted from the registers' mean clock arrival. Run r16
-  misses that bound (section 1), but the enable of run r14, whose flow
-  databases r16 shares, reaches the last SE pin 6.07 ns after the port at ss, so a change 20 ns after the shift edge
-  settles about 23 ns before the next one.
+- ``scan_en`` is the shift enable of the ``clk`` domain (chains 0 to 6) and
+  ``scan_en_reg`` that of the ``reg_clk`` domain (chain 7). Each is 1 to
+  shift and 0 to capture, and the tester switches the two together. In mode
+  ``shift`` only ``scan_mode`` is held by the constraints. Each enable has a
+  20 ns input budget from the mean clock arrival of its own domain's
+  registers and no bound of its own, so no enable path crosses between the
+  two clocks. In run r14 ``scan_en`` reached its last SE pin 6.07 ns after
+  the port at ss, so a change 20 ns after the shift edge settled about 23 ns
+  before the next one.
 - Both clocks run at 20 MHz (50 ns) for shift and capture. Scan inputs and
   outputs have 20 ns budgets in and out. Capture at the functional rate is not
   timed.
-- In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the scan
-  pins keep the 5.0 ns budgets of the block specification, with chain 7 on
-  ``reg_clk``.
+- In functional mode ``scan_en``, ``scan_en_reg`` and ``scan_mode`` are held
+  at 0, and the scan pins keep the 5.0 ns budgets of the block
+  specification, with chain 7 and ``scan_en_reg`` on ``reg_clk``.
 
 8. Registers
 ============
