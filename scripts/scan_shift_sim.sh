@@ -6,7 +6,7 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: $0 [--broken[=swap|cut]] [DATABASE]" >&2
+    echo "usage: $0 [--broken[=swap|cut|enable]] [DATABASE]" >&2
     exit 2
 }
 
@@ -22,6 +22,7 @@ for argument in "$@"; do
         --broken)      BROKEN=swap ;;
         --broken=swap) BROKEN=swap ;;
         --broken=cut)  BROKEN=cut ;;
+        --broken=enable) BROKEN=enable ;;
         -*)            usage ;;
         *)             DATABASE=$(realpath -m "$argument") ;;
     esac
