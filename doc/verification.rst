@@ -186,6 +186,16 @@ Sign-off ``mutants``                                None, because Yosys reads th
                                                     word comparison and the port checks
 ==================================================  =================================================
 
+Each SRAM wrapper carries two more pairs of the sampled form, on its port
+clocks: ``write_edges_of_access`` and ``write_edges_only_of_access`` on
+``clk_write``, and ``read_edges_of_access`` and ``read_edges_only_of_access``
+on ``clk_read``. A port's gated clock must be high at a falling edge of
+``clk`` exactly when its select was high one or two falling edges back, that
+is, at the edge of each access and at the one unselected edge after it,
+which ends the access in the macro (specification, section 4). They are off
+under the same conditions and are carried by the same simulations as the
+read-data assertions.
+
 2.2 Copies with a misplaced load
 --------------------------------
 
@@ -224,6 +234,21 @@ Copy                     Edit                                    Bench          
 ``places_late``          Place gates enabled by a registered     11 of 12 fail on                      11 of 12 fail on an output word
                          copy of ``buffer_load``                 ``g_place[0].place_load_after_read``
 =======================  ======================================  ====================================  ===============================
+
+Two more copies remove the unselected edge after an access, which the
+macro's simulation model does not need, so that only the port assertions
+can show it. Each was run once as above, with the assertions on.
+
+=============================  ======================================  ====================================
+Copy                           Edit                                    Bench
+=============================  ======================================  ====================================
+``header_read_no_extra_edge``  ``read_last`` of ``sram_256x32`` held   11 of 12 runs fail on
+                               at 0                                    ``u_header_store.u_sram``
+                                                                       ``.read_edges_of_access``
+``banks_write_no_extra_edge``  ``write_last`` of ``sram_512x32`` held  11 of 12 fail on
+                               at 0 (pixel banks and seed queue)       ``write_edges_of_access`` of pixel
+                                                                       bank 0 or the low seed memory
+=============================  ======================================  ====================================
 
 The every-cycle copies fail at 231 ns, the first ``clk`` edge after the core
 reset is released, and the others soon after the first read of a run (13,872
@@ -545,6 +570,16 @@ Draw   Mutant                                                Reason it cannot be
                                                              value from the first ``clk`` edge of any reset
                                                              of the minimum length
 2      Unit clock enable of the output stage stuck at 1      As for the engine clock gate, power only
+1      ``read_last`` of pixel bank 3 never reset             While its value is unknown the port gate may
+                                                             pass an unselected edge, which loads the
+                                                             selected value 0, and the unit clock runs during
+                                                             reset, so the register is 0 before the first
+                                                             access
+1      ``read_last`` of the header store stuck at 0          The read port loses its unselected edge after a
+       (control set)                                         read, which the macro's model does not need; the
+                                                             port assertions of section 2.1 catch it in the
+                                                             bench (copy ``header_read_no_extra_edge``), but
+                                                             the mutant check reads the RTL without them
 =====  ====================================================  ==================================================
 
 The event sweep of section 3.6 cuts the core reset in every cycle of a
@@ -640,6 +675,33 @@ RAM pins, because the gated port clock has no edge while the select is low.
 The one survivor is again the missing reset of ``rows_odd_stage``, so the
 RTL change and the assertions left the mutant figures as they were. The
 assertions themselves play no part in the mutant check (section 2.1).
+
+7.2 After the unselected edge of the SRAM ports
+-----------------------------------------------
+
+The RTL that gives each SRAM port one unselected edge after each access,
+with the port assertions of section 2.1, was run in the same way, in a clone
+of the merged branches (runs b3, ``--only design,bench``, and b4, ``--only
+mutants,coverage -j 3``). Both end ``SIGNOFF PARTIAL`` with every check that
+they ran passing.
+
+=====  ================================  ==================================================
+Run    Checks                            Result
+=====  ================================  ==================================================
+b3     ``design``, ``bench``             Pass, 16 of 16 bench items, every figure as above.
+b4     ``coverage``, ``mutants``         Pass. Coverage 99.07% of lines (639 of 645) and
+                                         99.02% of branches (303 of 306). Mutants 28 of 30
+                                         over all modules (93.3%, 85% required) and 19 of
+                                         20 in control logic (95%, 70% required), after two
+                                         and three mutants were proved equivalent and one
+                                         was set aside by the rule for RAM pins.
+=====  ================================  ==================================================
+
+Besides the missing reset of ``rows_odd_stage``, two new survivors are the
+missing reset of a ``read_last`` register and a ``read_last`` held at 0,
+listed with their reasons in section 6. The second is caught by the port
+assertions in the bench (section 2.2), which the mutant check does not
+carry.
 
 In phase 0 of ``seeds`` the clusters of 31 pixel words leave exactly every
 32.0 cycles, which is the input rate, so the limit of 32 is met with no

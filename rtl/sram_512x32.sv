@@ -74,4 +74,24 @@ module sram_512x32 (
         .dout1  (read_data)
     );
 
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // A port passes the edge of each access and the one edge after it, and
+    // no other. A gated clock is high at a falling edge of clk exactly when
+    // it passed the rising edge before; the select one falling edge back
+    // belongs to that rising edge, and two back to the one before it.
+    write_edges_of_access : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+        !($past(write_enable, 1) || $past(write_enable, 2)) || clk_write);
+
+    write_edges_only_of_access : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+        !clk_write || $past(write_enable, 1) || $past(write_enable, 2));
+
+    read_edges_of_access : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+        !($past(read_enable, 1) || $past(read_enable, 2)) || clk_read);
+
+    read_edges_only_of_access : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
+        !clk_read || $past(read_enable, 1) || $past(read_enable, 2));
+
 endmodule

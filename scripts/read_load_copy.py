@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# read_load_copy.py : project copies with a misplaced read-data load
+# read_load_copy.py : project copies with a misplaced read-data load or
+#                     a missing SRAM port edge
 # ------------------------------------------------------------------
 
 import argparse
@@ -84,6 +85,18 @@ COPIES = {
              ".enable      (late_load[place]),"),
             ("| seed_pop | head_load;",
              "| seed_pop | head_load | (|late_load);"),
+        ]},
+    ),
+    "header_read_no_extra_edge": (
+        "the header store's read port gets no unselected edge after a read, so the macro keeps the row open",
+        {"rtl/sram_256x32.sv": [
+            ("            read_last <= read_enable;\n", "            read_last <= 1'b0;\n"),
+        ]},
+    ),
+    "banks_write_no_extra_edge": (
+        "the pixel banks' write ports get no unselected edge after a write, so each macro keeps the row open",
+        {"rtl/sram_512x32.sv": [
+            ("            write_last <= write_enable;\n", "            write_last <= 1'b0;\n"),
         ]},
     ),
 }
