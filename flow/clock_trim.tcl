@@ -272,9 +272,15 @@ proc plan_early {node top moved inserts} {
     set bottom [expr {$top - $::window}]
     if {$lo >= $bottom} { return 1 }
     set count [expr {int(ceil(($bottom - $lo) / $::insert_delay))}]
-    # Stages go behind the clock gates only: in front of one they would run
-    # while it is off, and an ungated register may launch a gate's enable
-    if {[dict get $::gated $node] && $hi + $count * $::insert_delay <= $top} {
+    # Stages go behind the clock gates, since in front of one they would
+    # run while it is off, or in front of a single ungated register (the
+    # reset synchronizers and the handshake registers on the root clock),
+    # whose stage runs at idle for that register alone. Kept off those
+    # registers (run r14), the window had to hold the reset synchronizer's
+    # first stage 0.5 ns ahead of 1,300 registers, and no plan was found
+    # (trial t26).
+    set single [expr {![dict exists $::children $node]}]
+    if {([dict get $::gated $node] || $single) && $hi + $count * $::insert_delay <= $top} {
         lappend planned [list $node $count]
         return 1
     }
@@ -311,22 +317,40 @@ proc plan {top} {
 # Window top
 # ==================================================================
 
-# From the latest register down in 10 ps steps, the top whose plan makes
-# the fewest changes. Counting a stage taken out as a gain chose, on run
-# r14, a window below every register and 70 stages out.
+# From the latest register down in 10 ps steps, to the window that just
+# holds the earliest register, the top whose plan makes the fewest
+# changes. Counting a stage taken out as a gain chose, on run r14, a window
+# below every register and 70 stages out. A search of 1.5 ns below the
+# latest register found no top when three registers behind one leaf came
+# 1.5 ns after the rest (trial t26: a balancing clkbuf_2 at the end of a
+# routed 0.54 pF leaf net took 1.28 ns).
+# Where no top works, the window widens in 0.05 ns steps, up to 1 ns more,
+# so that a tree that the trim cannot bring inside the target is still
+# brought as close to it as the limits allow (trial t26: 1.27 ns of spread
+# after the first round, with one gate's registers alone over 0.5 ns).
+set target_window $window
 set best ""
-for {set top $last} {$top > $last - 1.5} {set top [expr {$top - 0.01}]} {
-    set result [plan $top]
-    if {$result eq ""} continue
-    lassign $result bypass inserts cells rise
-    set cost [expr {$cells + [llength $bypass]}]
-    if {$best eq "" || $cost <= [lindex $best 0]} {
-        set best [list $cost $top $bypass $inserts $cells $rise]
+while {$best eq "" && $window <= $target_window + 1.0 + 1e-6} {
+    set lowest [expr {min($last - 1.5, $first + $window)}]
+    for {set top $last} {$top >= $lowest - 1e-6} {set top [expr {$top - 0.01}]} {
+        set result [plan $top]
+        if {$result eq ""} continue
+        lassign $result bypass inserts cells rise
+        set cost [expr {$cells + [llength $bypass]}]
+        if {$best eq "" || $cost <= [lindex $best 0]} {
+            set best [list $cost $top $bypass $inserts $cells $rise]
+        }
+    }
+    if {$best eq ""} {
+        set window [expr {$window + 0.05}]
     }
 }
 if {$best eq ""} {
-    give_up "no window top between [format %.3f $last] and [format %.3f [expr {$last - 1.5}]] ns can be reached\
-        within a mean rise of $max_rise ns"
+    give_up "no window of [format %.2f $target_window] to [format %.2f [expr {$target_window + 1.0}]] ns\
+        below [format %.3f $last] ns can be reached within a mean rise of $max_rise ns"
+}
+if {$window > $target_window + 1e-6} {
+    puts [format "clock trim: no plan within the %.2f ns window; the window is widened to %.2f ns" $target_window $window]
 }
 lassign $best cost top bypass inserts cells rise
 
