@@ -213,7 +213,11 @@ proc repair_setup {} {
     if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
     puts "ECO: setup repair stopped at a net without complete global route ($code),\
         repeated without buffering"
-    repair_timing_helper -setup -skip_buffering
+    # Without buffering the repair can still stop there (trial t26, round 3,
+    # after 40 trim stages): the moves up to it stand, and the round goes on
+    if {![catch { repair_timing_helper -setup -skip_buffering } message]} return
+    if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
+    puts "ECO: setup repair without buffering stopped again ($code); the moves up to it stand"
 }
 if {[dict get $before setup] < 0} { repair_setup }
 if {[dict get $before hold] < 0}  { repair_timing_helper -hold }
