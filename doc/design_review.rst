@@ -234,3 +234,82 @@ routing and in the ECO. In r18, C2 holds with the core skew at 0.475 ns at
 ss and 0.157 ns at ff and the idle ratio at 12.5%; C5 stays open (-18.513
 ns at ss); with the SRAM clock pins the spread is 2.034 ns at ss and 0.676
 ns at ff (M2, open). The record of run r18 gives the figures.
+
+
+Review of the SRAM port clock gates and the shift enables
+==========================================================
+
+Run r18 left two findings open: C5, the one shift enable that fed both
+clock domains, and M2, the SRAM clock pins outside the core skew. The
+change that closes them (one shift enable for each domain, and a clock
+gate for each SRAM port, with its pin balanced behind the gate and trimmed
+after routing) was shaped by the three cases D1 to D3 below. The changed
+plan (specification, sections 4 and 5.1) was then read against the
+requirements by a reviewer who had no part in the change, who worked
+failing cases through the RTL, the clock scripts and the earlier runs'
+databases, and raised P1 to P12 (there is no P6). Each row names the run
+or check that covers it.
+
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+ID     Failing case                                                        Severity  Fix                                                                 Covered by
+=====  ==================================================================  ========  ==================================================================  ==============================================================
+D1     (Scan enable, run r18.) One enable port fed the SE pins of both     serious   A second shift enable, scan_en_reg, drives chain 7's SE pins and    Early sign-off in CI (sdc, constrained); sign-off timing and
+       asynchronous domains: scan_en, timed against clk, reached the 50              the test enable of the two reg_clk gates, timed against reg_clk     crossings of run r19; scan check (chain 7's SCE from
+       registers of chain 7 on reg_clk. Sign-off's constrained check                 from its 20 ns budget; scan_en drives only the clk domain. Neither  scan_en_reg, seen to fail with one chain-7 SCE on scan_en);
+       wants a bound on that crossing (run r08 cut it as a false path and            carries set_max_delay. Both are held at 0 in mode func and free in  scan shift simulation with both enables
+       failed there, and in CI's early run), and any bound counts the 20             mode shift, and the tester switches them together (RTL change
+       ns input delay and the 4.7 ns reference latency (-18.513 ns at ss             after freeze).
+       in r18).
+D2     (Post-route trim, run r18.) The trim skipped the SRAM clock pins.   serious   The trim takes the SRAM pins as sinks: a pin outside the register   Trim report of each ECO round of run r19; core skew script
+       With the registers spread 0.475 ns, an SRAM pin has about 0.125 ns            window goes to the registers' mean after the plan, by stages taken  with the SRAM pins at ss and ff
+       of room, so one clkbuf_2 stage (about 0.25 ns at ss) that the trim            out behind its gate and clkbuf_2 stages put in front of its
+       puts ahead of the earliest subtree leaves an SRAM pin set at the              clkbuf_8.
+       early edge 0.725 ns from the latest register, and routing moves
+       the registers (r08: 4.79 to 5.22 ns at placement, 4.86 to 6.85 ns
+       after routing).
+D3     (SRAM port gates.) Behind a port gate the read data holds its last  serious   The specification states the rule (every read-data register loads   Bench runs b1 and b3; the nine copies of the verification plan
+       value, where the macro's model drove it unknown after an                      in the cycle after its read and at no other time), and the bench    fail with the assertions on
+       unselected edge, so a read-data register that loads late or in                asserts it for the pixel rows, the header and the three seed look-
+       every cycle no longer shows as unknown: four of nine copies with              ahead places.
+       such a load pass every bench run without assertions.
+P1     The SRAM hubs were grouped and placed from where placement had      serious   Each SRAM port gate is moved beside its pin before the hubs are     Tree stage log (hub count) and clock groups report of run r19;
+       left the port gates, 17 to 1,063 um from their pins: three hubs,              grouped: six hubs in the trial tree stage, 0.09 ns of slew at the   sign-off clocks (clock slew)
+       one driving seven gates up to 1,436 um away, with 1.06 to 1.16 ns             SRAM pins.
+       of clock slew at their CLK pins at ss (placement parasitics).
+P2     scan_en_reg was in the RTL only: chain 7's SE pins stayed on        serious   As D1: chain 7's SCE on scan_en_reg at the stitch, a per-chain      As D1, and the four-state reset simulation
+       scan_en, the port had no case value or input delay, both benches              enable check, constraints in both modes, both benches drive it,
+       left it open, and the specification's tables did not name it.                 interface and specification tables.
+P3     The macro latches its select on each rising edge and keeps the      serious   Each port's gate stays open one cycle after each access (a          Port assertions in the bench (run b3); two copies without the
+       selected row's wordline and sense enable on while its clock is                register in the wrapper keeps the select of the last edge), so the  extra edge fail 11 of 12 runs
+       low. A port stopped right after an access keeps its row open; when            macro sees the unselected edge that ends the access before its
+       the seed queue drains, port 1 stays on the row of the last entry              clock stops. No circuit simulation of the macro was run.
+       read, and the next seed write lands in that row unless its address
+       is a multiple of 4.
+P4     The macro's Liberty gives only falling-edge arcs from its clock to  serious   Wording corrected (after every rising edge). The core skew now      Core skew script with the SRAM pins (run r19); bench with the
+       the read data, while its model drives the read data unknown 1 ns              counts the SRAM pins, so a read pin is at most 0.6 ns ahead of its  macro's model
+       after every rising edge, so nothing times how long the read data              read-data registers, against the model's 1 ns. The macro's real
+       holds after the edge that the read-data register captures on. With            figure is not known from the kit, and no hold check was added:
+       r18's pins 0.9 to 1.77 ns ahead of the registers, the model's                 open.
+       unknown would reach the register first.
+P5     With the SRAM pins at the registers' mean, the port-0 inputs lose   minor     The flow and the ECO repair hold at ss and ff; the pins aim at the  Sign-off hold at ff and tt of run r19
+       the hold margin that early pins gave them (estimated from r18 at              mean, not the window's top.
+       ff: seed queue din0 from +0.48 to about +0.02 to -0.04 ns).
+P7     The SRAM part of the trim planned from the pins' arrivals before    serious   Each SRAM pin's arrival is first moved by every stage that the      Trim reports of run r19
+       the register plan, which can take out a stage above an SRAM gate              register plan takes out on its path to the port.
+       (r18: a stage on the root net and one in front of the root stand-
+       in, about 0.22 ns each).
+P8     Pins held to half a stage round a mean that moves each round would  minor     A pin inside the register window is left alone; only pins outside   ECO log of run r19 (rounds and trim changes)
+       give a trim change in almost every round, so the ECO rounds would             it are moved.
+       not end early.
+P9     The trim only reports a pin that it cannot bring into the window,   minor     Late pins combine stages taken out with clkbuf_2 stages put in,     Trim reports and core skew script of run r19
+       and a pin whose chain is one delay cell cannot be moved back by               and the report counts the pins left outside; the core skew script
+       less.                                                                         judges the result.
+P10    The skew check's broken copy delays a register only; if the macros  minor     The script fails unless every macro clock pin is found as a sink    Core skew script on run r18's database (fails) and on run r19
+       stopped being found as sinks, the check would pass on the                     of clk. Run r18's database fails it at 2.034 ns.
+       registers alone.
+P11    The specification said that the bench asserts the read-data rule    minor     Assertions added (D3).                                              Bench run b3
+       before any assertion existed.
+P12    Wording: hubs grouped by pins, the idle list, the mean argued       minor     Specification sections 4, 5, 5.1 and 5.2 reworded.                  Reading of the specification
+       against the window, the exactness of step 5, the tables without
+       scan_en_reg, '1 to 2 ns ahead'.
+=====  ==================================================================  ========  ==================================================================  ==============================================================

@@ -746,7 +746,12 @@ and pseudo-random bits through all eight chains in Icarus with the kit's
 models (unit delay on the flip-flops), in mode ``shift``. The bench holds
 ``scan_mode``, ``scan_en`` and ``scan_en_reg`` high together, as a tester
 does. The trace requires the SE pins of chains 0 to 6 to be driven from
-``scan_en`` and those of chain 7, the ``reg_clk`` chain, from ``scan_en_reg``.
+``scan_en`` and those of chain 7, the ``reg_clk`` chain, from ``scan_en_reg``,
+through buffers and without inversion. With ``--broken=enable`` (or
+``SCAN_BROKEN=enable`` for the trace alone) it first moves the SCE pin of the
+first register of chain 7 to ``scan_en``, and the check then fails on chain 7
+alone: on the global placement of the CI flow it printed ``chain 7 SCE from
+elsewhere than scan_en_reg on 1 registers``, and passed without it.
 Every chain must show its traced length at ``scan_out`` and every register its
 bit. The idle power script (``make idle-power``) runs the bench's ``idle`` and
 ``workload`` runs on the same netlist in Verilator, reads the activity and the
@@ -774,11 +779,11 @@ Since commit ``e8f7e3c`` the skew script also prints the spread with the
 SRAM clock pins counted, which it does not judge (review entry M2): on run
 r16 after the ECO it is 2.039 ns at ss and 0.690 ns at ff.
 
-The scan shift simulation was not run on a routed database of the RTL with
-``scan_en_reg``, since none was built. It was run on the placed database of
-the CI flow (``make flow-ci``, ``3_3_place_gp.odb`` of variant ``ci``),
-whose flow still puts every SE pin on ``scan_en``. The results are listed
-below.
+Before the flow stitched chain 7 to ``scan_en_reg``, the scan shift
+simulation was run on the placed database of the CI flow (``make
+flow-ci``, ``3_3_place_gp.odb`` of variant ``ci``), whose flow then still
+put every SE pin on ``scan_en``. The results are listed below; the routed
+result of run r19 is in its record.
 
 ==================================================================  ===================================================
 Database and bench                                                  Result
