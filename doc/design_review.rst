@@ -312,4 +312,36 @@ P11    The specification said that the bench asserts the read-data rule    minor
 P12    Wording: hubs grouped by pins, the idle list, the mean argued       minor     Specification sections 4, 5, 5.1 and 5.2 reworded.                  Reading of the specification
        against the window, the exactness of step 5, the tables without
        scan_en_reg, '1 to 2 ns ahead'.
+D4     (Trial t26, ECO.) After routing, three registers behind one         serious   The trim searches down to the window that holds the earliest        Trim reports of trial t26's second ECO and of run r19 (0.5 ns
+       matcher leaf came 1.5 ns after the rest (a balancing clkbuf_2 at              register, allows stages in front of a single ungated register       windows in every round); core skew script on run r19
+       the end of a routed 0.54 pF leaf net took 1.28 ns), and the reset             (which reverses T7 for such registers), and widens its window in
+       synchronizer's first stage, ungated, sat 0.5 ns ahead of 1,300                0.05 ns steps where no plan fits 0.5 ns. On t26's databases it
+       registers. The trim searched only 1.5 ns below the latest register            then planned a 0.80 ns and then a 0.5 ns window.
+       and put no stage in front of an ungated register, so it found no
+       plan in any round, and the registers stayed spread 1.27 ns at ss.
+D5     (Trial t26, ECO round 3.) After the trim put in 40 stages, the      serious   A second stop of the same kind ends the round's setup repair, with  Trial t26's second ECO (all four rounds written); run r19's
+       round's setup repair stopped at GRT-0703, and again when repeated             the moves up to it standing, and the round goes on.                 ECO
+       without buffering, so the ECO ended with no database and make
+       signoff would have failed without a result.
+D6     (Run r19.) The ECO left one buffer, place12711, in the layout with  minor     Open: the ECO needs a check that removes cells left without         Sign-off structure of run r19 (fails)
+       both pins unconnected; sign-off's structure check reports its                 connections.
+       input as undriven.
+D7     (Run r19.) Twelve clock pins of one ingest leaf see up to 249 ps    serious   Open: split clock leaves over the clock slew limit in the ECO,      Sign-off clocks of run r19 (fails)
+       of clock slew at tt against 150 ps. The ECO splits clock nets only            with the trim balancing the split.
+       over the 1.0 ns slew limit.
 =====  ==================================================================  ========  ==================================================================  ==============================================================
+
+
+The change was judged in trials t26 and t27 and run r19 (a clean clone's
+``make signoff`` of commit ``f109c45``), which also raised D4 to D7. Run
+r19 closes C5 and D1 (mode ``shift`` meets setup and hold, each enable
+reaching only its own domain: ``scan_en`` +24.0 ns setup at ss, ``scan_en_reg``
++27.6 ns, hold +0.311 and +0.175 ns at ff), and M2 with D2 and P1 (core
+skew with every sink of ``clk`` counted 0.479 ns at ss and 0.194 ns at ff,
+the SRAM pins inside the registers' range at every corner, idle ratio 12.4%).
+D3, P3 and P11 are covered by the bench and its copies, and P5 by hold at ff
+(+0.085 ns at the low seed memory's ``din0[31]``). P4 stays open, as the kit
+gives no rising-edge arc for the read data. The unit gate enables met setup
+by 0.053 ns at ss in r19, but missed by up to 0.6 ns in trial t26 with
+another placement, so C3 holds only narrowly. D6 and D7 are open. The record
+of run r19 (``runs/r19_sram_gates.rst``) gives the figures.

@@ -26,33 +26,23 @@ netlists with and without supplies, SPEF and the constraints of each mode.
 The SRAM macros have a typical timing view only, so the timing models use it
 at every corner, and every figure on an SRAM path in them is an estimate.
 
-The figures in these notes come from run r16 after the ECO (one ``make
-signoff`` on a clean clone: flow of commit ``28932d3``, whose databases equal
-run r14's, and ECO stage of commit ``f25a3b4``; flow variant ``base``), its
-hand-off views (``build/views/base_eco``) and its sign-off, unless a section
-says otherwise. Section 10 gives the source of each figure.
-The block is not signed off. The sign-off of run r16 after the ECO meets
-setup in mode ``func`` at every corner (worst slack 0.039 ns at ss) and hold
-in both modes at every corner (worst slack 0.047 ns at ff). It also meets
-the port skew limits and the 0.6 ns skew target of the core domain
-(section 3). No pin is over its capacitance limit and no net breaks an
-antenna rule. The following items are open:
+The figures in these notes come from run r19 after the ECO (one ``make
+signoff`` of commit ``f109c45`` on a clean clone; flow variant ``base``,
+ECO variant ``base_eco``), its hand-off views (``build/views/base_eco``)
+and its sign-off, unless a section says otherwise. Section 10 gives the
+source of each figure. The block is not signed off. Run r19 meets setup in
+both modes at every corner (worst slack 0.053 ns at ss in mode ``func``),
+hold in both modes at every corner (worst 0.053 ns at ff), the port skew
+limits, the 0.6 ns core skew target with the SRAM clock pins counted, the
+idle power target, slew, capacitance and antennas. Two sign-off items are
+open:
 
-- slew, with 3 pins over 1.0 ns at ss in both modes and none at tt:
-  ``din0[31]`` of pixel buffer bank 0 at the end of a long net (1.327 ns),
-  and the input of one repair buffer with its antenna diode (1.104 ns).
-- setup of ``scan_en`` in mode ``shift``, which misses its one-period bound
-  from the port by 18.345 ns at ss (13.479 ns at tt, 11.320 ns at ff), because
-  the bound counts the 20 ns input budget. The RTL and constraints after run
-  r18 give each clock domain its own shift enable and drop this bound
-  (section 7).
-
-The idle power target (section 5) is met.
-
-Run r18, made after these notes, closes the slew item on its routed
-database (no pin over its slew or capacitance limit at any corner in its
-sign-off). Its views were not built, so these notes, and the views of
-release 1.0, stay those of run r16.
+- clock slew at tt: 12 of 4,346 clock pins over 150 ps, worst 249 ps at
+  ``u_ingest.input_data[61]``, in one leaf of the ingest input registers;
+- one buffer (``place12711``) that the ECO left in the layout with both its
+  pins unconnected, which sign-off reports as an undriven input. It drives
+  nothing, so it changes no function, but it stays in the netlist and the
+  layout until removed.
 
 2. Pins
 =======
@@ -80,9 +70,11 @@ South        met2   4     ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``clk``        
 South        met2   18    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   x 1,418.87 to 1,775.83
 ===========  =====  ====  ======================================================  ========================
 
-The RTL after run r18 adds a nineteenth test pin, ``scan_en_reg``
-(section 7), which the table of run r16 does not contain. The pin script
-places it with the other test pins, 40 to 400 um east of the edge centre.
+The table is that of run r16's abstract. Run r19 adds a nineteenth test
+pin, ``scan_en_reg`` (section 7), which the pin script places with the other
+test pins, 40 to 400 um east of the edge centre; the positions of run r19's
+pins were not tabulated here, and its abstract (``cluster_splitter.lef``)
+gives them.
 
 Every pin lies on a routing track of the kit (met2 at x = 0.23 + 0.46 n, met3
 at y = 0.34 + 0.68 n). The die is 5,988 met2 pitches wide and 678 rows high,
@@ -98,33 +90,34 @@ presents its clock pins to the chip as sinks with the insertion delay given
 below, which the chip clock tree must balance against its own registers at
 the block ports. The latency of a clock pin is taken midway between its
 early and late arrival with the sign-off derates (5% on cells and nets, 10%
-on the SRAM macros), from sign-off's extracted parasitics of run r16 after
+on the SRAM macros), from sign-off's extracted parasitics of run r19 after
 the ECO at the corners ss (1.60 V, 100 C), tt (1.80 V, 25 C) and
-ff (1.95 V, -40 C).
+ff (1.95 V, -40 C). The registers of ``clk`` include the 14 select
+registers of the SRAM ports.
 
 ======  ===========  ================  =====  ========  =====  ======
 Corner  Clock        Sinks             Pins   Earliest  Mean   Latest
 ======  ===========  ================  =====  ========  =====  ======
-ss      ``clk``      registers         4,282  4.507     4.749  5.019
-ss      ``clk``      SRAM clock pins   14     3.074     3.640  3.928
-ss      ``reg_clk``  registers         50     1.683     1.713  1.769
-tt      ``clk``      registers         4,282  2.460     2.600  2.745
-tt      ``clk``      SRAM clock pins   14     1.712     2.036  2.200
-tt      ``reg_clk``  registers         50     0.922     0.944  0.997
-ff      ``clk``      registers         4,282  1.610     1.705  1.799
-ff      ``clk``      SRAM clock pins   14     1.141     1.347  1.453
-ff      ``reg_clk``  registers         50     0.616     0.631  0.668
+ss      ``clk``      registers         4,296  4.885     5.099  5.339
+ss      ``clk``      SRAM clock pins   14     4.952     5.057  5.194
+ss      ``reg_clk``  registers         50     1.684     1.699  1.740
+tt      ``clk``      registers         4,296  2.665     2.785  2.930
+tt      ``clk``      SRAM clock pins   14     2.734     2.796  2.882
+tt      ``reg_clk``  registers         50     0.923     0.936  0.960
+ff      ``clk``      registers         4,296  1.756     1.833  1.942
+ff      ``clk``      SRAM clock pins   14     1.806     1.844  1.893
+ff      ``reg_clk``  registers         50     0.617     0.627  0.643
 ======  ===========  ================  =====  ========  =====  ======
 
 All times are in ns from the clock pin. The unit clock gates are not sinks and
 are left out.
 
-The SRAM clock pins are not balanced against the registers. They take the
-latency of their trunk, hub buffer and stand-in alone (block specification,
-section 5.1), so they arrive before the registers' mean by 1.11 ns at ss,
-0.56 ns at tt and 0.36 ns at ff. This moves setup slack inside the block from
-the SRAM inputs to their read data. It does not change the port timing,
-because every port is registered in flip-flops.
+Each SRAM clock pin sits behind a clock gate of its port and is balanced to
+the registers' mean (block specification, section 5.1), so the pins lie
+inside the registers' range at every corner. With no traffic the SRAM
+clocks stop. The read data of the macros, launched on the falling edge,
+keeps 0.530 ns of setup at ss, and the write port's inputs 0.085 ns of hold
+at ff (run r19, estimates).
 
 The port budgets of the block specification (section 5.2) count from the mean
 arrival at the registers, not from the clock pin, and sign-off measures the
@@ -137,28 +130,26 @@ counts the same port registers in both modes.
 =========  ===========  ==============  =====  =====  =====  =====
 Mode       Clock        Port registers  ss     tt     ff     Limit
 =========  ===========  ==============  =====  =====  =====  =====
-``func``   ``clk``      210             0.166  0.108  0.064  0.5
-``func``   ``reg_clk``  45              0.053  0.051  0.035  1.5
-``shift``  ``clk``      210             0.166  0.108  0.064  1.5
-``shift``  ``reg_clk``  45              0.053  0.051  0.035  1.5
+``func``   ``clk``      210             0.179  0.122  0.086  0.5
+``func``   ``reg_clk``  44              0.041  0.025  0.016  1.5
+``shift``  ``clk``      4,296           0.239  0.145  0.109  1.5
+``shift``  ``reg_clk``  50              0.041  0.025  0.016  1.5
 =========  ===========  ==============  =====  =====  =====  =====
 
 Every limit is met at every corner. The tightest is ``clk`` in mode
-``func`` at ss, where the ``charge[90]`` register of engine 0 arrives at
-4.584 ns against the mean of 4.749 ns.
+``func`` at ss, where ``sd_ready`` of the seed queue arrives at 5.278 ns
+against the mean of 5.099 ns. In mode ``shift`` sign-off counts every
+register behind a scan input as a port register.
 
-The registers of ``clk`` meet the 0.6 ns skew target of the core domain. The
-project's skew script (``make clock-skew``), which extracts each corner with
-its own rules, gives 0.535 ns at ss and 0.197 ns at ff, with the latest
-register in the matcher (``seed_ahead[4]``). The spread lies inside the
-block, and its sign-off timing includes it. The script leaves the fourteen
-SRAM clock pins out, since they are clocked ahead of the registers on
-purpose; with them the spread would be 2.039 ns at ss and 0.690 ns at ff.
-Whether the 0.6 ns target counts them is open (review finding M2).
+Every sink of ``clk``, the SRAM clock pins included, meets the 0.6 ns skew
+target of the core domain. The project's skew script (``make
+clock-skew``), which extracts each corner with its own rules, gives 0.479 ns
+at ss and 0.194 ns at ff, the same as for the registers alone. The spread
+lies inside the block, and its sign-off timing includes it.
 
 Any imbalance that remains, and the spread of the port registers, moves time
 from one side of each port budget to the other, and the chip timing must count
-it. The mean latency on ``clk`` changes by 3.0 ns between ff and ss, so the
+it. The mean latency on ``clk`` changes by 3.3 ns between ff and ss, so the
 balance holds only when the chip branch to the block scales with the corner as
 the tree inside the block does, which a branch of the same clock buffers does
 best.
@@ -196,7 +187,8 @@ and ``VSS`` pins. They are 1.6 um wide and run across the core from x = 10.12
 to 2,744.36 um. Each net has a strap every 27.2 um, and the two nets alternate
 13.6 um apart. Below them, met4 straps run north-south down to the met1 rails,
 and the met5 straps join the SRAM macros' met4 supply rings. The table gives
-the grid of run r16 after the ECO.
+the grid of run r16 after the ECO; run r19 uses the same grid script and
+outline.
 
 ======  ======  =============================  ======================================
 Net     Straps  Strap centres (y, um)          Feed points assumed at sign-off
@@ -210,17 +202,17 @@ fed the grid there (134 points on each net, generated by
 ``make power-sources``). Joining fewer straps, or one end only, raises the
 drop above the figure below and must be analysed at chip level.
 
-Static IR drop inside the block was 0.2723% (4.90 mV) on ``VDD`` and 0.2676%
-(4.82 mV) on ``VSS`` in run r16 after the ECO, both worst at pixel buffer
-bank 3 (1,245.45, 793.03 um). Sign-off computed it at 1.80 V from its own
-power analysis of the bench workload at tt (80.13 mW), in which each SRAM
-macro counts its typical Liberty power plus the specification's 5 mW, so the
-drop is an estimate. The limit is
+Static IR drop inside the block was 0.188% (3.39 mV) on ``VDD`` and 0.185%
+(3.32 mV) on ``VSS`` in run r19 after the ECO, both worst near the clock
+root (1,598.5, 943.84 um and 1,608.16, 941.12 um). Sign-off computed it at
+1.80 V from its own power analysis of the bench workload at tt (55.96 mW),
+in which each SRAM macro counts its typical Liberty power plus the
+specification's 5 mW, so the drop is an estimate. The limit is
 3% per rail for the block and the chip's grid together, because their drops
-add, so the chip grid up to the feed points may take at most 2.72% on each
+add, so the chip grid up to the feed points may take at most 2.81% on each
 rail at each instance.
 
-The power reports of run r16 after the ECO (``make power-reports``, tt,
+The power reports of run r19 after the ECO (``make power-reports``, tt,
 1.80 V, 25 C, parasitics extracted with the kit's max rules) give the figures
 below in mW. The SRAM figures are estimates, because the macros have a
 typical model only.
@@ -228,22 +220,23 @@ typical model only.
 =====================================  =========  ======
 Group                                  Full load  Idle
 =====================================  =========  ======
-Clock tree                             7.986      1.894
-Registers                              2.396      0.034
-Combinational logic                    4.542      0.000
-Standard cells                         14.924     1.929
-SRAM macros, typical Liberty (7)       29.756     29.756
+Clock tree                             8.279      1.922
+Registers                              2.388      0.034
+Combinational logic                    5.057      0.000
+Standard cells                         15.724     1.957
+SRAM macros, typical Liberty (7)       4.896      0.116
 SRAM macros, 5 mW each (7)             35.000     35.000
-Block, macros at Liberty plus 5 mW     79.680     66.685
+Block, macros at Liberty plus 5 mW     55.620     37.072
 =====================================  =========  ======
 
 Full load is the bench's sustained workload and idle is its run with both
-clocks running and no traffic. Idle standard-cell power is 12.9% of full load
-(1.929 of 14.924 mW), so the 15% limit is met. Nearly all of it (1.894 mW)
-is the clock tree, which keeps toggling ahead of the closed gates and on the
-seven hub trunks to the fourteen SRAM clock pins. The project's idle script
-(``make idle-power``), which reads the flow's own extraction, gives 12.8%
-(1.878 of 14.677 mW) for the same run.
+clocks running and no traffic. Idle standard-cell power is 12.4% of full load
+(1.957 of 15.724 mW), so the 15% limit is met. Nearly all of it (1.922 mW)
+is the clock tree ahead of the closed gates: the port buffer, the root
+stages, the trunks and the hubs in front of the SRAM port gates. The SRAM
+clocks stop with no traffic, so the macros' Liberty power falls to their
+leakage. The project's idle script (``make idle-power``), which reads the
+flow's own extraction, gives 12.4% (1.916 of 15.486 mW) for the same run.
 
 6. Placement
 ============
@@ -275,17 +268,18 @@ Every flip-flop is a scan flip-flop on one of eight chains, from
 after global placement, so their lengths and order change with every run.
 The stitch writes the order of each run to
 ``scan_chains.txt`` in its reports folder. The table gives the chains of run
-r16 (the same as r14's), which the ECO's database carries unchanged.
+r19, which the ECO's database carries unchanged.
 
 =====  ===========  =========  ===============================================
 Chain  Clock        Registers  Note
 =====  ===========  =========  ===============================================
-0-6    ``clk``      611, 612   611 on chains 0 and 3, 612 on the others
+0-6    ``clk``      613, 614   613 on chains 0 and 3, 614 on the others
 7      ``reg_clk``  50         register port and its reset synchronizer
 =====  ===========  =========  ===============================================
 
-The chains total 4,332 registers, and the scan shift simulation of run r16
-after the ECO (``make scan-sim``) shifted every chain without error. No chain
+The chains total 4,346 registers, and the scan shift simulation of run r19
+after the ECO (``make scan-sim``) shifted every chain without error, with
+both enables driven together. No chain
 mixes the two clocks, so no lockup element is needed, and the chip may join
 the chains of the four instances chain by chain without mixing clocks either.
 The protocol is listed below.
@@ -298,9 +292,9 @@ The protocol is listed below.
   ``shift`` only ``scan_mode`` is held by the constraints. Each enable has a
   20 ns input budget from the mean clock arrival of its own domain's
   registers and no bound of its own, so no enable path crosses between the
-  two clocks. In run r14 ``scan_en`` reached its last SE pin 6.07 ns after
-  the port at ss, so a change 20 ns after the shift edge settled about 23 ns
-  before the next one.
+  two clocks. In run r19 the worst setup slack from ``scan_en`` was 24.0 ns
+  and from ``scan_en_reg`` 27.6 ns at ss, and the worst hold slack 0.311 and
+  0.175 ns at ff.
 - Both clocks run at 20 MHz (50 ns) for shift and capture. Scan inputs and
   outputs have 20 ns budgets in and out. Capture at the functional rate is not
   timed.
@@ -359,8 +353,8 @@ The off-list count (``make offlist FLOW_VARIANT=NAME``, script
 from synthesis to the final database, and prints one line per stage with the
 number of instances whose cell is not on the list, followed by each such
 cell. It fails on any count above zero, and the SRAM macros are outside the
-list. For run r16 after the ECO it printed ``offlist 1_2_yosys 0``, a zero
-for each of the six databases of run r16 after it (``1_synth`` to
+list. For run r19 after the ECO it printed ``offlist 1_2_yosys 0``, a zero
+for each of the six databases of run r19 after it (``1_synth`` to
 ``6_final``) and a zero for the ECO's final database.
 
 10. Sources of the figures
@@ -368,7 +362,7 @@ for each of the six databases of run r16 after it (``1_synth`` to
 
 Every figure above is from the run that its section names. The commands
 below make each one again for another run, where NAME is its flow variant
-(``base_eco`` for run r16 after the ECO).
+(``base_eco`` for run r19 after the ECO).
 
 =================================  ==========================================================================
 Figures                            Made by
@@ -394,9 +388,10 @@ that sign-off extracts into the ``parasitics`` folder of its output (OUT)::
     LATENCY_SPEF_DIR=OUT/parasitics \
         openroad -exit -no_init scripts/clock_latency.tcl
 
-For run r16 after the ECO, ``make signoff`` ran sign-off with its default
-output, ``build/signoff/cluster_splitter``, which is OUT above, and the power
-reports are in ``build/power_reports/base_eco``. The idle ratio was measured
+For run r19 after the ECO, ``make signoff`` ran sign-off with its default
+output, ``build/signoff/cluster_splitter``; the clock latencies were read
+from the release run's output, ``build/signoff/release``, which is OUT
+above, and the power reports are in ``build/power_reports/base_eco``. The idle ratio was measured
 on the ``6_final.odb`` and ``6_final.spef`` of ``base_eco``, the core skew on
 its ``6_final.odb`` extracted at each corner, the scan shift simulation on
 its ``6_final.odb``, and the off-list count on every stage of ``base`` and

@@ -242,10 +242,15 @@ between the port and its subtree. The tree is built in six steps.
    arrival and plans the fewest changes that bring every register of
    ``clk`` into it: a balancing or trim stage comes out where all registers
    behind it are late, and ``clkbuf_2`` stages go in ahead of a subtree
-   whose registers are all early, always behind a gate. The gates near the
-   root keep their clock while the registers move, and the port budgets
-   count from the registers' mean arrival, so a plan may raise that mean
-   by 0.20 ns at most, and none is made otherwise. The SRAM clock pins
+   whose registers are all early, behind a gate or in front of a single
+   ungated register (the reset synchronizers and the handshake registers).
+   The gates near the root keep their clock while the registers move, and
+   the port budgets count from the registers' mean arrival, so a plan may
+   raise that mean by 0.20 ns at most. The window's top is searched from the
+   latest register down to the window that just holds the earliest, and
+   where no plan fits 0.5 ns the window widens in 0.05 ns steps, by 1 ns at
+   most, so that a tree that cannot be brought inside the target is brought
+   as close as these limits allow. The SRAM clock pins
    follow: a pin that lies outside the window, counting any stage that the
    plan takes out above its gate, is moved to the registers' mean after the
    plan, within half a ``clkbuf_2`` stage (about 0.13 ns at ss), by

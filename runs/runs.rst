@@ -10,7 +10,10 @@ Run table
 Each row is one run that decided something, with its record beside this file
 (r10 to r13 in ``r10_sram_clock.rst``, r14 in ``r14_route_layers.rst``, r16
 in ``r16_eco_split.rst``, r17 in ``r17_rebuild.rst``, trial t25 and run r18
-in ``r18_route_margin.rst``). Slack is at the slow corner in mode ``func`` and
+in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
+``r19_sram_gates.rst``). Trial t26's figures are its ECO's own measurement
+after its last round, and trial t27's are sign-off's timing (hold at ss)
+without an ECO. Slack is at the slow corner in mode ``func`` and
 hold at the fast corner, from the flow's report of the last stage reached,
 except for runs r06, r07, r08, r10, r13, r14, r16, r17, t25 and r18,
 whose figures are sign-off's (r08, r10, r13, r14, r16, r17 and r18 after
@@ -39,4 +42,7 @@ r16    ``f25a3b4``   GDS, ECO, sign-off   +0.04     0.00        +0.047    0     
 r17    ``8d6ea4e``   GDS, ECO, sign-off   +0.04     0.00        +0.047    0         0      --              44,691
 t25    uncommitted   GDS, ECO, sign-off   -0.04     -0.04       -0.046    0         0      --              44,691
 r18    ``9191ee4``   GDS, ECO, sign-off   +0.06     0.00        +0.023    0         0      --              44,691
+t26    uncommitted   GDS, ECO             -0.24     --          +0.004    0         --     --              --
+t27    uncommitted   GDS, sign-off        -1.14     --          -0.397    0         --     --              --
+r19    ``f109c45``   GDS, ECO, sign-off   +0.05     0.00        +0.053    0         0      439,772         44,841
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
