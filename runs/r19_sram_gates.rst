@@ -128,7 +128,8 @@ variant=base_eco --release -j 4 --out build/signoff/release`` ran on cores
 0 to 5.
 
 Flow (minutes): synthesis 1, floorplan 0.7, placement 10, tree 3.6, global
-route 20, detailed route 52, final 3. Synthesis gave 44,841 cells (sign-off
+route 20, detailed route 52, final 3; 89 in all, then the ECO with its final
+report and GDS 38 and the checks with sign-off 32 (2 h 39 min). Synthesis gave 44,841 cells (sign-off
 counts 44,834 with the macros, 43,148 without buffers and ties). Global
 route: no overflow. The flow's final report: worst slack -0.37 ns in its own
 view.
@@ -231,9 +232,12 @@ electrical (no pin over any limit), antenna, drc, lvs, ir (0.188% on VDD,
   12 of 4,346 clock pins over 150 ps, in both modes. The ECO splits clock
   nets only over the 1.0 ns slew limit, which they meet.
 
-The release run also failed ``record``, because it ran before the
-recording run had written this run's figures into ``runs/signoff.csv`` and
-compared them with run r18's.
+A first release run, started while the recording run was still writing
+this run's figures into ``runs/signoff.csv``, also failed ``record``, which
+compared them with run r18's. A second one after the recording run
+(``--release -j 8 --out build/signoff/release2``, 27 minutes) passed 28
+checks, ``record`` among them, and failed ``structure`` and ``clocks`` as
+above: SIGNOFF FAIL.
 
 Hand-off: ``make views FLOW_VARIANT=base_eco`` built every view from run
 r19's ECO database. (A first start of it and of the power reports ran by

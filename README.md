@@ -95,20 +95,23 @@ views and power reports are run r19's: one `make signoff` of commit
 to the tag change only documents and records.
 
 **Version 1.1 is not signed off.** `signoff run
-signoff/cluster_splitter.toml -D variant=base_eco --release -j 4 --out
-build/signoff/release` on run r19's result ends SIGNOFF FAIL:
+signoff/cluster_splitter.toml -D variant=base_eco --release -j 8 --out
+build/signoff/release2` on run r19's result, in the same clone after the
+recording run (27 minutes on 8 threads), ends SIGNOFF FAIL:
 
-- Passed (27): lock, design, size, crossings, antenna, equiv, grid, power,
+- Passed (28): lock, design, size, crossings, antenna, equiv, grid, power,
   bench, electrical, parasitics, slack, corners, placement, routing,
   coverage, macros, exceptions, constrained, sdc, ir, rtl, gatesim, lvs,
-  mutants, drc and goals (the die area among them). Nothing to judge:
-  frozen, rebuilt, levels, faults.
+  mutants, drc, goals (the die area among them) and record. Nothing to
+  judge: frozen, rebuilt, levels, faults.
 - Failed, clocks: clock slew 249 ps at tt (limit 150 ps) at
   `u_ingest.input_data[61]`, 12 of 4,346 clock pins over, in both modes.
 - Failed, structure: `place12711.A` undriven, a `buf_2` that an ECO round
   left unconnected.
-- Failed, record: the release run ran while the recording run was still
-  writing run r19's figures, and compared them with run r18's.
+
+An earlier release run, started while the recording run was still writing
+run r19's figures, also failed `record`, which compared them with run
+r18's; it is not used.
 
 Release 1.0 (tag `v1.0`, run r16) stays as it was; its record is in
 `runs/r16_eco_split.rst`.
@@ -138,8 +141,8 @@ check, the floorplan check, the four-state reset simulation, the scan shift
 simulation (`make scan-sim`), the idle power ratio (`make idle-power`), the
 core clock skew (`make clock-skew`) and `signoff run` on the ECO's result
 (`SIGNOFF_ARGS` passes options such as `--record`). For run r19 the flow
-took 92 minutes on 8 threads, the ECO 36 and the checks with sign-off about
-45. Each stage runs again only when its inputs change in content. Other
+took 89 minutes on 8 threads, the ECO with its final report and GDS 38, and
+the checks with sign-off 32 (2 h 39 min in all). Each stage runs again only when its inputs change in content. Other
 targets: `make bench`, `make synth`, `make floorplan`, `make place`, `make
 cts`, `make route`, `make final`, `make xcheck`, `make power-sources`,
 `make clock-groups` (latency by gate group), `make views`, `make
