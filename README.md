@@ -92,7 +92,8 @@ Version 1.1 of `cluster_splitter` is the commit tagged `v1.1`. Its layout,
 views and power reports are run r19's: one `make signoff` of commit
 `f109c45` on a clean clone, then `make views FLOW_VARIANT=base_eco` and
 `make power-reports FLOW_VARIANT=base_eco` on its result. Later commits up
-to the tag change only documents and records.
+to the tag change only documents, records and a report script
+(`scripts/scan_enable_paths.tcl`).
 
 **Version 1.1 is not signed off.** `signoff run
 signoff/cluster_splitter.toml -D variant=base_eco --release -j 8 --out
