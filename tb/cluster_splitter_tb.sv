@@ -466,8 +466,14 @@ module cluster_splitter_tb;
     always @(negedge rg_ack)
         ack_fall_ns = $realtime;
 
-    always @(posedge rg_ack)
+    int  ack_rises   = 0;
+    real ack_rise_ns = 0.0;
+
+    always @(posedge rg_ack) begin
         last_progress_ns = $realtime;
+        ack_rises++;
+        ack_rise_ns = $realtime;
+    end
 
     // The requester sits in the reg_clk domain, so reg_rst_n drops its
     // request at once and the access is abandoned
@@ -1195,6 +1201,175 @@ module cluster_splitter_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Core reset with the request held past its acknowledge
+    // ------------------------------------------------------------------
+
+    localparam int          HOLD_AFTER_ACK  = 14;
+    localparam int          HOLD_AFTER_EXIT = 4;
+    localparam int          HELD_ACK_EDGES  = 40;
+    localparam real         LONG_RESET_NS   = 500.0;
+    localparam logic [31:0] HELD_OLD_VALUE  = 32'h5;
+    localparam logic [31:0] HELD_NEW_VALUE  = 32'hC;
+    localparam logic [31:0] FOLLOW_RADIUS   = 32'h9;
+
+    bit  held_reset_done = 1'b1;
+    real held_fall_ns    = 0.0;
+
+    // rst_n falls a number of reg_clk edges and clk cycles after rg_req
+    // rose, or after rg_ack rose
+    task automatic place_held_reset(input bit after_ack, input int edges, input int clk_cycles, input real length_ns,
+                                    input int rises_before);
+        if (after_ack)
+            wait (ack_rises != rises_before);
+        repeat (edges) @(posedge reg_clk);
+        repeat (clk_cycles) @(posedge clk);
+        @(posedge clk);
+        #(RESET_SKEW_NS);
+        assert_resets(1'b1, 1'b0);
+        held_fall_ns = $realtime;
+        #(length_ns);
+        release_resets();
+        held_reset_done = 1'b1;
+    endtask
+
+    // rg_req stays high for HOLD_AFTER_ACK reg_clk cycles after the
+    // acknowledge is seen, and until the core has left reset
+    task automatic hold_request(output logic [31:0] read_data, output bit acknowledged, output real first_ack_ns);
+        int edges;
+        int held;
+        int exited;
+
+        acknowledged = 1'b0;
+        read_data    = '0;
+        first_ack_ns = 0.0;
+        edges        = 0;
+        held         = 0;
+        exited       = 0;
+        forever begin
+            @(posedge reg_clk);
+            edges++;
+            if (!acknowledged && rg_ack) begin
+                acknowledged = 1'b1;
+                read_data    = rg_rdata;
+                first_ack_ns = ack_rise_ns;
+            end
+            if (acknowledged)
+                held++;
+            if (held_reset_done)
+                exited++;
+            if (acknowledged && held > HOLD_AFTER_ACK && exited > HOLD_AFTER_EXIT)
+                break;
+            if (!acknowledged && edges > HELD_ACK_EDGES)
+                break;
+        end
+        rg_req <= 1'b0;
+    endtask
+
+    // One THRESHOLD access held over a core reset, then at once a read of
+    // ID and a write, as a requester that drops rg_req late would issue
+    // them
+    task automatic held_request_step(input bit write, input bit after_ack, input int edges, input int clk_cycles,
+                                     input real length_ns, inout int outcomes [3]);
+        int          rises_before;
+        int          rises;
+        logic [31:0] read_data;
+        bit          acknowledged;
+        real         first_ack_ns;
+        bit          early;
+        logic [31:0] settled;
+        string       access;
+        string       where;
+
+        if (write)
+            access = "held write";
+        else
+            access = "held read";
+        where = $sformatf("%s, %0.0f ns rst_n %0d reg_clk edges and %0d clk cycles after rg_%s rose", access,
+                          length_ns, edges, clk_cycles, after_ack ? "ack" : "req");
+        write_register(ADDR_THRESHOLD, HELD_OLD_VALUE);
+
+        // Held access
+        register_lock.get(1);
+        @(posedge reg_clk);
+        while (rg_ack)
+            @(posedge reg_clk);
+        rises_before    = ack_rises;
+        held_reset_done = 1'b0;
+        rg_write <= write;
+        rg_addr  <= ADDR_THRESHOLD;
+        rg_wdata <= HELD_NEW_VALUE;
+        rg_req   <= 1'b1;
+        fork
+            place_held_reset(after_ack, edges, clk_cycles, length_ns, rises_before);
+        join_none
+        hold_request(read_data, acknowledged, first_ack_ns);
+        rises = ack_rises - rises_before;
+        register_lock.put(1);
+        if (!acknowledged)
+            fail_now($sformatf("%s: no acknowledge within %0d reg_clk cycles", where, HELD_ACK_EDGES));
+        wait (held_reset_done);
+
+        // Next accesses at once
+        expect_register(ADDR_ID, id_value, {where, ", read of ID right after rg_req fell"});
+        write_register(ADDR_RADIUS, FOLLOW_RADIUS);
+
+        // An acknowledge up to the release completes the access before the reset
+        early = first_ack_ns < reset_release_ns;
+        if (first_ack_ns < held_fall_ns) begin
+            outcomes[0]++;
+            $display("%s %s: %s, acknowledged before rst_n fell", test_name, phase_label, where);
+        end else if (early) begin
+            outcomes[1]++;
+            $display("%s %s: %s, acknowledged %0.1f ns after rst_n fell", test_name, phase_label, where,
+                     first_ack_ns - held_fall_ns);
+        end else begin
+            outcomes[2]++;
+            $display("%s %s: %s, acknowledged after rst_n rose", test_name, phase_label, where);
+        end
+        if (rises != 1)
+            fail($sformatf("%s: %0d acknowledges while rg_req was held", where, rises));
+        if (!write && read_data !== (early ? HELD_OLD_VALUE : 32'd3))
+            fail($sformatf("%s: read returned %08h (acknowledged %s the release)", where, read_data,
+                           early ? "before" : "after"));
+        settled = write && !early ? HELD_NEW_VALUE : 32'd3;
+        expect_register(ADDR_THRESHOLD, settled, {where, ", THRESHOLD after the reset"});
+        expect_register(ADDR_RADIUS, FOLLOW_RADIUS, {where, ", write that followed"});
+    endtask
+
+    // rst_n falls in each clk cycle of the first four reg_clk cycles of a
+    // request, and 0 to 4 reg_clk cycles after its acknowledge, for the
+    // shortest reset and a longer one
+    task automatic sweep_held_request();
+        real lengths_ns [2];
+        int  outcomes [3];
+        int  steps;
+
+        phase_label = "held request";
+        lengths_ns  = '{RESET_NS, LONG_RESET_NS};
+        outcomes    = '{0, 0, 0};
+        steps       = 0;
+        foreach (lengths_ns[length]) begin
+            for (int write = 0; write < 2; write++) begin
+                for (int edges = 0; edges < 4; edges++) begin
+                    for (int clk_cycles = 0; clk_cycles < 4; clk_cycles++) begin
+                        held_request_step(write[0], 1'b0, edges, clk_cycles, lengths_ns[length], outcomes);
+                        steps++;
+                    end
+                end
+                for (int edges = 0; edges <= 4; edges++) begin
+                    held_request_step(write[0], 1'b1, edges, 0, lengths_ns[length], outcomes);
+                    steps++;
+                end
+            end
+        end
+        $display("%s: %0d accesses held over a core reset, acknowledged %0d before rst_n fell, %0d before it rose and %0d after",
+                 test_name, steps, outcomes[0], outcomes[1], outcomes[2]);
+
+        pulse_resets(1'b1, 1'b0);
+        check_defaults();
+    endtask
+
+    // ------------------------------------------------------------------
     // Core reset over the path of one event
     // ------------------------------------------------------------------
 
@@ -1598,6 +1773,7 @@ module cluster_splitter_tb;
             run_cut_pairs(1'b0);
             sweep_traffic();
             test_mode_reset_release();
+            sweep_held_request();
         end else if (test_name == "reset_reg") begin
             run_reset_reg();
         end else if (test_name == "reset_both") begin

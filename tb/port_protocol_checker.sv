@@ -79,9 +79,19 @@ module port_protocol_checker (
     int core_reset_edges = 0;
     int settled_edges    = 0;
 
+    // An access whose rg_ack has risen is complete, also when a core reset
+    // follows while rg_req is held, so each rise needs a new rg_req edge
+    logic request_unanswered = 1'b0;
+
+    always @(posedge rg_req)
+        request_unanswered = 1'b1;
+
     always @(posedge rg_ack) begin
         if (armed && !rg_req)
             report("rg_ack rose while rg_req was low");
+        else if (armed && !request_unanswered)
+            report("rg_ack rose again without a new request since the last acknowledge");
+        request_unanswered = 1'b0;
     end
 
     always @(negedge rg_ack) begin
@@ -114,7 +124,7 @@ module port_protocol_checker (
             report($sformatf("rg_ack high %0d reg_clk edges into core reset", core_reset_edges));
 
         // acknowledge limits
-        if (rg_req && !rg_ack && settled_edges >= SETTLE_EDGES)
+        if (rg_req && !rg_ack && request_unanswered && settled_edges >= SETTLE_EDGES)
             ack_wait++;
         else
             ack_wait = 0;
