@@ -780,6 +780,8 @@ def reset_reg_case():
 
 LONG_CLUSTER_WORDS = 31
 SEEDS_AHEAD_MAX = 16
+NEIGHBOUR_AHEAD = (8, 12, 16)
+NEIGHBOUR_MODULES = 3
 
 
 def padded_pixels(rng, pixels, words):
@@ -888,11 +890,44 @@ def seeds_ahead_events(rng, traffic, first_event):
         event += 1
 
 
+def neighbour_ahead_events(rng, traffic, first_event):
+    """One event for each count of NEIGHBOUR_AHEAD: a cluster of one pixel
+    word with four seeds of module M, behind that many seeds of modules M-3
+    to M-1, at least two of each.  Half of the seeds ahead cross the window
+    itself, so only the module keeps them out of the match."""
+    event = first_event
+    for ahead in NEIGHBOUR_AHEAD:
+        module = rng.randint(NEIGHBOUR_MODULES, 4094)
+        origin = (rng.randint(0, 504), rng.randint(0, 504))
+        counts = [count + 1 for count in
+                  spread(rng, ahead - NEIGHBOUR_MODULES, NEIGHBOUR_MODULES)]
+        for offset, count in zip(range(NEIGHBOUR_MODULES, 0, -1), counts):
+            for _ in range(count):
+                if rng.random() < 0.5:
+                    row, column, *_ = four_seeds(rng, origin)[0]
+                else:
+                    row, column = rng.randrange(4096), rng.randrange(4096)
+                traffic.add_seed(module - offset, row, column,
+                                 random_slope(rng), random_slope(rng),
+                                 rng.randrange(4096))
+        seeds = four_seeds(rng, origin)
+        for seed in seeds:
+            traffic.add_seed(module, *seed)
+        centres = seed_centres(seeds, origin)
+        cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
+        traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
+                                    charge_profile(rng, cells, centres)))
+        traffic.add_markers(event)
+        event += 1
+
+
 def seeds_case():
     """Phase 0: one event of 40 clusters of 31 pixel words, so that no
     marker word falls inside the stretch, then 200 clusters of one or two
     pixel words, all with four matched seeds.  Phase 1: clusters with 0 to
-    16 seeds of earlier modules ahead of their own in the seed queue."""
+    16 seeds of earlier modules ahead of their own in the seed queue.
+    Phase 2: clusters of one pixel word with 8, 12 and 16 seeds of the
+    three modules just below their own ahead."""
     rng = random.Random(1013)
     rate = Traffic(rng)
     event = four_seed_events(rng, rate, 40, (40, 40), True, first_event=120)
@@ -900,7 +935,12 @@ def seeds_case():
 
     ahead = Traffic(rng)
     seeds_ahead_events(rng, ahead, first_event=200)
-    return [Phase(rate, DEFAULTS), Phase(ahead, DEFAULTS)]
+
+    rng = random.Random(1014)
+    neighbours_ahead = Traffic(rng)
+    neighbour_ahead_events(rng, neighbours_ahead, first_event=220)
+    return [Phase(rate, DEFAULTS), Phase(ahead, DEFAULTS),
+            Phase(neighbours_ahead, DEFAULTS)]
 
 
 def require_four_matches(name, result):

@@ -1602,8 +1602,13 @@ module cluster_splitter_tb;
         return count;
     endfunction
 
+    // Seeds of the event wait this long in the idle block before its first cluster
+    localparam int SEED_SETTLE_CYCLES = 100;
+    localparam int SEEDS_AHEAD_MAX    = 16;
+
     int     ahead_count   [MAX_ENTRIES];
     int     ahead_words   [MAX_ENTRIES];
+    int     ahead_phase   [MAX_ENTRIES];
     longint ahead_latency [MAX_ENTRIES];
     int     ahead_total = 0;
 
@@ -1618,7 +1623,6 @@ module cluster_splitter_tb;
         int  words;
         bit  marker;
 
-        ahead_total = 0;
         set_traffic(0, 0, 0);
         enter_phase(phase, phases);
         apply_setup();
@@ -1638,7 +1642,7 @@ module cluster_splitter_tb;
                 seed_end++;
             seed_limit = seed_end;
             wait (seed_next > seed_end);
-            repeat (20) @(posedge clk);
+            repeat (SEED_SETTLE_CYCLES) @(posedge clk);
 
             previous = -1;
             while (cursor <= cluster_total) begin
@@ -1667,6 +1671,7 @@ module cluster_splitter_tb;
                          ahead, words, latency_last);
                 ahead_count[ahead_total]   = ahead;
                 ahead_words[ahead_total]   = words;
+                ahead_phase[ahead_total]   = phase;
                 ahead_latency[ahead_total] = latency_last;
                 ahead_total++;
             end
@@ -1674,61 +1679,48 @@ module cluster_splitter_tb;
         finish_phase();
     endtask
 
-    // Seeds ahead are contention. Only a window with none ahead is held to
-    // the limit, and each seed ahead may add one cycle to the latency of the
-    // same cluster length with none ahead.
+    // Seeds of earlier modules that wait in an idle block are not
+    // contention, so every window is held to the latency limit
     task automatic judge_seeds_ahead();
         longint uncontended [int];
         longint worst;
-        longint extra;
-        longint extra_worst;
-        bit     contended;
+        int     most_ahead;
 
-        for (int window = 0; window < ahead_total; window++) begin
-            if (ahead_count[window] != 0)
-                continue;
-            if (ahead_latency[window] > LATENCY_LIMIT)
-                fail($sformatf("latency %0d cycles with no seed ahead, %0d-word cluster, limit %0d",
-                               ahead_latency[window], ahead_words[window], LATENCY_LIMIT));
-            if (!uncontended.exists(ahead_words[window]) || ahead_latency[window] > uncontended[ahead_words[window]])
-                uncontended[ahead_words[window]] = ahead_latency[window];
-        end
-
+        phase_label = "seeds ahead";
         worst       = -1;
-        extra_worst = 0;
-        contended   = 1'b0;
+        most_ahead  = 0;
         for (int window = 0; window < ahead_total; window++) begin
+            if (ahead_count[window] > SEEDS_AHEAD_MAX)
+                fail_now($sformatf("phase%0d holds a window with %0d seeds ahead, more than %0d", ahead_phase[window],
+                                   ahead_count[window], SEEDS_AHEAD_MAX));
+            if (ahead_latency[window] > LATENCY_LIMIT)
+                fail($sformatf("phase%0d: latency %0d cycles with %0d seeds of earlier modules ahead, %0d-word cluster, limit %0d",
+                               ahead_phase[window], ahead_latency[window], ahead_count[window], ahead_words[window],
+                               LATENCY_LIMIT));
             if (ahead_latency[window] > worst)
                 worst = ahead_latency[window];
-            if (ahead_count[window] == 0)
-                continue;
-            if (!uncontended.exists(ahead_words[window]))
-                fail_now($sformatf("no %0d-word cluster without seeds ahead to compare with", ahead_words[window]));
-            extra = ahead_latency[window] - uncontended[ahead_words[window]] - longint'(ahead_count[window]);
-            if (!contended || extra > extra_worst)
-                extra_worst = extra;
-            contended = 1'b1;
-            if (extra > 0)
-                fail($sformatf("latency %0d cycles with %0d seeds ahead, %0d-word cluster, limit %0d (%0d with none ahead)",
-                               ahead_latency[window], ahead_count[window], ahead_words[window],
-                               uncontended[ahead_words[window]] + longint'(ahead_count[window]),
-                               uncontended[ahead_words[window]]));
+            if (ahead_count[window] > most_ahead)
+                most_ahead = ahead_count[window];
+            if (ahead_count[window] == 0
+                && (!uncontended.exists(ahead_words[window]) || ahead_latency[window] > uncontended[ahead_words[window]]))
+                uncontended[ahead_words[window]] = ahead_latency[window];
         end
-        if (worst < 0 || !contended)
-            fail_now("the seeds-ahead phase measured no window with seeds ahead");
+        if (uncontended.num() == 0 || most_ahead < SEEDS_AHEAD_MAX)
+            fail_now($sformatf("the seeds-ahead phases need windows with none and with %0d seeds ahead", SEEDS_AHEAD_MAX));
 
         foreach (uncontended[words])
-            $display("%s %s: %0d-word cluster, latency %0d cycles with no seed ahead", test_name, phase_label, words,
+            $display("%s: %0d-word cluster, latency %0d cycles with no seed ahead", test_name, words,
                      uncontended[words]);
         $display("FIGURE seeds_ahead_latency_cycles %0d", worst);
-        $display("FIGURE seeds_ahead_extra_cycles %0d", extra_worst);
     endtask
 
     task automatic run_seeds();
-        if (count_phases() != 2)
-            fail_now("the seeds run takes two phases");
-        four_seed_rate(0, 2);
-        seeds_ahead_latency(1, 2);
+        if (count_phases() != 3)
+            fail_now("the seeds run takes three phases");
+        four_seed_rate(0, 3);
+        ahead_total = 0;
+        seeds_ahead_latency(1, 3);
+        seeds_ahead_latency(2, 3);
         judge_seeds_ahead();
     endtask
 
