@@ -46,11 +46,12 @@ Signal          Drive
 ==============  ==================================================================
 
 Every reset pulse in the bench lasts exactly 200 ns, which is the minimum
-length of the specification. A pulse starts 1.3 ns after a ``clk`` edge, or in
-the sweeps of section 3.6 at 3.1 ns plus whole ``clk`` periods after a
-request, so that no clock edge meets it. The checks are armed 100 ns into the first reset, so
-that an arbitrary start state (as in gate-level simulation) is judged only
-after the reset has acted.
+length of the specification, apart from half of the steps of the held-request
+sweep of section 3.6, whose pulses last 500 ns. A pulse starts 1.3 ns after a
+``clk`` edge, or in the sweeps of section 3.6 at 3.1 ns plus whole ``clk``
+periods after a request, so that no clock edge meets it. The checks are armed
+100 ns into the first reset, so that an arbitrary start state (as in
+gate-level simulation) is judged only after the reset has acted.
 
 1.3 Case files
 --------------
@@ -110,6 +111,8 @@ No transfer in core reset                   ``cl_ready``, ``sd_ready`` and ``pc_
                                             ``clk`` edge while ``rst_n`` is low
 Acknowledge order                           ``rg_ack`` rises only while ``rg_req`` is high and falls
                                             only after ``rg_req`` has fallen (resets excepted)
+Acknowledge once per request                ``rg_ack`` rises only when ``rg_req`` has risen since
+                                            the last rise of ``rg_ack``, resets included
 Acknowledge in register reset               ``rg_ack`` is low 1 ps after ``reg_rst_n`` falls and at
                                             every ``reg_clk`` edge while it is low
 Acknowledge in core reset                   ``rg_ack`` is low at every ``reg_clk`` edge from the fourth
@@ -122,7 +125,10 @@ Read data stable                            ``rg_rdata`` does not change while `
 The two acknowledge limits are counted from the later of the request edge
 and the third ``reg_clk`` edge after both resets are high, because the
 specification lets an access raised in the first cycle after a reset wait
-until the synchronizers have released the logic.
+until the synchronizers have released the logic. The limit on the rise of
+``rg_ack`` applies only to a request that has not been acknowledged yet. An
+access whose ``rg_ack`` has risen is complete, so a request that is still held
+high after a core reset has ended must not be acknowledged again.
 
 2.1 Read-data loads
 -------------------
@@ -284,16 +290,16 @@ Run               Traffic                 Checks                                
                                           multi-seed clusters
 ``reset_core``    10 % gaps, 20 % stalls  ``rst_n`` alone in mid-traffic and mid-access, first cycle      R4, S1
                                           after it, sweep over a transfer, sweep over an event,
-                                          release with ``scan_mode`` high
+                                          release with ``scan_mode`` high, request held over the
+                                          reset past its acknowledge
 ``reset_reg``     10 % gaps, 20 % stalls  ``reg_rst_n`` alone in mid-traffic and mid-access, first        R4, S4
                                           cycle after it, sweep over a transfer
 ``reset_both``    20 % gaps, 30 % stalls  Both resets from a random point, first cycle after them,        R4
                                           sweep over a transfer
 ``seeds``         no gaps, no stalls      Four matched seeds in every cluster, ``FIGURE                   N1, N2, N11
                                           four_seed_interval_cycles``, latency with 0 to 16 seeds of
-                                          earlier modules ahead, at most 44 cycles with none and one
-                                          cycle more for each, ``FIGURE seeds_ahead_latency_cycles``
-                                          and ``FIGURE seeds_ahead_extra_cycles``
+                                          earlier modules ahead, at most 44 cycles for every window,
+                                          ``FIGURE seeds_ahead_latency_cycles``
 ================  ======================  ==============================================================  ==============
 
 Findings R5, R6, R10 and R11 concern synthesis, scan and layout, and are
@@ -337,8 +343,8 @@ worst case without contention, because a long cluster hides the match step
 behind its pixel words and a cluster of one pixel word does not. No cluster of
 that event has a seed of another module ahead of its own. In the first five
 events a seed of the next module number follows about three clusters in ten,
-so eight clusters have one such seed ahead, which the specification counts as
-contention of at most one cycle.
+so eight clusters have one such seed ahead, and they are held to the same
+limit.
 
 3.3 Backpressure
 ----------------
@@ -427,12 +433,47 @@ the lead-in's expected stream. After each reset a second event of eight
 clusters is offered from the first ``clk`` cycle and compared in full, with
 its counters and ``STATUS``.
 
-Last, ``reset_core`` releases ``rst_n`` once with ``scan_mode`` low and once
+Then ``reset_core`` releases ``rst_n`` once with ``scan_mode`` low and once
 with it high, with the block idle. Because ``scan_mode`` bypasses the two-flop
 reset synchronizer, ``cl_ready`` and ``sd_ready`` must both be high exactly two
 ``clk`` edges sooner in test mode (at present after the first edge instead of
 the third). ``scan_en`` stays low, and the settings must read their reset
 values afterwards.
+
+Last, ``reset_core`` holds a register request over a core reset. The
+requester may keep ``rg_req`` high for any time after ``rg_ack`` rises, and
+an access whose ``rg_ack`` has risen is complete. It is not performed again,
+and ``rg_ack`` does not rise again until ``rg_req`` has fallen and risen. An
+access that was not acknowledged before the reset is performed after the core
+leaves it. In each step ``THRESHOLD`` is first set to 0x5, and then a read of
+it or a write of 0xC is raised. ``rst_n`` falls 1.3 ns after a ``clk`` edge,
+0 to 3 ``clk`` cycles after each of the first four ``reg_clk`` edges of the
+request, or 0 to 4 ``reg_clk`` cycles after ``rg_ack`` rose. It stays low for
+500 ns or 200 ns, which gives 84 steps. The requester keeps ``rg_req`` high
+until 14 ``reg_clk`` cycles after it sees ``rg_ack`` and 4 cycles after
+``rst_n`` rises. It then drops ``rg_req`` and, as soon as ``rg_ack`` is low,
+reads ``ID`` and writes 0x9 to ``RADIUS``. Each step is judged as in the
+table below, where an access counts as acknowledged before the reset when
+its ``rg_ack`` rose before ``rst_n`` rose.
+
+==========================  ==========================================================
+Check                       Expected
+==========================  ==========================================================
+Acknowledges while held     Exactly one
+Held read                   0x5 when acknowledged before the reset, else 3
+``ID`` read at once         The value read after the first reset (0x43535011 with one
+                            engine)
+``THRESHOLD`` afterwards    0xC after a write acknowledged after the reset, else 3
+``RADIUS`` afterwards       0x9, so the write that followed was performed
+==========================  ==========================================================
+
+The protocol checks of section 2 run throughout, so a second acknowledge
+while ``rg_req`` is held, or one after it has fallen, fails at once. The run
+prints how many steps were acknowledged before ``rst_n`` fell, while it was
+low, and after it rose. On the RTL of section 7.3 a reset in the first two
+``reg_clk`` cycles of the request mostly gives the last class, and in the
+third or fourth cycle the acknowledge mostly rises in the three-edge window of
+the interface specification, section 5, which 32 of the 84 steps reached.
 
 3.7 Four-seed rate and seeds ahead
 ----------------------------------
@@ -456,7 +497,10 @@ word instead, which is all the input takes. The larger interval is printed as
 ``FIGURE four_seed_interval_cycles``.
 
 Phase 1 drives one event at a time as the latency run does, with the event's
-seeds and seed marker accepted first and each cluster offered alone. Each of
+seeds and seed marker accepted first and each cluster offered alone. The
+first cluster of an event is offered 100 cycles after the event's last seed
+word was accepted, and each later one after the output has been quiet for 200
+cycles, so the block is idle and the seeds are queued. Each of
 its 17 events holds a cluster of one pixel word and a full window, both with
 four seeds, in alternating order. Ahead of each cluster's own seeds the seed
 stream holds 0 to 16 seeds of modules without a window, one count per event,
@@ -464,28 +508,20 @@ spread over one or more modules. The bench counts these seeds ahead from the
 case, as the seeds of the event whose module lies above that of the event's
 previous window and below the window's own.
 
-The interface specification (section 3.4) bounds the latency at 44 cycles for
-a window with no seed of an earlier module ahead of its own, and counts each
-seed ahead as contention that adds at most one cycle. Once the phase has
-drained, the bench checks exactly that:
+Phase 2 is driven in the same way. Each of its three events holds one
+cluster of one pixel word with four seeds of its module M, behind 8, 12 or 16
+seeds of modules M-3, M-2 and M-1, at least two of each. Half of the seeds
+ahead cross the window itself, so that only the module comparison keeps them
+out of the match.
 
-- Every window with no seed ahead has a latency of at most 44 cycles.
-- A window with k seeds ahead has a latency of at most that of the window of
-  the same length in words in the event without seeds ahead, plus k.
-
-The worst latency of the phase, seeds ahead included, is printed as
-``FIGURE seeds_ahead_latency_cycles``. The largest amount by which a window's
-latency exceeds its own latency with none ahead plus k is printed as
-``FIGURE seeds_ahead_extra_cycles``, which is 0 or less when no seed ahead
-costs more than one cycle.
-
-The first version of this run failed. It held every window to 44 cycles,
-because a draft of the interface specification stated the bound with up to a
-full candidate window (16 seeds) ahead. A cluster of one pixel word took 45
-cycles with 8 seeds ahead and 53 with 16, against 37 with none. The interface
-was then changed to count seeds ahead as contention, and the checks above
-follow the changed statement. The case was not changed, so the run still
-measures 53 cycles with 16 seeds ahead.
+Seeds of earlier modules that wait in an idle block compete with nothing, so
+they are not contention, and the latency limit of 44 cycles holds with up to
+16 of them ahead. Once phase 2 has drained, every window of phases 1 and 2
+must have a latency of at most 44 cycles. The run also fails when the two
+phases hold no window without seeds ahead, none with 16, or one with more
+than 16. The worst latency over both phases is printed as ``FIGURE
+seeds_ahead_latency_cycles``, which sign-off holds to 44 cycles, and the
+worst latency without seeds ahead is printed for each cluster length.
 
 4. Figures
 ==========
@@ -500,9 +536,8 @@ Figure                              Run       Meaning
 ``latency_cycles``                  latency   Worst cycles from last cluster word to first piece
 ``idle_start_ns``, ``idle_end_ns``  idle      Window without traffic, for the idle power
 ``four_seed_interval_cycles``       seeds     Larger mean interval of the two four-seed stretches
-``seeds_ahead_latency_cycles``      seeds     Worst latency with 0 to 16 seeds ahead
-``seeds_ahead_extra_cycles``        seeds     Largest latency beyond the same window's latency
-                                              with none ahead plus one cycle per seed ahead
+``seeds_ahead_latency_cycles``      seeds     Worst latency with 0 to 16 seeds of earlier
+                                              modules ahead
 ==================================  ========  =================================================
 
 5. Four-state reset simulation
@@ -711,22 +746,21 @@ is the engine's own interval for four seeds.
 In phase 1 every seed ahead adds exactly one cycle to the latency of a
 cluster of one pixel word, from 37 cycles with none to 53 with 16. A full
 window takes 33 cycles with none ahead, hides the first six seeds behind its
-eleven pixel words and reaches 43 cycles with 16. Every window therefore
-meets its limit, the clusters of one pixel word with no margin, and
-``seeds_ahead_extra_cycles`` is 0. The table gives selected latencies with
-the limit of each.
+eleven pixel words and reaches 43 cycles with 16. The table gives selected
+latencies, each against the limit of 44 cycles. Section 7.3 gives the
+failures that follow.
 
-===========  ==============  =====  ===========  =====
-Seeds ahead  One pixel word  Limit  Full window  Limit
-===========  ==============  =====  ===========  =====
-0            37              44     33           44
-4            41              41     33           37
-6            43              43     33           39
-7            44              44     34           40
-8            45              45     35           41
-12           49              49     39           45
-16           53              53     43           49
-===========  ==============  =====  ===========  =====
+===========  ==============  ===========
+Seeds ahead  One pixel word  Full window
+===========  ==============  ===========
+0            37              33
+4            41              33
+6            43              33
+7            44              34
+8            45              35
+12           49              39
+16           53              43
+===========  ==============  ===========
 
 A cluster of one pixel word with four seeds and none ahead (37 cycles) is
 the slowest case without contention. It takes four cycles more than a full
@@ -734,6 +768,53 @@ window with four seeds, because a full window hides the match step behind its
 pixel words. The latency run therefore holds eight such clusters. Without
 them its figure was 33 cycles, set by full windows, which understated the
 worst case.
+
+7.3 Held requests and seeds ahead
+---------------------------------
+
+The held-request sweep of section 3.6 and the seeds-ahead judgement of
+section 3.7 were first run on the RTL of commit ``374bc76``, in which a
+request held over a core reset is performed and acknowledged again and every
+seed ahead costs one cycle. The run was ``signoff run
+signoff/cluster_splitter.toml --only design,bench -j 4 --out
+build/signoff/old``, on four cores. It ends ``SIGNOFF FAIL`` with 14 of 16
+bench items passing, and the ten other runs pass as before. The results are
+listed below.
+
+================  =======  ==============================================================
+Run               Verdict  Result
+================  =======  ==============================================================
+``reset_core``    fail     108 errors, all in the held-request sweep. Each of the 52 steps
+                           acknowledged before ``rst_n`` rose fails, and the 32 steps
+                           acknowledged after it pass.
+``seeds``         fail     12 errors. Windows of one pixel word take 45 to 53 cycles with
+                           8 to 16 seeds ahead in phase 1, and 45, 49 and 53 cycles with
+                           8, 12 and 16 in phase 2.
+================  =======  ==============================================================
+
+In the sweep the held request is performed again after the reset. With 30
+steps the second acknowledge rises while ``rg_req`` is still held, and in the
+others it answers the read of ``ID`` that follows, which returns the value of
+``THRESHOLD``. A write acknowledged before the release leaves 0xC in place of
+the reset value. The first lines of the failures were:
+
+.. code-block:: text
+
+   BENCH FAIL 1330907.300 ns protocol: rg_ack rose again without a new request since the last acknowledge
+   BENCH FAIL reset_core held request at 1332107.300 ns: held read, 500 ns rst_n 2 reg_clk edges and
+       0 clk cycles after rg_req rose: 2 acknowledges while rg_req was held
+   BENCH FAIL reset_core held request at 1353357.300 ns: register 000 (held read, 500 ns rst_n 3
+       reg_clk edges and 2 clk cycles after rg_req rose, read of ID right after rg_req fell):
+       expected 43535011, got 00000003
+   BENCH FAIL seeds seeds ahead at 334257.300 ns: phase2: latency 53 cycles with 16 seeds of
+       earlier modules ahead, 2-word cluster, limit 44
+
+The error counts by kind in ``reset_core`` were 30 second acknowledges while
+held (each reported by the bench and by the protocol check), 26 writes that
+left 0xC in ``THRESHOLD``, 14 reads of ``ID`` that returned 3, and 8
+acknowledges after ``rg_req`` had fallen. The bench prints at most 20 lines
+of each of its two sources, so the counts were taken from a local build with
+that bound raised.
 
 8. Checks on the layout
 =======================

@@ -1338,14 +1338,14 @@ module cluster_splitter_tb;
 
     // rst_n falls in each clk cycle of the first four reg_clk cycles of a
     // request, and 0 to 4 reg_clk cycles after its acknowledge, for the
-    // shortest reset and a longer one
+    // longer reset and the shortest one
     task automatic sweep_held_request();
         real lengths_ns [2];
         int  outcomes [3];
         int  steps;
 
         phase_label = "held request";
-        lengths_ns  = '{RESET_NS, LONG_RESET_NS};
+        lengths_ns  = '{LONG_RESET_NS, RESET_NS};
         outcomes    = '{0, 0, 0};
         steps       = 0;
         foreach (lengths_ns[length]) begin
