@@ -106,6 +106,8 @@ module cluster_splitter #(
     logic                           seed_advance;
     logic [19:0]                    next_seed_key;
     logic                           seed_pop;
+    logic                           seed_drop;
+    logic [11:0]                    drop_module;
     logic [9:0]                     seed_count;
 
     logic [3:0]                     threshold;
@@ -213,6 +215,8 @@ module cluster_splitter #(
         .seed_advance   (seed_advance),
         .next_seed_key  (next_seed_key),
         .seed_pop       (seed_pop),
+        .seed_drop      (seed_drop),
+        .drop_module    (drop_module),
         .seed_count     (seed_count),
         .seed_increment (seed_increment)
     );
@@ -239,6 +243,8 @@ module cluster_splitter #(
         .seed_advance                (seed_advance),
         .next_seed_key               (next_seed_key),
         .seed_pop                    (seed_pop),
+        .seed_drop                   (seed_drop),
+        .drop_module                 (drop_module),
         .threshold                   (threshold),
         .charge_scale                (charge_scale),
         .radius                      (radius),

@@ -75,6 +75,7 @@ module register_block #(
     // ------------------------------------------------------------------
 
     logic        request_level;
+    logic        request_answered;
     logic        acknowledge_seen;
     logic        request_start;
     logic        read_capture;
@@ -94,7 +95,7 @@ module register_block #(
         .out_sync (acknowledge_seen)
     );
 
-    assign request_start = rg_req & ~request_level & ~rg_ack & ~acknowledge_seen & core_running;
+    assign request_start = rg_req & ~request_level & ~request_answered & ~rg_ack & ~acknowledge_seen & core_running;
     assign read_capture  = request_level & acknowledge_seen & ~rg_ack;
 
     clock_gate u_gate_request (
@@ -120,6 +121,18 @@ module register_block #(
 
     always_ff @(posedge clk_read) begin
         rg_rdata <= read_hold;
+    end
+
+    // An acknowledged request stays answered until rg_req falls, through a
+    // core reset too, so that a held rg_req never starts its access again
+    always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            request_answered <= 1'b0;
+        end else if (read_capture & core_running) begin
+            request_answered <= 1'b1;
+        end else if (~rg_req) begin
+            request_answered <= 1'b0;
+        end
     end
 
     always_ff @(posedge reg_clk or negedge reg_rst_n) begin

@@ -32,6 +32,8 @@ module seed_matcher #(
     input  logic                     seed_advance,
     input  logic [19:0]              next_seed_key,
     output logic                     seed_pop,
+    output logic                     seed_drop,
+    output logic [11:0]              drop_module,
 
     // settings
     input  logic [3:0]               threshold,
@@ -478,7 +480,10 @@ module seed_matcher #(
     assign event_push     = marker_phase & marker_held & ~seed_behind & order_space;
     assign event_mismatch = cluster_behind | mismatch_seen;
 
-    assign seed_pop = take_marker | drop_seed | load_seed | marker_pop;
+    // The queue drops the earlier-module seeds behind a dropped seed with it
+    assign seed_pop    = take_marker | drop_seed | load_seed | marker_pop;
+    assign seed_drop   = drop_seed;
+    assign drop_module = head_module;
 
     // ------------------------------------------------------------------
     // Ranking of matches

@@ -18,6 +18,8 @@ module seed_queue (
     output logic        seed_advance,
     output logic [19:0] next_seed_key,
     input  logic        seed_pop,
+    input  logic        seed_drop,
+    input  logic [11:0] drop_module,
 
     output logic [9:0]  seed_count,
     output logic        seed_increment
@@ -142,31 +144,61 @@ module seed_queue (
     // Look-ahead buffer
     // ------------------------------------------------------------------
 
-    // Read data goes straight into one of three places, with no logic ahead
-    // of the flop, and the oldest place moves into the look-ahead register.
-    // Three places cover the two-cycle read, so one seed can leave per cycle.
-    logic [1:0]       buffer_count;
-    logic [1:0]       buffer_head;
-    logic [1:0]       buffer_tail;
-    logic             read_arriving;
-    logic [2:0][63:0] buffer_data;
-    logic [63:0]      buffer_first;
-    logic [2:0]       buffer_load;
-    logic             head_load;
-    logic             clk_head;
+    // Read data goes straight into one of sixteen places, with no logic
+    // ahead of the flop, and the oldest place moves into the look-ahead
+    // register. The places fill while the matcher waits for a header, so that
+    // the seeds of earlier modules queued behind a dropped seed leave with it
+    // in one cycle. The head then reloads in the next cycle.
+    localparam int PLACES = 16;
+
+    logic [4:0]              buffer_count;
+    logic [3:0]              buffer_head;
+    logic [3:0]              buffer_tail;
+    logic                    read_arriving;
+    logic [PLACES-1:0][63:0] buffer_data;
+    logic [63:0]             buffer_first;
+    logic [PLACES-1:0]       buffer_load;
+    logic                    head_load;
+    logic                    clk_head;
+    logic [PLACES-1:0]       place_below;
+    logic [PLACES-1:0]       age_below;
+    logic [4:0]              drop_places;
+    logic                    drop_many;
 
     assign read_enable = (read_pointer != write_pointer) &
-                         ({1'b0, buffer_count} + {2'd0, read_arriving} < 3'd3);
-    assign head_load   = (~seed_valid | seed_pop) & (buffer_count != 2'd0);
+                         (buffer_count + {4'd0, read_arriving} < 5'(PLACES));
+    assign head_load   = (~seed_valid | seed_pop) & (buffer_count != 5'd0) & ~drop_many;
+
+    // Earlier-module seeds at the front of the places
+    for (genvar age = 0; age < PLACES; age++) begin : g_age
+        logic [3:0] place;
+
+        assign place          = buffer_head + 4'(age);
+        assign age_below[age] = place_below[place] & (buffer_count > 5'(age));
+    end
+
+    always_comb begin
+        drop_places = 5'd0;
+        for (int age = PLACES - 1; age >= 0; age--) begin
+            if (!age_below[age]) begin
+                drop_places = 5'(age);
+            end
+        end
+        if (&age_below) begin
+            drop_places = 5'(PLACES);
+        end
+    end
+
+    assign drop_many = seed_drop & age_below[0];
 
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer  <= 10'd0;
             pop_pointer   <= 10'd0;
             read_arriving <= 1'b0;
-            buffer_count  <= 2'd0;
-            buffer_head   <= 2'd0;
-            buffer_tail   <= 2'd0;
+            buffer_count  <= 5'd0;
+            buffer_head   <= 4'd0;
+            buffer_tail   <= 4'd0;
             seed_valid    <= 1'b0;
         end else begin
             read_arriving <= read_enable;
@@ -174,24 +206,29 @@ module seed_queue (
                 read_pointer <= read_pointer + 10'd1;
             end
             if (read_arriving) begin
-                buffer_tail <= (buffer_tail == 2'd2) ? 2'd0 : buffer_tail + 2'd1;
+                buffer_tail <= buffer_tail + 4'd1;
             end
             if (head_load) begin
-                buffer_head <= (buffer_head == 2'd2) ? 2'd0 : buffer_head + 2'd1;
+                buffer_head <= buffer_head + 4'd1;
+            end else if (drop_many) begin
+                buffer_head <= buffer_head + drop_places[3:0];
             end
-            if (seed_pop) begin
+            if (drop_many) begin
+                pop_pointer <= pop_pointer + 10'd1 + {5'd0, drop_places};
+            end else if (seed_pop) begin
                 pop_pointer <= pop_pointer + 10'd1;
             end
-            buffer_count <= buffer_count + {1'b0, read_arriving} - {1'b0, head_load};
+            buffer_count <= buffer_count + {4'd0, read_arriving} - {4'd0, head_load} -
+                            (drop_many ? drop_places : 5'd0);
             seed_valid   <= head_load | (seed_valid & ~seed_pop);
         end
     end
 
-    for (genvar place = 0; place < 3; place++) begin : g_place
+    for (genvar place = 0; place < PLACES; place++) begin : g_place
         logic        clk_place;
         logic [63:0] stored;
 
-        assign buffer_load[place] = read_arriving & (buffer_tail == 2'(place));
+        assign buffer_load[place] = read_arriving & (buffer_tail == 4'(place));
 
         clock_gate u_gate_place (
             .clk_in      (clk_unit),
@@ -214,12 +251,13 @@ module seed_queue (
         // belongs to. The check inside the place's block follows whichever
         // clock the place is on.
         place_load_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
-            !($past(read_enable, 2) && $past(buffer_tail) == 2'(place)) || clk_place);
+            !($past(read_enable, 2) && $past(buffer_tail) == 4'(place)) || clk_place);
 
         place_load_only_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
-            !clk_place || ($past(read_enable, 2) && $past(buffer_tail) == 2'(place)));
+            !clk_place || ($past(read_enable, 2) && $past(buffer_tail) == 4'(place)));
 
         assign buffer_data[place] = stored;
+        assign place_below[place] = stored[63:52] < drop_module;
     end
 
     clock_gate u_gate_head (
@@ -253,6 +291,9 @@ module seed_queue (
 
     pop_when_valid : assert property (@(posedge clk) disable iff (!rst_n)
         !seed_pop || seed_valid);
+
+    drop_with_pop : assert property (@(posedge clk) disable iff (!rst_n)
+        !seed_drop || seed_pop);
 
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
         occupancy <= 10'd512);

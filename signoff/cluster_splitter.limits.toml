@@ -100,6 +100,12 @@ max    = 32
 figure = "bench_latency_cycles"        # last cluster word in to first piece out
 max    = 44
 
+# The same with up to 16 seeds of earlier modules queued ahead in an idle
+# block: they compete with nothing, so they are not contention
+[[goal]]
+figure = "bench_seeds_ahead_latency_cycles"
+max    = 44
+
 # ------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------
