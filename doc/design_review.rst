@@ -100,9 +100,9 @@ N9     The SRAMs have a typical view only, and a 10% derate may not cover  minor
        the slow corner, on a read path of half a cycle.                              estimate, and the read data is registered before any logic.         instances
 N10    One engine at 41,029 cells is still 8% over the planned 38,000,     minor     No change. The requirements give about 38,000 cells, and the cell   Cell count of each run in the run table
        and the shared logic is about 2.5 times its estimate.                         ceiling of the limits is 76,000.
-N11    The latency condition did not say whether seeds of earlier modules  minor     The interface counts such seeds as contention, each adding at most  Bench run ``seeds`` (latency with 0 to 16 seeds ahead). A
-       may stand ahead of the cluster's seeds. Six such seeds add six                one cycle, outside the 44-cycle bound. A one-word cluster with      draft that held the bound with 16 seeds ahead failed there: 53
-       loads to the match step.                                                      four seeds takes 37 cycles with none ahead.                         cycles at 16 seeds ahead, over 44 from 8
+N11    The latency condition did not say whether seeds of earlier modules  minor     The 44-cycle bound holds with up to 16 seeds of earlier modules     Bench run ``seeds`` (latency with 0 to 16 seeds ahead, each
+       may stand ahead of the cluster's seeds. Six such seeds add six                ahead. The seed queue reads 16 seeds ahead while the matcher        window judged against 44 cycles)
+       loads to the match step.                                                      waits, and drops the earlier-module seeds among them together.
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
 

@@ -47,8 +47,10 @@ Port                Dir    Width  Clock         Description
 ``scan_en``         in     1      ``clk``       Scan shift enable of the ``clk`` domain
 ``scan_en_reg``     in     1      ``reg_clk``   Scan shift enable of the ``reg_clk`` domain
 ``scan_mode``       in     1      static        Test mode
-``scan_in``         in     8      ``clk``       Scan chain inputs
-``scan_out``        out    8      ``clk``       Scan chain outputs
+``scan_in[6:0]``    in     7      ``clk``       Scan chain inputs, chains 0 to 6
+``scan_in[7]``      in     1      ``reg_clk``   Scan chain input, chain 7
+``scan_out[6:0]``   out    7      ``clk``       Scan chain outputs, chains 0 to 6
+``scan_out[7]``     out    1      ``reg_clk``   Scan chain output, chain 7
 ==================  =====  =====  ============  ===========================================
 
 In functional operation ``scan_en``, ``scan_en_reg`` and ``scan_mode`` are
@@ -91,14 +93,15 @@ Slot bits   Field
 
 The window covers rows ``origin_row`` to ``origin_row + 7`` and columns
 ``origin_column`` to ``origin_column + 7``. Every pixel starts with charge 0.
-Slots with zero charge are ignored. When a position appears more than once in
-one cluster, the later slot's charge replaces the earlier one. A full 8x8
+Slots with zero charge are ignored. Within a word, slots are taken in order
+0 to 5. When a position appears more than once in one cluster, the later
+slot's charge replaces the earlier one. A full 8x8
 window takes 11 pixel words, but a cluster may carry any number of pixel words.
 
-An end-of-event marker is a header with module 4095 and ``cl_last`` high. Its
-event number is bits ``[50:43]`` (the low byte of the origin row field). Words
-that follow a marker header with ``cl_last`` low are ignored up to and
-including the next word with ``cl_last`` high. Every other bit of a marker
+An end-of-event marker is a header with module 4095. Its event number is bits
+``[50:43]`` (the low byte of the origin row field). When its ``cl_last`` is
+low, the words after it up to and including the next word with ``cl_last``
+high are ignored. Every other bit of a marker
 word, on either stream, is ignored.
 
 2.2 Seed stream
@@ -224,8 +227,9 @@ buffer.
      compared again. The event-end word that the cluster marker finally sends
      has the mismatch bit set.
 
-One lost marker on either stream therefore costs at most one event, and the
-streams realign at the next pair of equal markers. The same holds when the two
+One lost marker on either stream therefore spoils at most two events (a lost
+seed marker, its own and the next), and the streams realign at the next pair
+of equal markers. The same holds when the two
 streams resume in different events after a core reset. While the streams are
 out of step, seeds of two events follow one another without a marker between
 them, so which of them join a window depends on how far the seed side has
@@ -286,7 +290,8 @@ after every cluster of its event.
 
 The block is built with ``SPLIT_ENGINES`` = 1 and sustains one cluster with up
 to four seeds every 32 cycles. With two engines the rate would be one cluster
-every 16 cycles, and with three one every 10.7 cycles. Because the cluster
+every 16 cycles, and with three one every 10.7 cycles. The rate assumes at
+most four seeds in the seed queue, matched or not, for each cluster. Because the cluster
 input takes one word per cycle, each rate holds only for clusters that fit in
 it: at most 31 pixel words with one engine, 15 with two and 9 with three. A
 longer cluster takes one cycle per word. The input streams are
@@ -299,10 +304,8 @@ the two cycles after its header.
 The latency from the cycle in which the last word of a cluster is accepted to
 the cycle in which its first piece word is transferred is at most 44 cycles,
 for an idle block whose seed queue already holds the seeds and a later module
-or marker of the same event, with ``pc_ready`` held high. Seeds of earlier
-modules that stand ahead of them in the queue are contention for the matcher,
-which retires them one per cycle once the cluster's header has been read, so
-each of them adds at most one cycle to the latency.
+or marker of the same event, with up to 16 seeds of earlier modules ahead of
+them and ``pc_ready`` held high.
 
 4. Registers
 ============
@@ -336,11 +339,13 @@ Address    Name                    Access  Reset        Description
 Unused bits read 0. Counters (RC) are 16 bits wide in bits ``[15:0]``, wrap at
 65,535, and clear on a write of any value. A counter that is cleared and
 incremented in the same cycle reads 1 afterwards. ``STATUS`` holds the number
-of windows in the pixel buffer in ``[8:0]`` (counted from the acceptance of
-the header) and the number of seeds in the seed
-queue in ``[18:9]``, markers included in both, and, in ``[22:20]``, one bit per engine that is set while
-that engine cannot take a new cluster. All three read 0
-when the block is idle.
+of windows in the pixel buffer in ``[8:0]`` (from the acceptance of the header
+until the window is dispatched or dropped, or the marker's event-end word is
+queued) and seeds in the seed queue in ``[18:9]`` (until the matcher loads one
+into the candidate window or the marker register, or drops it), markers
+included in both, and, in ``[22:20]``, one bit per engine that is set while
+that engine is busy with a cluster, whether or not it is enabled. All three
+read 0 when the block is idle.
 
 A cluster uses the ``THRESHOLD``, ``CHARGE_SCALE`` and ``RADIUS`` values that
 are in force when it is dispatched. A write to one of them during traffic
@@ -359,7 +364,8 @@ block performs the access in the ``clk`` domain and raises ``rg_ack``, with
 ``rg_rdata`` valid for a read. The requester then drops ``rg_req``, and the
 block drops ``rg_ack``. A new request may start once ``rg_ack`` is low. The
 address, direction and write data must not change while ``rg_req`` or
-``rg_ack`` is high. From the rise of ``rg_req`` the access is acknowledged
+``rg_ack`` is high. The requester may keep ``rg_req`` high for any time after
+``rg_ack`` rises. From the rise of ``rg_req`` the access is acknowledged
 within 8 ``reg_clk`` cycles, and ``rg_ack`` falls within 8 ``reg_clk`` cycles
 of the fall of ``rg_req``.
 
@@ -389,14 +395,17 @@ Reset          Effect
 A register access is in flight from the rise of ``rg_req`` to the fall of
 ``rg_ack``. The outcome of an access that meets a reset is as follows.
 
-- ``rst_n`` alone, with ``rg_req`` held high. The access is performed after
-  the core leaves reset, and ``rg_ack`` rises only then, so a write holds the
-  written value (it is performed again if it had been performed before the
-  reset) and a read returns the value after the reset. The one exception is an
-  acknowledge already on its way through the ``reg_clk`` synchronizer when
-  ``rst_n`` falls. It can still reach ``rg_ack`` up to the third ``reg_clk``
-  edge after the fall, and that access counts as completed before the reset,
-  so a write acknowledged in that window is then replaced by the reset value.
+- ``rst_n`` alone. An access whose ``rg_ack`` has risen is complete. It is
+  not performed again, and ``rg_ack`` does not rise again until ``rg_req`` has
+  fallen and risen for a new request. An acknowledge already on its way
+  through the ``reg_clk`` synchronizer when ``rst_n`` falls can still reach
+  ``rg_ack`` up to the third ``reg_clk`` edge after the fall, and that access
+  also counts as completed before the reset, so a write acknowledged in that
+  window is then replaced by the reset value. An access that has not been
+  acknowledged, with ``rg_req`` held high, is performed after the core leaves
+  reset, and ``rg_ack`` rises only then. A write then holds the written value,
+  whether or not the core had performed it before the reset, and a read
+  returns the value after the reset.
 - ``reg_rst_n`` alone. The access is abandoned. A write that the core had not
   yet performed has no effect. A write that it had performed keeps its value.
   Either way every bit of the register holds the old or every bit the new

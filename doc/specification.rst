@@ -71,8 +71,8 @@ most 31 pixel words, as the interface specification states.
 
 Latency is counted from the cycle in which the last word of a cluster is
 accepted, for an idle block whose seed queue already holds the seeds and a
-later module or marker, with the output ready. The plan below allots the
-44-cycle limit.
+later module or marker, with up to 16 seeds of earlier modules ahead of them
+and the output ready. The plan below allots the 44-cycle limit.
 
 ==============================================  ======  =============
 Step                                            Cycles  Running total
@@ -97,11 +97,14 @@ The matcher works on the next window while the engine is busy. A ranked
 window waits in the dispatch register until an engine is free and is
 dispatched in that cycle, and the matcher then starts on the window after it.
 Matching therefore adds to the engine interval only when it takes longer than
-the engine, which for four seeds it does not. Seeds of earlier modules ahead
-of a cluster's seeds are loaded and retired one per cycle, so each adds one
-cycle to the match step. They are contention, outside the 44-cycle bound,
-and a cluster of one pixel word with four seeds (37 cycles) exceeds the bound
-from eight of them on (run ``seeds``).
+the engine, which for four seeds it does not.
+
+The seed queue reads up to 16 seeds ahead of the matcher into registers while
+the matcher waits for a header. A seed of a module below the window's leaves
+together with every seed of a lower module read ahead behind it, and the next
+seed reaches the matcher one cycle later. Seeds of earlier modules therefore
+cost the match step two cycles when 16 or fewer stand ahead, and one more for
+each read from the macro after those.
 
 The residual update (read, subtract, saturate, compare, write back) closes in
 one cycle, because the next seed may update the same row in the next cycle.
