@@ -27,7 +27,7 @@ ECO_STAMP = $(ECO_RESULTS)/eco.stamp
 
 eco:
 	@mkdir -p $(ECO_RESULTS)
-	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_ROUNDS) cores $(ECO_CORES)"; \
+	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/clock_slew.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_ROUNDS) cores $(ECO_CORES)"; \
 	  md5sum < $(FLOW_RESULTS)/6_final.odb; } | md5sum > $(ECO_STAMP).new
 	@if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && [ -f $(ECO_RESULTS)/6_final.odb ]; then \
 	  echo "eco: $(ECO_VARIANT) is current"; rm -f $(ECO_STAMP).new; \
@@ -37,9 +37,10 @@ eco:
 
 # Round 0 measures V's routed database. Each later round starts from the
 # last one's database and parasitics, and the rounds stop once no pin is
-# over its slew or capacitance limit and setup and hold are met at the
-# flow's corners, or at a round that the router leaves with violations,
-# whose database is not used.
+# over its slew or capacitance limit, setup and hold are met at the flow's
+# corners, the clock trim has nothing to change and no register clock pin
+# is over the clock slew target, or at a round that the router leaves with
+# violations, whose database is not used.
 eco-rounds:
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && rm -f $(ECO_RESULTS)/eco_*
 	@input=$(FLOW_RESULTS)/6_final.odb; [ -f $$input ] || input=$(FLOW_RESULTS)/6_1_fill.odb; \
@@ -62,7 +63,7 @@ eco-rounds:
 	  if [ -f $(ECO_RESULTS)/eco_$$round.odb ]; then \
 	    input=$(ECO_RESULTS)/eco_$$round.odb; sdc=$(ECO_RESULTS)/eco_$$round.sdc; \
 	  fi; \
-	  trims=0; \
+	  trims=0; leaves=0; \
 	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
 	    next=$$((round + 1)); \
 	    if TRIM_DB=$$input TRIM_SPEF=$$spef.slow.spef TRIM_PLAN=$(ECO_RESULTS)/eco_$$next.trim \
@@ -74,8 +75,15 @@ eco-rounds:
 	      rm -f $(ECO_RESULTS)/eco_$$next.trim; trims=failed; \
 	      echo "eco round $$next: no clock trim plan: $$(grep 'CLOCK TRIM FAIL' $(ECO_LOGS)/eco_$${next}_trim.log || tail -3 $(ECO_LOGS)/eco_$${next}_trim.log)"; \
 	    fi; \
+	    if SLEW_DB=$$input SLEW_SPEF=$$spef.typical.spef SLEW_PLAN=$(ECO_RESULTS)/eco_$$next.leaves \
+	       openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/clock_slew.tcl > $(ECO_LOGS)/eco_$${next}_leaves.log 2>&1; then \
+	      leaves=$$(grep -c '^split' $(ECO_RESULTS)/eco_$$next.leaves); \
+	      echo "eco round $$next: $$(tail -1 $(ECO_LOGS)/eco_$${next}_leaves.log)"; \
+	    else \
+	      echo "eco round $$next: no clock slew plan: $$(tail -3 $(ECO_LOGS)/eco_$${next}_leaves.log)"; exit 1; \
+	    fi; \
 	  fi; \
-	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && [ "$$trims" = 0 ] && break; \
+	  [ $$slew -eq 0 ] && [ $$capacitance -eq 0 ] && [ $$met = yes ] && [ "$$trims" = 0 ] && [ "$$leaves" = 0 ] && break; \
 	done; \
 	cp $$input $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc

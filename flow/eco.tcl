@@ -173,7 +173,61 @@ proc apply_trim_plan {plan round} {
     }
     puts "ECO round $round: clock trim took out $bypassed stages and put in $inserted"
 }
+# Clock leaves over the clock slew target (flow/clock_slew.tcl, written by
+# eco.mk from the last round's database and typical parasitics). Their
+# registers are driven in groups of at most eight, split along the longer
+# side, by a clkbuf_8 at each group's centre. These go in ahead of the
+# trim, whose removals leave the estimates inconsistent.
+proc apply_leaf_splits {plan round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $plan]
+    set lines [split [read $channel] \n]
+    close $channel
+    set inserted 0
+    foreach line $lines {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[lindex $line 0] ne "split" || [llength $line] != 2} { error "leaf split: unreadable plan line '$line'" }
+        set net [$block findNet [lindex $line 1]]
+        if {$net eq "NULL"} { error "leaf split: no net [lindex $line 1]" }
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {[regexp {__(clkbuf|s?dlclkp)} [[[$iterm getInst] getMaster] getName]]} continue
+            set box [$iterm getBBox]
+            lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] [[$iterm getInst] getName]/CLK]
+        }
+        if {[llength $registers] == 0} { error "leaf split: no register on [lindex $line 1]" }
+        set xs [lmap entry $registers { lindex $entry 0 }]
+        set ys [lmap entry $registers { lindex $entry 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $registers]
+        set groups [expr {([llength $sorted] + 7) / 8}]
+        set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+            set group [lrange $sorted $first [expr {$first + $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]) / $dbu}]
+            set name clock_leaf_${round}_$inserted
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] \
+                -load_pins [get_pins [lmap entry $group { lindex $entry 2 }]] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net
+            incr inserted
+        }
+    }
+    puts "ECO round $round: $inserted clkbuf_8 cells put in on clock leaves over the clock slew target"
+    return $inserted
+}
+set leaf_plan $::env(RESULTS_DIR)/eco_$round.leaves
 set trim_plan $::env(RESULTS_DIR)/eco_$round.trim
+if {[file exists $leaf_plan] && [apply_leaf_splits $leaf_plan $round] > 0 && ![file exists $trim_plan]} {
+    estimate_parasitics -placement
+    read_corner_spefs $::env(ECO_SPEF)
+    read_constraints
+    set before [report_round $stem eco_${round}_split_leaves]
+}
 if {[file exists $trim_plan]} {
     apply_trim_plan $trim_plan $round
     # The port budgets' reference arrival and the repairs below follow the
@@ -221,6 +275,26 @@ proc repair_setup {} {
 }
 if {[dict get $before setup] < 0} { repair_setup }
 if {[dict get $before hold] < 0}  { repair_timing_helper -hold }
+
+# A repair can take a buffer out of its nets and leave the cell (run r19:
+# place12711, a buf_2 with both pins unconnected, failed sign-off's
+# structure check), so every cell left without a signal connection goes
+set orphans {}
+foreach inst [$block getInsts] {
+    set signals 0
+    set connected 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        incr signals
+        if {[$iterm getNet] ne "NULL"} { incr connected }
+    }
+    if {$signals > 0 && $connected == 0} { lappend orphans $inst }
+}
+foreach inst $orphans {
+    puts "ECO round $round: [$inst getName] ([[$inst getMaster] getName]) has no signal connection, removed"
+    odb::dbInst_destroy $inst
+}
+puts "ECO round $round: [llength $orphans] cells without signal connections removed"
 
 # Only new and resized cells may move during legalization
 set locked {}
