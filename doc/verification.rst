@@ -816,6 +816,27 @@ acknowledges after ``rg_req`` had fallen. The bench prints at most 20 lines
 of each of its two sources, so the counts were taken from a local build with
 that bound raised.
 
+The register port and seed queue changes of commit ``10bb4a3`` were then
+merged with these tests and run in the same way (runs ``trial``, ``--only
+design,bench``, and ``trial_cov``, ``--only coverage``). Both end ``SIGNOFF
+PARTIAL`` with every check that they ran passing. Mutants and gate-level
+simulation were not run.
+
+=================  ==================================================================
+Run                Result
+=================  ==================================================================
+``trial``          Pass, 16 of 16 bench items. ``reset_core`` held 84 accesses over
+                   a core reset, 21 acknowledged before ``rst_n`` fell, 31 while it
+                   was low and 32 after it rose, each with one acknowledge.
+                   ``seeds_ahead_latency_cycles`` is 40. A window of one pixel
+                   word takes 38 cycles with one seed ahead, 39 with 2 to 15 and
+                   40 with 16, and every full window takes 33. Every other figure
+                   is unchanged.
+``trial_cov``      Pass. Coverage 99.10% of lines (658 of 664) and 99.04% of
+                   branches (309 of 312), with the same three places unreached as
+                   in section 7.
+=================  ==================================================================
+
 8. Checks on the layout
 =======================
 
