@@ -104,6 +104,7 @@ module cluster_splitter #(
     logic                           seed_valid;
     logic [63:0]                    seed_data;
     logic                           seed_advance;
+    logic                           seed_fill;
     logic [19:0]                    next_seed_key;
     logic                           seed_pop;
     logic                           seed_drop;
@@ -213,6 +214,7 @@ module cluster_splitter #(
         .seed_valid     (seed_valid),
         .seed_data      (seed_data),
         .seed_advance   (seed_advance),
+        .seed_fill      (seed_fill),
         .next_seed_key  (next_seed_key),
         .seed_pop       (seed_pop),
         .seed_drop      (seed_drop),
@@ -241,6 +243,7 @@ module cluster_splitter #(
         .seed_valid                  (seed_valid),
         .seed_data                   (seed_data),
         .seed_advance                (seed_advance),
+        .seed_fill                   (seed_fill),
         .next_seed_key               (next_seed_key),
         .seed_pop                    (seed_pop),
         .seed_drop                   (seed_drop),

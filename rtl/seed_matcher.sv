@@ -30,6 +30,7 @@ module seed_matcher #(
     input  logic                     seed_valid,
     input  logic [63:0]              seed_data,
     input  logic                     seed_advance,
+    input  logic                     seed_fill,
     input  logic [19:0]              next_seed_key,
     output logic                     seed_pop,
     output logic                     seed_drop,
@@ -867,14 +868,19 @@ module seed_matcher #(
     // ------------------------------------------------------------------
 
     // The gate is open in reset, so that a reset held low from power-up
-    // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | fetch | seed_advance | (head_state != HEAD_IDLE) | rank_stage |
+    // still reaches every register on a clock edge. Seeds leave the queue
+    // only outside HEAD_IDLE, so a fill stands for every head load there
+    // and keeps the queue's drop compare off this root enable.
+    assign unit_enable = ~rst_n | fetch | seed_fill | (head_state != HEAD_IDLE) | rank_stage |
                          dispatch_pending | dispatch_fire | rows_even_stage | rows_odd_stage |
                          (|recent_engine);
 
     // ------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------
+
+    head_load_in_unit : assert property (@(posedge clk) disable iff (!rst_n)
+        !seed_advance || unit_enable);
 
     single_order_push : assert property (@(posedge clk) disable iff (!rst_n)
         !(dispatch_fire && event_push));

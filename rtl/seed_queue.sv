@@ -16,6 +16,7 @@ module seed_queue (
     output logic        seed_valid,
     output logic [63:0] seed_data,
     output logic        seed_advance,
+    output logic        seed_fill,
     output logic [19:0] next_seed_key,
     input  logic        seed_pop,
     input  logic        seed_drop,
@@ -167,7 +168,8 @@ module seed_queue (
 
     assign read_enable = (read_pointer != write_pointer) &
                          (buffer_count + {4'd0, read_arriving} < 5'(PLACES));
-    assign head_load   = (~seed_valid | seed_pop) & (buffer_count != 5'd0) & ~drop_many;
+    assign seed_fill   = ~seed_valid & (buffer_count != 5'd0);
+    assign head_load   = seed_fill | (seed_pop & (buffer_count != 5'd0) & ~drop_many);
 
     // Earlier-module seeds at the front of the places
     for (genvar age = 0; age < PLACES; age++) begin : g_age
@@ -282,8 +284,9 @@ module seed_queue (
     // ------------------------------------------------------------------
 
     // The gate is open in reset, so that a reset held low from power-up
-    // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_pop | head_load;
+    // still reaches every register on a clock edge. A head load is a fill or
+    // comes with a pop, so the drop compare stays off this root enable.
+    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_pop | seed_fill;
 
     // ------------------------------------------------------------------
     // Assertions
