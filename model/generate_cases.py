@@ -782,6 +782,7 @@ LONG_CLUSTER_WORDS = 31
 SEEDS_AHEAD_MAX = 16
 NEIGHBOUR_AHEAD = (8, 12, 16)
 NEIGHBOUR_MODULES = 3
+MODULE_BITS = 12
 
 
 def padded_pixels(rng, pixels, words):
@@ -890,33 +891,62 @@ def seeds_ahead_events(rng, traffic, first_event):
         event += 1
 
 
-def neighbour_ahead_events(rng, traffic, first_event):
-    """One event for each count of NEIGHBOUR_AHEAD: a cluster of one pixel
-    word with four seeds of module M, behind that many seeds of modules M-3
-    to M-1, at least two of each.  Half of the seeds ahead cross the window
+def window_behind(rng, traffic, module, origin, ahead):
+    """A cluster of one pixel word with four seeds of module, behind the
+    (module, count) seeds of ahead.  Half of the seeds ahead cross the window
     itself, so only the module keeps them out of the match."""
+    for earlier, count in ahead:
+        for _ in range(count):
+            if rng.random() < 0.5:
+                row, column, *_ = four_seeds(rng, origin)[0]
+            else:
+                row, column = rng.randrange(4096), rng.randrange(4096)
+            traffic.add_seed(earlier, row, column, random_slope(rng),
+                             random_slope(rng), rng.randrange(4096))
+    seeds = four_seeds(rng, origin)
+    for seed in seeds:
+        traffic.add_seed(module, *seed)
+    centres = seed_centres(seeds, origin)
+    cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
+    traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
+                                charge_profile(rng, cells, centres)))
+
+
+def neighbour_ahead_events(rng, traffic, first_event):
+    """One event for each count of NEIGHBOUR_AHEAD: a window of module M
+    behind that many seeds of modules M-3 to M-1, at least two of each."""
     event = first_event
     for ahead in NEIGHBOUR_AHEAD:
         module = rng.randint(NEIGHBOUR_MODULES, 4094)
         origin = (rng.randint(0, 504), rng.randint(0, 504))
         counts = [count + 1 for count in
                   spread(rng, ahead - NEIGHBOUR_MODULES, NEIGHBOUR_MODULES)]
-        for offset, count in zip(range(NEIGHBOUR_MODULES, 0, -1), counts):
-            for _ in range(count):
-                if rng.random() < 0.5:
-                    row, column, *_ = four_seeds(rng, origin)[0]
-                else:
-                    row, column = rng.randrange(4096), rng.randrange(4096)
-                traffic.add_seed(module - offset, row, column,
-                                 random_slope(rng), random_slope(rng),
-                                 rng.randrange(4096))
-        seeds = four_seeds(rng, origin)
-        for seed in seeds:
-            traffic.add_seed(module, *seed)
-        centres = seed_centres(seeds, origin)
-        cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
-        traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
-                                    charge_profile(rng, cells, centres)))
+        window_behind(rng, traffic, module, origin,
+                      zip(range(module - NEIGHBOUR_MODULES, module), counts))
+        traffic.add_markers(event)
+        event += 1
+    return event
+
+
+def module_bit_events(rng, traffic, first_event):
+    """One event for each bit b of the module number: a window of a module M
+    with bit b set, behind 16 seeds of modules that have bit b clear, share
+    the bits of M above b and lie less than 2**b below M, so that bit b alone
+    places them below M."""
+    event = first_event
+    for bit in range(MODULE_BITS):
+        module = 4095
+        while module == 4095:
+            module = ((rng.randrange(1 << (MODULE_BITS - 1 - bit)) << (bit + 1))
+                      | (1 << bit) | rng.randrange(1 << bit))
+        low = module & ((1 << bit) - 1)
+        candidates = range(module - (1 << bit), module - low)
+        modules = sorted(rng.sample(candidates,
+                                    rng.randint(1, min(len(candidates),
+                                                       SEEDS_AHEAD_MAX))))
+        counts = spread(rng, SEEDS_AHEAD_MAX, len(modules))
+        origin = (rng.randint(0, 504), rng.randint(0, 504))
+        window_behind(rng, traffic, module, origin, zip(modules, counts))
         traffic.add_markers(event)
         event += 1
 
@@ -927,7 +957,8 @@ def seeds_case():
     pixel words, all with four matched seeds.  Phase 1: clusters with 0 to
     16 seeds of earlier modules ahead of their own in the seed queue.
     Phase 2: clusters of one pixel word with 8, 12 and 16 seeds of the
-    three modules just below their own ahead."""
+    three modules just below their own ahead, then with 16 seeds ahead for
+    each bit of the module number."""
     rng = random.Random(1013)
     rate = Traffic(rng)
     event = four_seed_events(rng, rate, 40, (40, 40), True, first_event=120)
@@ -938,7 +969,8 @@ def seeds_case():
 
     rng = random.Random(1014)
     neighbours_ahead = Traffic(rng)
-    neighbour_ahead_events(rng, neighbours_ahead, first_event=220)
+    event = neighbour_ahead_events(rng, neighbours_ahead, first_event=220)
+    module_bit_events(rng, neighbours_ahead, first_event=event)
     return [Phase(rate, DEFAULTS), Phase(ahead, DEFAULTS),
             Phase(neighbours_ahead, DEFAULTS)]
 
