@@ -478,7 +478,7 @@ the interface specification, section 5, which 32 of the 84 steps reached.
 3.7 Four-seed rate and seeds ahead
 ----------------------------------
 
-The ``seeds`` run has two phases at the reset settings, with no gaps and no
+The ``seeds`` run has three phases at the reset settings, with no gaps and no
 output stalls. Every cluster in it matches exactly four seeds, which the
 generator checks against the model.
 
@@ -508,11 +508,16 @@ spread over one or more modules. The bench counts these seeds ahead from the
 case, as the seeds of the event whose module lies above that of the event's
 previous window and below the window's own.
 
-Phase 2 is driven in the same way. Each of its three events holds one
-cluster of one pixel word with four seeds of its module M, behind 8, 12 or 16
-seeds of modules M-3, M-2 and M-1, at least two of each. Half of the seeds
-ahead cross the window itself, so that only the module comparison keeps them
-out of the match.
+Phase 2 is driven in the same way. Each of its 15 events holds one cluster
+of one pixel word with four seeds of its module M. In the first three, 8, 12
+or 16 seeds of modules M-3, M-2 and M-1, at least two of each, stand ahead.
+Each of the other twelve belongs to one bit b of the module number, 0 to 11.
+Its module M has bit b set, and 16 seeds stand ahead whose modules share the
+bits of M above b, have bit b clear and lie less than 2^b below M, so that
+bit b alone places them below M. For bit 6, a window of module 3314 waits
+behind seeds of modules 3250 to 3263. Half of the seeds ahead cross the
+window itself, so that only the module comparison keeps them out of the
+match.
 
 Seeds of earlier modules that wait in an idle block compete with nothing, so
 they are not contention, and the latency limit of 44 cycles holds with up to
@@ -616,6 +621,18 @@ Draw   Mutant                                                Reason it cannot be
                                                              bench (copy ``header_read_no_extra_edge``), but
                                                              the mutant check reads the RTL without them
 =====  ====================================================  ==================================================
+
+The default draw also leaves bit 6 of the window's module stuck at 0 in the
+below compare of one of the sixteen look-ahead places of the seed queue
+(``place_below``, ``seed_queue.sv`` line 260). It changes only the latency.
+When that place holds a seed ahead whose module lies less than 64 below a
+module with bit 6 set, the drop of earlier-module seeds stops at the place,
+and the window takes one or two cycles more. The seeds run holds each window
+to the limit of 44 cycles, and its slowest window takes 40, so with the
+mutant the worst window takes 41 and the run passes. The module-bit windows
+of section 3.7 make every bit of the compare decide for some window, so a
+fault in the compare of every place takes that bit's window to 53 cycles
+(section 7.4), but a fault in one place stays inside the margin.
 
 The event sweep of section 3.6 cuts the core reset in every cycle of a
 cluster's path, including the cycle in which ``rows_odd_stage`` is set, and
@@ -836,6 +853,40 @@ Run                Result
                    branches (309 of 312), with the same three places unreached as
                    in section 7.
 =================  ==================================================================
+
+7.4 Module bits of the seeds-ahead compare
+------------------------------------------
+
+The twelve module-bit windows of phase 2 (section 3.7) were run on the RTL
+of commit ``3660952`` in one clone on four cores, as ``signoff run
+signoff/cluster_splitter.toml --only design,bench -j 4 --out
+build/signoff/bench_m`` and ``signoff run signoff/cluster_splitter.toml
+--only mutants -j 4 --out build/signoff/mutants_m``. Both end ``SIGNOFF
+PARTIAL`` with every check that they ran passing. The results are listed
+below.
+
+=============  ==============================================================
+Run            Result
+=============  ==============================================================
+``bench_m``    Pass, 16 of 16 bench items. Every module-bit window takes 40
+               cycles, and every figure is as in section 7.3, including
+               ``seeds_ahead_latency_cycles`` 40.
+``mutants_m``  Pass. 27 of 30 mutants over all modules (90%, 85% required)
+               and 19 of 20 in control logic (95%, 70% required), after two
+               and three mutants were proved equivalent and one was set
+               aside by the rule for RAM pins. The draw and every verdict
+               equal those of the same check with the cases before the
+               module-bit windows.
+=============  ==============================================================
+
+The four survivors are the missing resets of ``read_last`` in pixel bank 3
+and of ``rows_odd_stage``, ``read_last`` of the header store stuck at 0
+(control set), and the compare bit of one look-ahead place, all described
+in section 6. In a local copy of the RTL with one bit of the module compare
+forced in all sixteen places, either the window's module bit at 0 or the
+stored module bit at 1, each of the 24 forcings fails the seeds run with
+windows of 53 cycles. With the cases before the change, bit 5 of the
+window's module forced to 0 passed with a worst window of 43 cycles.
 
 8. Checks on the layout
 =======================
