@@ -102,9 +102,8 @@ the engine, which for four seeds it does not.
 The seed queue reads up to 16 seeds ahead of the matcher into registers while
 the matcher waits for a header. A seed of a module below the window's leaves
 together with every seed of a lower module read ahead behind it, and the next
-seed reaches the matcher one cycle later. Seeds of earlier modules therefore
-cost the match step two cycles when 16 or fewer stand ahead, and one more for
-each read from the macro after those.
+seed reaches the matcher one cycle later. Up to 16 seeds of earlier modules
+therefore add at most three cycles to the match step.
 
 The residual update (read, subtract, saturate, compare, write back) closes in
 one cycle, because the next seed may update the same row in the next cycle.
