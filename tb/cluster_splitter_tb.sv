@@ -1603,8 +1603,9 @@ module cluster_splitter_tb;
     endfunction
 
     // Seeds of the event wait this long in the idle block before its first cluster
-    localparam int SEED_SETTLE_CYCLES = 100;
-    localparam int SEEDS_AHEAD_MAX    = 16;
+    localparam int SEED_SETTLE_CYCLES      = 100;
+    localparam int SEEDS_AHEAD_MAX         = 16;
+    localparam int SEEDS_AHEAD_EXTRA_LIMIT = 3;
 
     int     ahead_count   [MAX_ENTRIES];
     int     ahead_words   [MAX_ENTRIES];
@@ -1680,10 +1681,16 @@ module cluster_splitter_tb;
     endtask
 
     // Seeds of earlier modules that wait in an idle block are not
-    // contention, so every window is held to the latency limit
+    // contention, so every window is held to the latency limit. A window
+    // with seeds ahead is also held to three cycles over the slowest window
+    // of its length with none ahead, because a slow drop in one read-ahead
+    // place stays well inside the absolute limit.
     task automatic judge_seeds_ahead();
         longint uncontended [int];
         longint worst;
+        longint extra;
+        longint extra_worst;
+        bit     compared;
         int     most_ahead;
 
         phase_label = "seeds ahead";
@@ -1712,6 +1719,26 @@ module cluster_splitter_tb;
             $display("%s: %0d-word cluster, latency %0d cycles with no seed ahead", test_name, words,
                      uncontended[words]);
         $display("FIGURE seeds_ahead_latency_cycles %0d", worst);
+
+        // Extra cycles over the same length with none ahead
+        extra_worst = 0;
+        compared    = 1'b0;
+        for (int window = 0; window < ahead_total; window++) begin
+            if (ahead_count[window] == 0)
+                continue;
+            if (!uncontended.exists(ahead_words[window]))
+                fail_now($sformatf("phase%0d: no %0d-word cluster without seeds ahead to compare with",
+                                   ahead_phase[window], ahead_words[window]));
+            extra = ahead_latency[window] - uncontended[ahead_words[window]];
+            if (!compared || extra > extra_worst)
+                extra_worst = extra;
+            compared = 1'b1;
+            if (extra > SEEDS_AHEAD_EXTRA_LIMIT)
+                fail($sformatf("phase%0d: latency %0d cycles with %0d seeds of earlier modules ahead, %0d-word cluster, %0d more than with none ahead (%0d), limit %0d more",
+                               ahead_phase[window], ahead_latency[window], ahead_count[window], ahead_words[window],
+                               extra, uncontended[ahead_words[window]], SEEDS_AHEAD_EXTRA_LIMIT));
+        end
+        $display("FIGURE seeds_ahead_extra_cycles %0d", extra_worst);
     endtask
 
     task automatic run_seeds();
