@@ -298,8 +298,10 @@ Run               Traffic                 Checks                                
                                           sweep over a transfer
 ``seeds``         no gaps, no stalls      Four matched seeds in every cluster, ``FIGURE                   N1, N2, N11
                                           four_seed_interval_cycles``, latency with 0 to 16 seeds of
-                                          earlier modules ahead, at most 44 cycles for every window,
-                                          ``FIGURE seeds_ahead_latency_cycles``
+                                          earlier modules ahead, at most 44 cycles for every window
+                                          and at most three more than with none ahead, ``FIGURE
+                                          seeds_ahead_latency_cycles`` and ``FIGURE
+                                          seeds_ahead_extra_cycles``
 ================  ======================  ==============================================================  ==============
 
 Findings R5, R6, R10 and R11 concern synthesis, scan and layout, and are
@@ -528,6 +530,22 @@ than 16. The worst latency over both phases is printed as ``FIGURE
 seeds_ahead_latency_cycles``, which sign-off holds to 44 cycles, and the
 worst latency without seeds ahead is printed for each cluster length.
 
+The 44-cycle limit leaves room for a drop that stops early in one read-ahead
+place. Every window with 1 to 16 seeds ahead is therefore also compared with
+the worst window of the same number of words without seeds ahead, and may
+take at most three cycles more, which is the bound of the block
+specification, section 3. A window whose length has no such reference fails
+the run. The largest difference is printed as ``FIGURE
+seeds_ahead_extra_cycles``.
+
+The first window of a module whose later windows have queued their own seeds
+waits one cycle for each of those seeds, because the matcher loads every seed
+of the module before it ranks (in a probe outside the committed cases, 45
+cycles with 12 seeds of module M for three windows of one pixel word, and 48
+with 16 seeds of earlier modules ahead as well). Those seeds belong to other
+clusters, so they are contention outside the 44-cycle limit, and no case
+judges them.
+
 4. Figures
 ==========
 
@@ -543,6 +561,8 @@ Figure                              Run       Meaning
 ``four_seed_interval_cycles``       seeds     Larger mean interval of the two four-seed stretches
 ``seeds_ahead_latency_cycles``      seeds     Worst latency with 0 to 16 seeds of earlier
                                               modules ahead
+``seeds_ahead_extra_cycles``        seeds     Most cycles that a window with 1 to 16 seeds ahead
+                                              takes over the worst of its length with none ahead
 ==================================  ========  =================================================
 
 5. Four-state reset simulation
@@ -622,28 +642,25 @@ Draw   Mutant                                                Reason it cannot be
                                                              the mutant check reads the RTL without them
 =====  ====================================================  ==================================================
 
-The default draw also leaves bit 6 of the window's module stuck at 0 in the
-below compare of one of the sixteen look-ahead places of the seed queue
-(``place_below``, ``seed_queue.sv`` line 260). It changes only the latency.
-When that place holds a seed ahead whose module lies less than 64 below a
-module with bit 6 set, the drop of earlier-module seeds stops at the place,
-and the window takes one or two cycles more. The seeds run holds each window
-to the limit of 44 cycles, and its slowest window takes 40, so with the
-mutant the worst window takes 41 and the run passes. The module-bit windows
-of section 3.7 make every bit of the compare decide for some window, so a
-fault in the compare of every place takes that bit's window to 53 cycles
-(section 7.4), but a fault in one place stays inside the margin.
-
 The event sweep of section 3.6 cuts the core reset in every cycle of a
 cluster's path, including the cycle in which ``rows_odd_stage`` is set, and
-the mutant still passes, as the reason above predicts. Two other survivors
+the mutant still passes, as the reason above predicts. Three other survivors
 were answered by the bench. The ``STATUS`` reads of the workload (section 3.1)
-catch the busy bit of engine 0 stuck at 0 (draw 1), and the test-mode reset
-release of section 3.6 catches ``scan_mode`` stuck at 0 in the core reset
-synchronizer (draw 2). The same bypass in the ``reg_clk`` reset
-synchronizer has no bench check, because its effect on ``rg_ack`` timing
-depends on the handshake synchronizers, which the specification does not
-time.
+catch the busy bit of engine 0 stuck at 0 (draw 1), the relative seeds-ahead
+check of section 3.7 catches bit 6 of the window's module stuck at 0 in the
+below compare of one read-ahead place of the seed queue (draw 1), and the
+test-mode reset release of section 3.6 catches ``scan_mode`` stuck at 0 in
+the core reset synchronizer (draw 2). The same bypass in the ``reg_clk``
+reset synchronizer has no bench check, because its effect on ``rg_ack``
+timing depends on the handshake synchronizers, which the specification does
+not time.
+
+The compare mutant changes only the latency. When its place holds a seed
+whose module lies less than 64 below a window's module with bit 6 set, the
+drop of earlier-module seeds stops at that place, and the window takes one
+or two cycles more. Such a window stays inside the 44-cycle limit, but it can
+take four cycles more than a window of its length with none ahead (section
+7.5).
 
 7. Results
 ==========
@@ -887,6 +904,50 @@ forced in all sixteen places, either the window's module bit at 0 or the
 stored module bit at 1, each of the 24 forcings fails the seeds run with
 windows of 53 cycles. With the cases before the change, bit 5 of the
 window's module forced to 0 passed with a worst window of 43 cycles.
+
+7.5 Seeds ahead against the same length
+---------------------------------------
+
+The relative judgement of section 3.7 was run on the RTL of commit
+``a3c189f`` in one clone on four cores, as ``signoff run
+signoff/cluster_splitter.toml --only design,bench -j 4 --out
+build/signoff/bench_x`` and ``signoff run signoff/cluster_splitter.toml
+--only mutants -j 4 --out build/signoff/mutants_x``. Both end ``SIGNOFF
+PARTIAL`` with every check that they ran passing. The results are listed
+below.
+
+=============  ==============================================================
+Run            Result
+=============  ==============================================================
+``bench_x``    Pass, 16 of 16 bench items. ``seeds_ahead_extra_cycles`` is 3,
+               set by the windows of one pixel word with 16 seeds ahead (40
+               cycles against 37 with none ahead), so the relative check has
+               no margin. Every other figure is as in section 7.3.
+``mutants_x``  Pass. 28 of 30 mutants over all modules (93.3%, 85% required)
+               and 19 of 20 in control logic (95%, 70% required), after two
+               and three mutants were proved equivalent and one was set
+               aside by the rule for RAM pins. The draw is that of section
+               7.4, and the compare bit of one read-ahead place is caught by
+               ``seeds``.
+=============  ==============================================================
+
+With that mutant (``+signoff_mutant=2`` on the check's own bench build),
+five windows of one pixel word take 41 cycles, four more than with none
+ahead. They are one window of phase 1 with 13 seeds ahead, the windows of
+phase 2 with 8 and 16 seeds of modules M-3 to M-1, and the module-bit
+windows of bits 2 and 6. Every window stays inside 44 cycles, so the run
+fails on the relative check alone, with ``seeds_ahead_extra_cycles`` 4. Its
+first failing line was:
+
+.. code-block:: text
+
+   BENCH FAIL seeds seeds ahead at 423157.300 ns: phase1: latency 41 cycles with 13 seeds of earlier
+       modules ahead, 2-word cluster, 4 more than with none ahead (37), limit 3 more
+
+The three survivors are the missing resets of ``read_last`` in pixel bank 3
+and of ``rows_odd_stage`` in the seed matcher, and ``read_last`` of the header
+store stuck at 0 (control set), all described in section 6. None is new, and
+none lies in the read-ahead drop logic.
 
 8. Checks on the layout
 =======================
