@@ -1726,9 +1726,11 @@ module cluster_splitter_tb;
         for (int window = 0; window < ahead_total; window++) begin
             if (ahead_count[window] == 0)
                 continue;
-            if (!uncontended.exists(ahead_words[window]))
+            if (!uncontended.exists(ahead_words[window])) begin
                 fail_now($sformatf("phase%0d: no %0d-word cluster without seeds ahead to compare with",
                                    ahead_phase[window], ahead_words[window]));
+                return;
+            end
             extra = ahead_latency[window] - uncontended[ahead_words[window]];
             if (!compared || extra > extra_worst)
                 extra_worst = extra;
