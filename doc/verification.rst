@@ -944,6 +944,10 @@ first failing line was:
    BENCH FAIL seeds seeds ahead at 423157.300 ns: phase1: latency 41 cycles with 13 seeds of earlier
        modules ahead, 2-word cluster, 4 more than with none ahead (37), limit 3 more
 
+A probe case outside the committed ones, whose only full window has four
+seeds ahead, fails the run on the RTL as committed with ``phase2: no 12-word
+cluster without seeds ahead to compare with``.
+
 The three survivors are the missing resets of ``read_last`` in pixel bank 3
 and of ``rows_odd_stage`` in the seed matcher, and ``read_last`` of the header
 store stuck at 0 (control set), all described in section 6. None is new, and
