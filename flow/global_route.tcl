@@ -20,6 +20,12 @@ set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.15
 
+# The stock 30 rip-up iterations left two gcells over at the edges of
+# banks 1 and 3 after the seed queue grew to sixteen read-ahead places (run
+# r21: 497, 71, 3 and 2 congested gcells at iterations 5, 15, 25 and 30,
+# 682 overflow), so the router gets more of them
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 5 -verbose"
+
 # The repair after global routing aims 50% inside the slew limit, against
 # 20% in the stages before: the antenna diodes go in after this repair, and
 # the routes detour round the macros, so at 20% run r16's routed database
