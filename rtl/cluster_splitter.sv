@@ -107,6 +107,7 @@ module cluster_splitter #(
     logic                           seed_fill;
     logic [19:0]                    next_seed_key;
     logic                           seed_pop;
+    logic                           seed_taking;
     logic                           seed_drop;
     logic [11:0]                    drop_module;
     logic [9:0]                     seed_count;
@@ -217,6 +218,7 @@ module cluster_splitter #(
         .seed_fill      (seed_fill),
         .next_seed_key  (next_seed_key),
         .seed_pop       (seed_pop),
+        .seed_taking    (seed_taking),
         .seed_drop      (seed_drop),
         .drop_module    (drop_module),
         .seed_count     (seed_count),
@@ -246,6 +248,7 @@ module cluster_splitter #(
         .seed_fill                   (seed_fill),
         .next_seed_key               (next_seed_key),
         .seed_pop                    (seed_pop),
+        .seed_taking                 (seed_taking),
         .seed_drop                   (seed_drop),
         .drop_module                 (drop_module),
         .threshold                   (threshold),

@@ -33,6 +33,7 @@ module seed_matcher #(
     input  logic                     seed_fill,
     input  logic [19:0]              next_seed_key,
     output logic                     seed_pop,
+    output logic                     seed_taking,
     output logic                     seed_drop,
     output logic [11:0]              drop_module,
 
@@ -359,6 +360,7 @@ module seed_matcher #(
     logic [ENTRIES-1:0]          next_ahead;
     logic [ENTRIES-1:0]          seed_ahead;
     logic                        clk_ahead;
+    logic                        ahead_open;
     logic [ENTRIES-1:0]          held_valid;
     logic [ENTRIES-1:0]          oldest_found;
     logic [3:0]                  oldest_position;
@@ -379,13 +381,19 @@ module seed_matcher #(
 
     clock_gate u_gate_ahead (
         .clk_in      (clk_unit),
-        .enable      (seed_advance),
+        .enable      (ahead_open),
         .test_enable (test_enable),
         .clk_out     (clk_ahead)
     );
 
+    // The head loads on a pop, which is too late for a gate enable, so the
+    // gate opens whenever a pop may come and the load is selected here
+    assign ahead_open = seed_fill | (seed_taking & seed_valid);
+
     always_ff @(posedge clk_ahead) begin
-        seed_ahead <= next_ahead;
+        if (seed_advance) begin
+            seed_ahead <= next_ahead;
+        end
     end
 
     // The oldest entry leaves the list when a full window takes the seed
@@ -482,6 +490,7 @@ module seed_matcher #(
     assign event_mismatch = cluster_behind | mismatch_seen;
 
     // The queue drops the earlier-module seeds behind a dropped seed with it
+    assign seed_taking = (head_state == HEAD_START) | (head_state == HEAD_COLLECT) | marker_phase;
     assign seed_pop    = take_marker | drop_seed | load_seed | marker_pop;
     assign seed_drop   = drop_seed;
     assign drop_module = head_module;

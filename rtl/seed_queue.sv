@@ -19,6 +19,7 @@ module seed_queue (
     output logic        seed_fill,
     output logic [19:0] next_seed_key,
     input  logic        seed_pop,
+    input  logic        seed_taking,
     input  logic        seed_drop,
     input  logic [11:0] drop_module,
 
@@ -160,6 +161,7 @@ module seed_queue (
     logic [63:0]             buffer_first;
     logic [PLACES-1:0]       buffer_load;
     logic                    head_load;
+    logic                    head_open;
     logic                    clk_head;
     logic [PLACES-1:0]       place_below;
     logic [PLACES-1:0]       age_below;
@@ -170,6 +172,11 @@ module seed_queue (
                          (buffer_count + {4'd0, read_arriving} < 5'(PLACES));
     assign seed_fill   = ~seed_valid & (buffer_count != 5'd0);
     assign head_load   = seed_fill | (seed_pop & (buffer_count != 5'd0) & ~drop_many);
+
+    // The pop comes from the header compares of the matcher, a path too
+    // long for a gate enable, so the head's gate opens whenever the matcher
+    // may take the head seed, and the load itself is selected at the flop
+    assign head_open   = seed_fill | (seed_taking & seed_valid);
 
     // Earlier-module seeds at the front of the places
     for (genvar age = 0; age < PLACES; age++) begin : g_age
@@ -264,7 +271,7 @@ module seed_queue (
 
     clock_gate u_gate_head (
         .clk_in      (clk_unit),
-        .enable      (head_load),
+        .enable      (head_open),
         .test_enable (test_enable),
         .clk_out     (clk_head)
     );
@@ -272,7 +279,9 @@ module seed_queue (
     assign buffer_first = buffer_data[buffer_head];
 
     always_ff @(posedge clk_head) begin
-        seed_data <= buffer_first;
+        if (head_load) begin
+            seed_data <= buffer_first;
+        end
     end
 
     // Column slope and track of the seed that moves up next
@@ -284,9 +293,10 @@ module seed_queue (
     // ------------------------------------------------------------------
 
     // The gate is open in reset, so that a reset held low from power-up
-    // still reaches every register on a clock edge. A head load is a fill or
-    // comes with a pop, so the drop compare stays off this root enable.
-    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_pop | seed_fill;
+    // still reaches every register on a clock edge. Pops and head loads
+    // happen only while the matcher may take the head seed, or as a fill.
+    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_fill |
+                         (seed_taking & seed_valid);
 
     // ------------------------------------------------------------------
     // Assertions
@@ -294,6 +304,9 @@ module seed_queue (
 
     pop_when_valid : assert property (@(posedge clk) disable iff (!rst_n)
         !seed_pop || seed_valid);
+
+    pop_while_taking : assert property (@(posedge clk) disable iff (!rst_n)
+        !seed_pop || seed_taking);
 
     drop_with_pop : assert property (@(posedge clk) disable iff (!rst_n)
         !seed_drop || seed_pop);
