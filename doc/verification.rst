@@ -142,8 +142,8 @@ such a register takes valid data, and the word comparison does not see
 read-data register must therefore load in the cycle after its read and at no
 other time, which assertions in the RTL check beside each register, because
 the bench reads nothing inside ``dut``. They are listed in the table below,
-where ``g_place[0]`` to ``g_place[2]`` are the three look-ahead places of the
-seed queue.
+where ``g_place[0]`` to ``g_place[15]`` are the sixteen read-ahead places of
+the seed queue.
 
 ==========================  ================  ==============  =========================================
 Register                    Module            Gated clock     Assertions
@@ -232,14 +232,19 @@ Copy                     Edit                                    Bench          
 ``header_late``          As ``rows_late``, in the header store   11 of 12 fail on                      11 of 12 fail, 8 on an output
                                                                  ``header_load_after_read``            word, 1 on a counter and 2 on
                                                                                                        the watchdog
-``places_every_cycle``   The three places clocked by ``clk``     12 of 12 fail on                      11 of 12 fail on an output word
+``places_every_cycle``   The sixteen places clocked by ``clk``   12 of 12 fail on                      11 of 12 fail on an output word
                                                                  ``g_place[0].place_load_on_arrival``
 ``places_arrival_held``  As ``rows_arrival_held``, in the seed   11 of 12 fail on                      11 of 12 fail on an output word
-                         queue                                   ``g_place[1]`` or ``g_place[2]``
+                         queue                                   ``g_place[1]``, ``[2]``, ``[5]``,
+                                                                 or ``[10]``
                                                                  ``.place_load_only_after_read``
 ``places_late``          Place gates enabled by a registered     11 of 12 fail on                      11 of 12 fail on an output word
                          copy of ``buffer_load``                 ``g_place[0].place_load_after_read``
 =======================  ======================================  ====================================  ===============================
+
+The three place copies were run again with the assertions on the queue of
+sixteen read-ahead places, which gave the third column. Their last column
+comes from the earlier queue of three places and was not repeated.
 
 Two more copies remove the unselected edge after an access, which the
 macro's simulation model does not need, so that only the port assertions
@@ -688,8 +693,8 @@ Run               Verdict  Wall time  Simulated   Figures
 ``reset_reg``     pass     0.22 s     236 us
 ``reset_both``    pass     0.33 s     201 us
 ``seeds``         pass     0.34 s     277 us      ``four_seed_interval_cycles`` 32.0,
-                                                  ``seeds_ahead_latency_cycles`` 53,
-                                                  ``seeds_ahead_extra_cycles`` 0
+                                                  ``seeds_ahead_latency_cycles`` 40,
+                                                  ``seeds_ahead_extra_cycles`` 3
 ================  =======  =========  ==========  ==========================================
 
 The twelve runs take 4.7 s together. Sign-off counted 5.2 s for all twelve

@@ -75,16 +75,16 @@ COPIES = {
     "places_late": (
         "each seed look-ahead place loads two cycles after its read instead of one",
         {"rtl/seed_queue.sv": [
-            ("    logic [2:0]       buffer_load;\n",
-             "    logic [2:0]       buffer_load;\n    logic [2:0]       late_load;\n"),
+            ("    logic [PLACES-1:0]       buffer_load;\n",
+             "    logic [PLACES-1:0]       buffer_load;\n    logic [PLACES-1:0]       late_load;\n"),
             ("            read_arriving <= 1'b0;\n",
-             "            read_arriving <= 1'b0;\n            late_load     <= 3'd0;\n"),
+             "            read_arriving <= 1'b0;\n            late_load     <= '0;\n"),
             ("            read_arriving <= read_enable;\n",
              "            read_arriving <= read_enable;\n            late_load     <= buffer_load;\n"),
             (".enable      (buffer_load[place]),",
              ".enable      (late_load[place]),"),
-            ("| seed_pop | head_load;",
-             "| seed_pop | head_load | (|late_load);"),
+            ("read_arriving | seed_fill |",
+             "read_arriving | seed_fill | (|late_load) |"),
         ]},
     ),
     "header_read_no_extra_edge": (
