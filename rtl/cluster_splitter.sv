@@ -90,6 +90,7 @@ module cluster_splitter #(
     logic [8:0]                     pixel_write_address;
     logic [3:0][31:0]               pixel_write_data;
     logic                           rows_read_enable;
+    logic                           rows_read_possible;
     logic [8:0]                     rows_read_address;
     logic                           rows_valid;
     logic                           rows_odd;
@@ -183,6 +184,7 @@ module cluster_splitter #(
         .write_address (pixel_write_address),
         .write_data    (pixel_write_data),
         .read_enable   (rows_read_enable),
+        .read_possible (rows_read_possible),
         .read_address  (rows_read_address),
         .rows_data     (rows_data)
     );
@@ -238,6 +240,7 @@ module cluster_splitter #(
         .header_read_slot            (header_read_slot),
         .header_data                 (header_data),
         .rows_read_enable            (rows_read_enable),
+        .rows_read_possible          (rows_read_possible),
         .rows_read_address           (rows_read_address),
         .rows_valid                  (rows_valid),
         .rows_odd                    (rows_odd),

@@ -14,6 +14,7 @@ module pixel_buffer (
 
     // matcher read, registered rows to the engines
     input  logic             read_enable,
+    input  logic             read_possible,
     input  logic [8:0]       read_address,
     output logic [3:0][31:0] rows_data
 );
@@ -28,7 +29,7 @@ module pixel_buffer (
 
     clock_gate u_unit_gate (
         .clk_in      (clk),
-        .enable      (~rst_n | read_enable | read_arriving),
+        .enable      (~rst_n | read_possible | read_arriving),
         .test_enable (test_enable),
         .clk_out     (clk_unit)
     );
@@ -122,6 +123,11 @@ module pixel_buffer (
     // registers loaded on the rising edge before, and read_enable two falling
     // edges back is the read that such a load belongs to. The check inside
     // the register's block follows whichever clock the register is on.
+    // The unit gate opens on the matcher's registered superset of the read
+    // enable, which arrives too late for a root gate
+    read_inside_possible : assert property (@(posedge clk) disable iff (!rst_n)
+        !read_enable || read_possible);
+
     rows_load_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
         !$past(read_enable, 2) || clk_rows);
 

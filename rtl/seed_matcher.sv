@@ -21,6 +21,7 @@ module seed_matcher #(
 
     // pixel buffer read and row delivery
     output logic                     rows_read_enable,
+    output logic                     rows_read_possible,
     output logic [8:0]               rows_read_address,
     output logic                     rows_valid,
     output logic                     rows_odd,
@@ -634,6 +635,11 @@ module seed_matcher #(
     assign read_even_head     = ~dispatch_pending & head_window & ~head_even_issued & target_written;
 
     assign rows_read_enable  = dispatch_fire | read_even_dispatch | read_even_head;
+
+    // Registers alone, for the pixel buffer's root gate
+    assign rows_read_possible = dispatch_fire | (dispatch_pending & ~dispatch_even_issued) |
+                                (~dispatch_pending & ~head_even_issued &
+                                 ((head_state == HEAD_START) | (head_state == HEAD_COLLECT)));
     assign rows_read_address = {dispatch_pending ? dispatch_pointer[7:0] : head_pointer[7:0], dispatch_fire};
 
     // ------------------------------------------------------------------

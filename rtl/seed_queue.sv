@@ -148,9 +148,10 @@ module seed_queue (
 
     // Read data goes straight into one of sixteen places, with no logic
     // ahead of the flop, and the oldest place moves into the look-ahead
-    // register. The places fill while the matcher waits for a header, so that
-    // the seeds of earlier modules queued behind a dropped seed leave with it
-    // in one cycle. The head then reloads in the next cycle.
+    // register. The places fill while the matcher waits for a header. When
+    // the matcher drops a seed, the earlier-module seeds at the front of the
+    // places go with it but the last of them, which moves up as usual, so
+    // that the head load never waits for the module compares.
     localparam int PLACES = 16;
 
     logic [4:0]              buffer_count;
@@ -171,7 +172,7 @@ module seed_queue (
     assign read_enable = (read_pointer != write_pointer) &
                          (buffer_count + {4'd0, read_arriving} < 5'(PLACES));
     assign seed_fill   = ~seed_valid & (buffer_count != 5'd0);
-    assign head_load   = seed_fill | (seed_pop & (buffer_count != 5'd0) & ~drop_many);
+    assign head_load   = seed_fill | (seed_pop & (buffer_count != 5'd0));
 
     // The pop comes from the header compares of the matcher, a path too
     // long for a gate enable, so the head's gate opens whenever the matcher
@@ -217,18 +218,18 @@ module seed_queue (
             if (read_arriving) begin
                 buffer_tail <= buffer_tail + 4'd1;
             end
-            if (head_load) begin
-                buffer_head <= buffer_head + 4'd1;
-            end else if (drop_many) begin
+            if (drop_many) begin
                 buffer_head <= buffer_head + drop_places[3:0];
+            end else if (head_load) begin
+                buffer_head <= buffer_head + 4'd1;
             end
             if (drop_many) begin
-                pop_pointer <= pop_pointer + 10'd1 + {5'd0, drop_places};
+                pop_pointer <= pop_pointer + {5'd0, drop_places};
             end else if (seed_pop) begin
                 pop_pointer <= pop_pointer + 10'd1;
             end
-            buffer_count <= buffer_count + {4'd0, read_arriving} - {4'd0, head_load} -
-                            (drop_many ? drop_places : 5'd0);
+            buffer_count <= buffer_count + {4'd0, read_arriving} -
+                            (drop_many ? drop_places : {4'd0, head_load});
             seed_valid   <= head_load | (seed_valid & ~seed_pop);
         end
     end
