@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     }
     if {$slew > $target} {
         incr over
-        dict set nets [[$iterm getNet] getName] 1
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
 }
 if {$checked == 0} {

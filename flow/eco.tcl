@@ -179,26 +179,25 @@ proc apply_trim_plan {plan round} {
 # side, by a clkbuf_8 at each group's centre. These go in ahead of the
 # trim, whose removals leave the estimates inconsistent.
 proc apply_leaf_splits {plan round} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set channel [open $plan]
     set lines [split [read $channel] \n]
     close $channel
     set inserted 0
     foreach line $lines {
         if {[string match "#*" $line] || [string trim $line] eq ""} continue
-        if {[lindex $line 0] ne "split" || [llength $line] != 2} { error "leaf split: unreadable plan line '$line'" }
-        set net [$block findNet [lindex $line 1]]
-        if {$net eq "NULL"} { error "leaf split: no net [lindex $line 1]" }
+        if {![regexp {^split (\S+)$} $line -> name]} { error "leaf split: unreadable plan line '$line'" }
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} { error "leaf split: no net $name" }
         set registers {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-            if {[regexp {__(clkbuf|s?dlclkp)} [[[$iterm getInst] getMaster] getName]]} continue
-            set box [$iterm getBBox]
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            if {[get_property $pin lib_pin_name] ne "CLK"} continue
+            if {[regexp {__(clkbuf|s?dlclkp)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set box [[sta::sta_to_db_pin $pin] getBBox]
             lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}] [[$iterm getInst] getName]/CLK]
+                [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
         }
-        if {[llength $registers] == 0} { error "leaf split: no register on [lindex $line 1]" }
+        if {[llength $registers] == 0} { error "leaf split: no register on $name" }
         set xs [lmap entry $registers { lindex $entry 0 }]
         set ys [lmap entry $registers { lindex $entry 1 }]
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -210,10 +209,16 @@ proc apply_leaf_splits {plan round} {
             set group [lrange $sorted $first [expr {$first + $size - 1}]]
             set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group]) / $dbu}]
             set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]) / $dbu}]
-            set name clock_leaf_${round}_$inserted
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] \
-                -load_pins [get_pins [lmap entry $group { lindex $entry 2 }]] -location [list $x $y] \
-                -buffer_name $name -net_name ${name}_net
+            set loads [lmap entry $group { lindex $entry 2 }]
+            set name_stem clock_leaf_${round}_$inserted
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets -of_objects [lindex $loads 0]] \
+                -load_pins $loads -location [list $x $y] -buffer_name $name_stem -net_name ${name_stem}_net
+            foreach pin $loads {
+                set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                if {![string match clock_leaf_* [get_full_name [get_cells -of_objects $driver]]]} {
+                    error "leaf split: [get_full_name $pin] is not behind the new clkbuf_8"
+                }
+            }
             incr inserted
         }
     }
