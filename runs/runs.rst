@@ -11,7 +11,10 @@ Each row is one run that decided something, with its record beside this file
 (r10 to r13 in ``r10_sram_clock.rst``, r14 in ``r14_route_layers.rst``, r16
 in ``r16_eco_split.rst``, r17 in ``r17_rebuild.rst``, trial t25 and run r18
 in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
-``r19_sram_gates.rst``). Trial t26's figures are its ECO's own measurement
+``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``).
+Runs r20 to r22 were stopped at the stage named, and their figures are the
+flow's repair log at that stage. Run r23's are the ECO's own measure after
+its first round; the session stopped during its second. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
 hold at the fast corner, from the flow's report of the last stage reached,
@@ -45,4 +48,8 @@ r18    ``9191ee4``   GDS, ECO, sign-off   +0.06     0.00        +0.023    0     
 t26    uncommitted   GDS, ECO             -0.24     --          +0.004    0         --     --              --
 t27    uncommitted   GDS, sign-off        -1.14     --          -0.397    0         --     --              --
 r19    ``f109c45``   GDS, ECO, sign-off   +0.05     0.00        +0.053    0         0      439,772         44,841
+r20    ``10bb4a3``   global route         -4.25     --          --        0         --     --              --
+r21    ``6e9f49a``   global route         --        --          --        682       --     --              --
+r22    ``38419e2``   global route         -1.66     --          --        0         --     --              --
+r23    ``d1c4928``   GDS, ECO round 1     -0.25     --          +0.016    0         0      --              43,375
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

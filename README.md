@@ -7,84 +7,99 @@ with track seeds by module and position, splits every cluster that two or
 more seeds cross, and sends one 64-bit word per piece with its charge,
 charge-weighted row and column sums and pixel count.
 
-![Routed block, run r19 after the ECO](runs/r19_eco_route.png)
+![Routed block, run r23 before the ECO](runs/r23_route.png)
 
-The design is **not signed off**. Run r19 (one `make signoff` of commit
-`f109c45` on a clean clone with an empty build folder) meets every target
-in the table below except the clock slew at tt, and its sign-off fails two
-checks: `clocks` (12 clock pins over 150 ps at tt) and `structure` (one
-buffer that the ECO left unconnected). Every project check passes on it,
-the core skew with the SRAM clock pins counted among them. Release 1.1 is
-made from run r19 and is not signed off either (see Release 1.1).
+The design is **not signed off**. The RTL changed after the layout of run
+r19 for two faults: a register access acknowledged before or during a core
+reset was performed and acknowledged again while `rg_req` was held, and
+seeds of earlier modules queued ahead of a cluster's seeds added one cycle
+each to the latency (53 cycles with 16 ahead). Both are repaired and their
+bench tests pass (verification plan, sections 7.3 to 7.5). The block was
+laid out again in run r23 (commit `d1c4928`, ECO scripts of `d8fdeef`),
+and was still in its ECO rounds when this session stopped, so no sign-off
+has run on the current RTL. The targets table gives run r23's figures so
+far beside run r19's, the last run with a complete sign-off, whose RTL is
+older.
 
 ## Targets and measured results
 
-The figures come from run r19 (record `runs/r19_sram_gates.rst`, sign-off
-figures `runs/signoff.csv`). The RTL changed after its freeze for one
-shift enable per clock domain and a clock gate per SRAM port (review
-findings D1 to D3 and P1 to P12 in `doc/design_review.rst`). SRAM timing
-rests on the macros' typical-only Liberty with a 10% derate, so every
-figure on an SRAM path is an estimate.
+Bench figures come from `signoff run signoff/cluster_splitter.toml --only
+lock,design,bench,mutants,coverage` at commit `d1c4928`, all passing. Layout figures name their run: run r19 (record
+`runs/r19_sram_gates.rst`, sign-off figures `runs/signoff.csv`) or run r23
+(record `runs/r22_seed_read_ahead.rst`). SRAM timing rests on the macros'
+typical-only Liberty with a 10% derate, so every figure on an SRAM path is
+an estimate.
 
-| Target | Limit | Run r19 after the ECO |
-|---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
-| Hold | 0 ns or better | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
-| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +1.995 ns at ss; `scan_en` +24.005 ns and `scan_en_reg` +27.577 ns setup at ss, hold +0.311 and +0.175 ns at ff |
-| Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) |
-| Latency | at most 44 cycles | 37 cycles |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 44,841 after synthesis (sign-off: 44,834, of which 7 SRAM macros) |
-| Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
-| Starting utilization | 45% | 45.3% (floorplan check) |
-| Die area | at most 5.10 mm2 | 5.080 mm2 |
-| Clock skew (core), every sink of `clk` | 0.6 ns | 0.479 ns at ss, 0.194 ns at ff, the 14 SRAM clock pins counted (all inside the registers' spread) |
-| Port skew | 0.5 ns | 0.179 ns at ss (mode `func`) |
-| Idle standard-cell power | at most 15% | 12.4% (1.916 of 15.486 mW, idle script); 12.7% in the power reports |
-| Static IR drop | 3% per rail | 0.188% (3.39 mV, VDD) |
-| Slew and capacitance | 1.0 ns, Liberty limits | none over at any corner |
-| Clock slew | 150 ps at tt | **missed**: 249 ps, 12 of 4,346 clock pins over |
-| Global route overflow | 0 | 0 |
-| DRC, LVS, antennas | clean | clean |
-| Scan chains | 8, every flip-flop | 8 chains, 4,346 registers shift |
-| Read data of the SRAMs (falling-edge launch) | setup met | +0.530 ns at ss (estimate) |
+| Target | Limit | Run r23 (ECO rounds, own measure at ss) | Run r19 after the ECO, with sign-off |
+|---|---|---|---|
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **missed so far**: -0.249 ns after ECO round 1 (-1.195 before the ECO) | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
+| Hold | 0 ns or better | +0.016 ns after ECO round 1, worst of ss, tt and ff (-0.208 before) | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
+| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | not measured | met: +1.995 ns at ss; `scan_en` +24.005 ns and `scan_en_reg` +27.577 ns setup at ss |
+| Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds), bench of `d1c4928` | same |
+| Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | 37 cycles with none ahead, 40 with 16 (bench run `seeds` of `d1c4928`) | 37 with none, 53 with 16 (not judged then) |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 43,375 after synthesis, of which 7 SRAM macros (5,186 flip-flops) | 44,841 after synthesis |
+| Off-list instances | 0 at every stage | not counted | 0 at every stage and after the ECO |
+| Die area | at most 5.10 mm2 | 5.080 mm2 (same floorplan) | 5.080 mm2 |
+| Global route overflow | 0 | 0 (44 extra rip-up iterations) | 0 |
+| Slew and capacitance | 1.0 ns, Liberty limits | 13 pins over at ss after ECO round 1, none over capacitance (117 and 3 before) | none over at any corner |
+| Clock slew | 150 ps at tt | 13 register clock pins over 135 ps at tt after ECO round 1, worst 194 ps | **missed**: 249 ps, 12 of 4,346 clock pins over |
+| Clock skew (core), every sink of `clk` | 0.6 ns | not measured | 0.479 ns at ss, 0.194 ns at ff |
+| Port skew | 0.5 ns | not measured | 0.179 ns at ss |
+| Idle standard-cell power | at most 15% | not measured | 12.4% |
+| Static IR drop | 3% per rail | not measured | 0.188% |
+| DRC, LVS, antennas | clean | router and antenna check clean after ECO round 1; DRC and LVS decks not run | clean |
+| Scan chains | 8, every flip-flop | not traced | 8 chains, 4,346 registers shift |
 
 ## Status
 
-Closed (run r19 unless said otherwise):
+Closed:
 - Interface specification, block plan, design-review tables, reference
-  model and generated bench cases.
-- RTL with `SPLIT_ENGINES` = 1, changed after freeze for the two items
-  below. Bench 16 of 16, coverage 99.07% of lines, mutants 28 of 30 and 19
-  of 20 in CI; three surviving mutants are listed in the verification plan.
-- Scan enable per clock domain: `scan_en` for `clk`, `scan_en_reg` for
-  `reg_clk` (chain 7 and the two `reg_clk` gates), each timed from its 20 ns
-  budget with no `set_max_delay`. The pending row of run r18 is removed;
-  early sign-off passes in CI, and mode `shift` meets setup and hold.
-- SRAM clock pins inside the core skew (finding M2): a clock gate per SRAM
-  port, open one cycle after each access, sits beside its pin; a chain
-  behind it brings the pin to the registers' mean, and the post-route trim
-  keeps it inside the registers' window. Core skew 0.479 ns at ss with the
-  pins; idle ratio 12.4%.
-- Setup and hold in both modes at every corner, slew and capacitance,
-  antennas, DRC, LVS, IR drop, port skew, die area.
-- Hand-off views with their check, and power reports, built from run r19.
+  model and generated bench cases. The interface states that an
+  acknowledged register access is complete through a core reset and that
+  the 44-cycle latency holds with up to 16 seeds of earlier modules queued
+  ahead.
+- RTL with `SPLIT_ENGINES` = 1, changed after freeze for the register port
+  (`request_answered`) and the seed queue's sixteen read-ahead places with
+  the drop of earlier-module seeds together. Bench 16 of 16 (the held-request
+  sweep of `reset_core` and the seeds-ahead judgement against 44 cycles and
+  three extra cycles among them), coverage 99.10% of lines, mutants 28 of 30
+  and 19 of 20, four-state reset simulation passing, all at commit
+  `d1c4928`. Three surviving mutants are listed in the verification plan.
+- Latency with up to 16 earlier-module seeds ahead: 40 cycles (bench run
+  `seeds`), 37 with none.
+- ECO: clock leaves over the clock slew target get `clkbuf_8` drivers at
+  their registers, and cells left without a signal connection are removed
+  in each round (run r23 removed one in its first round).
 
 Open:
-- Clock slew at tt: 249 ps at `u_ingest.input_data[61]`, 12 clock pins over
-  150 ps (sign-off `clocks`). The ECO splits clock nets only over the 1.0 ns
-  slew limit; a split of clock leaves over the clock slew limit is the next
-  step.
-- One unconnected buffer, `place12711` (sign-off `structure`, undriven
-  input): an ECO round took it out of its net and left the cell. The ECO has
-  no check for such a cell yet.
-- The unit gate enables of the pixel buffer and the matcher stay the
-  closest paths (+0.053 ns at ss); in trial t26, with another placement,
-  they missed by up to 0.6 ns (`runs/r19_sram_gates.rst`).
-- Repeatability of global routing at 8 threads was not shown for run r19
-  (no second run of its inputs), and run r18's differing checksums were not
-  looked into.
+- Layout of the current RTL. Run r23 (clean clone, 8 threads) routed
+  without overflow or violations and was in its ECO rounds when this
+  session stopped: round 0 measured 117 pins over the slew limit, setup
+  -1.195 ns and hold -0.208 ns at ss; round 1 left 13 slew pins, setup
+  -0.249 ns and hold +0.016 ns. @@ROUND2@@ Sign-off, the project checks,
+  views and power reports were not run on it, so every layout figure of the
+  current RTL beyond these is open. `make signoff` on a clean clone runs
+  the whole of it again (run r23: flow 1 h 49 min on 8 threads, ECO
+  round 1 34 minutes).
+- Root clock gate enables. The unit gates sit in one column at the clock
+  root, so their enables, launched from registers 3 ns later in the tree,
+  are the binding paths (pixel buffer, matcher, register file, seed queue;
+  `runs/r22_seed_read_ahead.rst`).
+- Clock slew at tt. Run r19's sign-off missed it (249 ps); run r23's ECO
+  splits leaves over 135 ps, and its round-2 plan still found 13 register
+  clock pins over, worst 194 ps at typical.
+- Repeatability of global routing at 8 threads was not shown, and run r18's
+  differing checksums were not looked into.
 - Macro read data after the next rising edge has no timing arc in the kit
   (finding P4): only the model's 1 ns and the 0.6 ns skew bound it.
+- A first window of a module with more seeds of its own module queued than
+  it uses (seeds of later windows of the same module) takes one cycle more
+  for each (45 cycles with 12, from a probe). Those seeds belong to other
+  clusters, so they are contention and no case judges them (verification
+  plan, section 3.7).
+- Integration notes (`doc/integration.rst`) give run r19's clock latencies,
+  port skews and pin figures; they were not measured on run r23.
+
 
 ## Release 1.1
 
@@ -143,7 +158,8 @@ simulation (`make scan-sim`), the idle power ratio (`make idle-power`), the
 core clock skew (`make clock-skew`) and `signoff run` on the ECO's result
 (`SIGNOFF_ARGS` passes options such as `--record`). For run r19 the flow
 took 89 minutes on 8 threads, the ECO with its final report and GDS 38, and
-the checks with sign-off 32 (2 h 39 min in all). Each stage runs again only when its inputs change in content. Other
+the checks with sign-off 32 (2 h 39 min in all); for run r23 the flow took
+1 h 49 min and its first ECO round 34 minutes. Each stage runs again only when its inputs change in content. Other
 targets: `make bench`, `make synth`, `make floorplan`, `make place`, `make
 cts`, `make route`, `make final`, `make xcheck`, `make power-sources`,
 `make clock-groups` (latency by gate group), `make views`, `make
@@ -155,7 +171,8 @@ cell list is made by `make cells` (`scripts/approved_cells.py`).
 
 After `make signoff`, `make views FLOW_VARIANT=base_eco` and `make
 power-reports FLOW_VARIANT=base_eco` build these from the ECO's database;
-they are not committed. Those listed were built from run r19:
+they are not committed. Those listed were built from run r19, whose RTL
+is older than the current one; they were not built for run r23:
 
 | View | File in `build/views/base_eco/` | Target |
 |---|---|---|
