@@ -103,6 +103,8 @@ Round   Slew pins   Capacitance      Setup at ss (ns)        Hold (ns)      Minu
 ======  ==========  ===============  ======================  =============  ===========
 0       117         3                -1.195                  -0.208         2
 1       13          0                -0.249                  +0.016         34
+2       0           0                -0.026                  +0.035         29
+3       0           0                +0.029                  +0.015         15
 ======  ==========  ===============  ======================  =============  ===========
 
 The figures are the ECO's own measure after each round, from its
@@ -118,10 +120,47 @@ rise 0.196 ns, 10 SRAM pins) and the clock slew plan found 13 register
 clock pins over 135 ps on 2 nets, worst 194 ps at
 ``u_matcher.g_entry[3].track[4]``.
 
-The session stopped during round 2. No sign-off, project check, view or
-power report was run on this layout, so its timing after the ECO, clock
-skew, port skew, idle ratio, IR drop, DRC, LVS and scan chains are not
-known.
+Round 2 put in 2 ``clkbuf_8`` cells on the 2 listed leaves, took out one
+trim stage and put in 79, and ended with no pin over slew or capacitance,
+setup -0.026 ns and hold +0.035 ns. For round 3 the trim planned 27
+changes, and the clock slew plan again found 13 register clock pins over
+135 ps on 2 nets, worst 211 ps at ``u_matcher.g_entry[3].cross_row[2]``: the
+round-2 ``clkbuf_8`` of that entry drives eight registers spread over about
+150 by 190 um, so groups of eight along one axis are too wide there. Round 3 ended with
+no pin over slew or capacitance, setup +0.029 ns and hold +0.015 ns by the
+ECO's own measure, and its clock slew plan still listed the same 13 pins
+(211 ps), so round 4 started (trim plan of 3 stages out). The session
+stopped during round 4, before the ECO's final report and the checks of
+``make signoff``.
+
+Sign-off of round 1, a diagnosis outside ``make signoff``: round 1's
+database was taken into a variant of its own (``r1_eco``, its final report
+and GDS by ``make eco-final FLOW_VARIANT=r1``), and ``signoff run
+signoff/cluster_splitter.toml -D variant=r1_eco -j 6 --out
+build/signoff/r1_eco`` ran beside round 2. Its results:
+
+- Passed: lock, design, size, structure (no undriven pin), antenna, equiv,
+  crossings, bench, placement, grid, coverage, parasitics, corners, power,
+  exceptions, constrained, sdc, routing, macros, gatesim (the routed
+  netlist of the new RTL), rtl, ir, mutants, lvs, drc (38 minutes) and
+  goals, 26 in all. Not applicable: frozen, rebuilt, levels, faults.
+- Failed, slack: setup -0.249 ns at ss in mode ``func``, from
+  ``g_engine[0].u_engine.step[3]`` to the predictor's
+  ``prepared_column_low[4]``, 5 of 10,840 endpoints missing, the ECO's own
+  figure to the picosecond.
+- Failed, electrical: 13 pins over the 1.0 ns slew limit at ss (9 at tt),
+  worst 1.609 ns at ``_46987_/B`` and the antenna diode beside it.
+- Failed, record: the figures differ from run r19's in ``runs/signoff.csv``
+  (seeds-ahead latency 40 against 53, setup, cell area 477,060 against
+  439,770 um2, timed endpoints 27,935 against 23,713, power 58.7 against
+  56.0 mW), as a changed RTL gives; only a recording run writes new ones.
+- Failed, clocks: clock slew 193.85 ps at tt at
+  ``u_matcher.g_entry[3].track[6]``, 13 of 5,186 pins over 150 ps, the same
+  pins as the ECO's clock slew plan.
+
+Rounds 2 and 3 cleared the slew pins and brought setup to +0.029 ns; the
+clock slew of that entry stayed. No sign-off, project check, view or power
+report was run on the databases of rounds 2 and 3 or on a final ECO result.
 
 Picture of the flow's routed GDS before the ECO: ``runs/r23_route.png``
 (``scripts/layout_picture.py``).

@@ -16,8 +16,8 @@ seeds of earlier modules queued ahead of a cluster's seeds added one cycle
 each to the latency (53 cycles with 16 ahead). Both are repaired and their
 bench tests pass (verification plan, sections 7.3 to 7.5). The block was
 laid out again in run r23 (commit `d1c4928`, ECO scripts of `d8fdeef`),
-and was still in its ECO rounds when this session stopped, so no sign-off
-has run on the current RTL. The targets table gives run r23's figures so
+and was in its fourth ECO round when this session stopped, so no sign-off
+has run on its final result. The targets table gives run r23's figures so
 far beside run r19's, the last run with a complete sign-off, whose RTL is
 older.
 
@@ -32,8 +32,8 @@ an estimate.
 
 | Target | Limit | Run r23 (ECO rounds, own measure at ss) | Run r19 after the ECO, with sign-off |
 |---|---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **missed so far**: -0.249 ns after ECO round 1 (-1.195 before the ECO) | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
-| Hold | 0 ns or better | +0.016 ns after ECO round 1, worst of ss, tt and ff (-0.208 before) | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | +0.029 ns after ECO round 3 (-0.249 after round 1, where sign-off gave the same; -1.195 before the ECO); not signed off | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
+| Hold | 0 ns or better | +0.015 ns after ECO round 3, worst of ss, tt and ff (-0.208 before) | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
 | Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | not measured | met: +1.995 ns at ss; `scan_en` +24.005 ns and `scan_en_reg` +27.577 ns setup at ss |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds), bench of `d1c4928` | same |
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | 37 cycles with none ahead, 40 with 16 (bench run `seeds` of `d1c4928`) | 37 with none, 53 with 16 (not judged then) |
@@ -41,13 +41,13 @@ an estimate.
 | Off-list instances | 0 at every stage | not counted | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 (same floorplan) | 5.080 mm2 |
 | Global route overflow | 0 | 0 (44 extra rip-up iterations) | 0 |
-| Slew and capacitance | 1.0 ns, Liberty limits | 13 pins over at ss after ECO round 1, none over capacitance (117 and 3 before) | none over at any corner |
-| Clock slew | 150 ps at tt | 13 register clock pins over 135 ps at tt after ECO round 1, worst 194 ps | **missed**: 249 ps, 12 of 4,346 clock pins over |
+| Slew and capacitance | 1.0 ns, Liberty limits | none over at ss after ECO rounds 2 and 3 (117 and 3 before, 13 and 0 after round 1) | none over at any corner |
+| Clock slew | 150 ps at tt | **missed so far**: 13 register clock pins over 135 ps at tt after ECO rounds 2 and 3, worst 211 ps (sign-off of round 1: 193.85 ps, 13 pins) | **missed**: 249 ps, 12 of 4,346 clock pins over |
 | Clock skew (core), every sink of `clk` | 0.6 ns | not measured | 0.479 ns at ss, 0.194 ns at ff |
 | Port skew | 0.5 ns | not measured | 0.179 ns at ss |
 | Idle standard-cell power | at most 15% | not measured | 12.4% |
-| Static IR drop | 3% per rail | not measured | 0.188% |
-| DRC, LVS, antennas | clean | router and antenna check clean after ECO round 1; DRC and LVS decks not run | clean |
+| Static IR drop | 3% per rail | passes in the sign-off of round 1 | 0.188% |
+| DRC, LVS, antennas | clean | router and antenna check clean after each ECO round; sign-off of round 1: DRC, LVS and antenna pass | clean |
 | Scan chains | 8, every flip-flop | not traced | 8 chains, 4,346 registers shift |
 
 ## Status
@@ -69,25 +69,33 @@ Closed:
   `seeds`), 37 with none.
 - ECO: clock leaves over the clock slew target get `clkbuf_8` drivers at
   their registers, and cells left without a signal connection are removed
-  in each round (run r23 removed one in its first round).
+  in each round (run r23 removed one in its first round, and the sign-off
+  of that round's database passes `structure`).
 
 Open:
 - Layout of the current RTL. Run r23 (clean clone, 8 threads) routed
   without overflow or violations and was in its ECO rounds when this
   session stopped: round 0 measured 117 pins over the slew limit, setup
   -1.195 ns and hold -0.208 ns at ss; round 1 left 13 slew pins, setup
-  -0.249 ns and hold +0.016 ns. @@ROUND2@@ Sign-off, the project checks,
-  views and power reports were not run on it, so every layout figure of the
-  current RTL beyond these is open. `make signoff` on a clean clone runs
+  -0.249 ns and hold +0.016 ns; round 2 left no slew or capacitance pin,
+  setup -0.026 ns and hold +0.035 ns; round 3 setup +0.029 ns and hold
+  +0.015 ns with no slew pin, and round 4 was running. A sign-off of round
+  1's database, run as a diagnosis beside the later rounds, passed 26 checks
+  (structure, equiv, gatesim, drc, lvs, ir, goals among them) and failed
+  slack, electrical and clocks with the figures above, and record against
+  run r19's figures. The ECO's final result, its sign-off, the project
+  checks, views and power reports were not run, so every other layout
+  figure of the current RTL is open. `make signoff` on a clean clone runs
   the whole of it again (run r23: flow 1 h 49 min on 8 threads, ECO
   round 1 34 minutes).
 - Root clock gate enables. The unit gates sit in one column at the clock
   root, so their enables, launched from registers 3 ns later in the tree,
   are the binding paths (pixel buffer, matcher, register file, seed queue;
   `runs/r22_seed_read_ahead.rst`).
-- Clock slew at tt. Run r19's sign-off missed it (249 ps); run r23's ECO
-  splits leaves over 135 ps, and its round-2 plan still found 13 register
-  clock pins over, worst 194 ps at typical.
+- Clock slew at tt. Run r19's sign-off missed it (249 ps). Run r23's ECO
+  splits leaves over 135 ps, but one matcher entry's registers spread over
+  about 150 by 190 um, and its `clkbuf_8` for eight of them left 211 ps;
+  smaller groups are the next step.
 - Repeatability of global routing at 8 threads was not shown, and run r18's
   differing checksums were not looked into.
 - Macro read data after the next rising edge has no timing arc in the kit
