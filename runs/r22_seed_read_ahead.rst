@@ -105,6 +105,7 @@ Round   Slew pins   Capacitance      Setup at ss (ns)        Hold (ns)      Minu
 1       13          0                -0.249                  +0.016         34
 2       0           0                -0.026                  +0.035         29
 3       0           0                +0.029                  +0.015         15
+4       0           0                +0.029                  +0.024         19
 ======  ==========  ===============  ======================  =============  ===========
 
 The figures are the ECO's own measure after each round, from its
@@ -129,8 +130,10 @@ round-2 ``clkbuf_8`` of that entry drives eight registers spread over about
 150 by 190 um, so groups of eight along one axis are too wide there. Round 3 ended with
 no pin over slew or capacitance, setup +0.029 ns and hold +0.015 ns by the
 ECO's own measure, and its clock slew plan still listed the same 13 pins
-(211 ps), so round 4 started (trim plan of 3 stages out). The session
-stopped during round 4, before the ECO's final report and the checks of
+(211 ps), so round 4 ran (3 trim stages out; the plan again found the 13
+pins, worst 194 ps). Round 4, the last that ``ECO_ROUNDS`` allows, ended
+with no pin over slew or capacitance, setup +0.029 ns and hold +0.024 ns.
+The session stopped during the ECO's final report, before the checks of
 ``make signoff``.
 
 Sign-off of round 1, a diagnosis outside ``make signoff``: round 1's

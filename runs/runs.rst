@@ -14,7 +14,7 @@ in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
 ``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``).
 Runs r20 to r22 were stopped at the stage named, and their figures are the
 flow's repair log at that stage. Run r23's are the ECO's own measure after
-its third round; the session stopped during its fourth. Trial t26's figures are its ECO's own measurement
+its fourth and last round; the session stopped during its final report. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
 hold at the fast corner, from the flow's report of the last stage reached,
@@ -51,5 +51,5 @@ r19    ``f109c45``   GDS, ECO, sign-off   +0.05     0.00        +0.053    0     
 r20    ``10bb4a3``   global route         -4.25     --          --        0         --     --              --
 r21    ``6e9f49a``   global route         --        --          --        682       --     --              --
 r22    ``38419e2``   global route         -1.66     --          --        0         --     --              --
-r23    ``d1c4928``   GDS, ECO round 3     +0.03     --          +0.015    0         0      --              43,375
+r23    ``d1c4928``   GDS, ECO round 4     +0.03     --          +0.024    0         0      --              43,375
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

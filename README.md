@@ -16,8 +16,8 @@ seeds of earlier modules queued ahead of a cluster's seeds added one cycle
 each to the latency (53 cycles with 16 ahead). Both are repaired and their
 bench tests pass (verification plan, sections 7.3 to 7.5). The block was
 laid out again in run r23 (commit `d1c4928`, ECO scripts of `d8fdeef`),
-and was in its fourth ECO round when this session stopped, so no sign-off
-has run on its final result. The targets table gives run r23's figures so
+and had finished its four ECO rounds when this session stopped, so no
+sign-off has run on its final result. The targets table gives run r23's figures so
 far beside run r19's, the last run with a complete sign-off, whose RTL is
 older.
 
@@ -32,8 +32,8 @@ an estimate.
 
 | Target | Limit | Run r23 (ECO rounds, own measure at ss) | Run r19 after the ECO, with sign-off |
 |---|---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | +0.029 ns after ECO round 3 (-0.249 after round 1, where sign-off gave the same; -1.195 before the ECO); not signed off | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
-| Hold | 0 ns or better | +0.015 ns after ECO round 3, worst of ss, tt and ff (-0.208 before) | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | +0.029 ns after ECO rounds 3 and 4 (-0.249 after round 1, where sign-off gave the same; -1.195 before the ECO); not signed off | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
+| Hold | 0 ns or better | +0.024 ns after ECO round 4, worst of ss, tt and ff (-0.208 before) | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
 | Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | not measured | met: +1.995 ns at ss; `scan_en` +24.005 ns and `scan_en_reg` +27.577 ns setup at ss |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds), bench of `d1c4928` | same |
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | 37 cycles with none ahead, 40 with 16 (bench run `seeds` of `d1c4928`) | 37 with none, 53 with 16 (not judged then) |
@@ -41,8 +41,8 @@ an estimate.
 | Off-list instances | 0 at every stage | not counted | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 (same floorplan) | 5.080 mm2 |
 | Global route overflow | 0 | 0 (44 extra rip-up iterations) | 0 |
-| Slew and capacitance | 1.0 ns, Liberty limits | none over at ss after ECO rounds 2 and 3 (117 and 3 before, 13 and 0 after round 1) | none over at any corner |
-| Clock slew | 150 ps at tt | **missed so far**: 13 register clock pins over 135 ps at tt after ECO rounds 2 and 3, worst 211 ps (sign-off of round 1: 193.85 ps, 13 pins) | **missed**: 249 ps, 12 of 4,346 clock pins over |
+| Slew and capacitance | 1.0 ns, Liberty limits | none over at ss after ECO rounds 2 to 4 (117 and 3 before, 13 and 0 after round 1) | none over at any corner |
+| Clock slew | 150 ps at tt | **missed so far**: 13 register clock pins over 135 ps at tt after ECO rounds 2 to 4, worst 194 to 211 ps (sign-off of round 1: 193.85 ps, 13 pins) | **missed**: 249 ps, 12 of 4,346 clock pins over |
 | Clock skew (core), every sink of `clk` | 0.6 ns | not measured | 0.479 ns at ss, 0.194 ns at ff |
 | Port skew | 0.5 ns | not measured | 0.179 ns at ss |
 | Idle standard-cell power | at most 15% | not measured | 12.4% |
@@ -78,8 +78,9 @@ Open:
   session stopped: round 0 measured 117 pins over the slew limit, setup
   -1.195 ns and hold -0.208 ns at ss; round 1 left 13 slew pins, setup
   -0.249 ns and hold +0.016 ns; round 2 left no slew or capacitance pin,
-  setup -0.026 ns and hold +0.035 ns; round 3 setup +0.029 ns and hold
-  +0.015 ns with no slew pin, and round 4 was running. A sign-off of round
+  setup -0.026 ns and hold +0.035 ns; rounds 3 and 4 setup +0.029 ns and
+  hold +0.015 and +0.024 ns with no slew pin. The ECO's final report was
+  running at the stop. A sign-off of round
   1's database, run as a diagnosis beside the later rounds, passed 26 checks
   (structure, equiv, gatesim, drc, lvs, ir, goals among them) and failed
   slack, electrical and clocks with the figures above, and record against
