@@ -175,9 +175,28 @@ proc apply_trim_plan {plan round} {
 }
 # Clock leaves over the clock slew target (flow/clock_slew.tcl, written by
 # eco.mk from the last round's database and typical parasitics). Their
-# registers are driven in groups of at most eight, split along the longer
-# side, by a clkbuf_8 at each group's centre. These go in ahead of the
-# trim, whose removals leave the estimates inconsistent.
+# registers are driven in compact groups by a clkbuf_8 at each group's
+# centre. These go in ahead of the trim, whose removals leave the
+# estimates inconsistent.
+#
+# A group holds at most four registers within 80 um (width plus height):
+# the set is halved along its longer side until each part fits. Eight
+# registers over 150 x 190 um stayed at 230 ps behind one clkbuf_8 (run
+# r23), and a net that forms a single group again only gains a buffer in
+# series.
+proc compact_leaf_groups {registers dbu} {
+    set xs [lmap entry $registers { lindex $entry 0 }]
+    set ys [lmap entry $registers { lindex $entry 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $registers] == 1 || ([llength $registers] <= 4 && $width + $height <= 80 * $dbu)} {
+        return [list $registers]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $registers]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [compact_leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $dbu] \
+                   [compact_leaf_groups [lrange $sorted $half end] $dbu]]
+}
 proc apply_leaf_splits {plan round} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set channel [open $plan]
@@ -198,15 +217,7 @@ proc apply_leaf_splits {plan round} {
                 [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
         }
         if {[llength $registers] == 0} { error "leaf split: no register on $name" }
-        set xs [lmap entry $registers { lindex $entry 0 }]
-        set ys [lmap entry $registers { lindex $entry 1 }]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set sorted [lsort -integer -index $axis $registers]
-        set groups [expr {([llength $sorted] + 7) / 8}]
-        set size [expr {([llength $sorted] + $groups - 1) / $groups}]
-        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-            set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        foreach group [compact_leaf_groups $registers $dbu] {
             set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group]) / $dbu}]
             set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]) / $dbu}]
             set loads [lmap entry $group { lindex $entry 2 }]
