@@ -323,12 +323,14 @@ D5     (Trial t26, ECO round 3.) After the trim put in 40 stages, the      serio
        round's setup repair stopped at GRT-0703, and again when repeated             the moves up to it standing, and the round goes on.                 ECO
        without buffering, so the ECO ended with no database and make
        signoff would have failed without a result.
-D6     (Run r19.) The ECO left one buffer, place12711, in the layout with  minor     Open: the ECO needs a check that removes cells left without         Sign-off structure of run r19 (fails)
-       both pins unconnected; sign-off's structure check reports its                 connections.
-       input as undriven.
-D7     (Run r19.) Twelve clock pins of one ingest leaf see up to 249 ps    serious   Open: split clock leaves over the clock slew limit in the ECO,      Sign-off clocks of run r19 (fails)
-       of clock slew at tt against 150 ps. The ECO splits clock nets only            with the trim balancing the split.
-       over the 1.0 ns slew limit.
+D6     (Run r19.) The ECO left one buffer, place12711, in the layout with  minor     Each ECO round removes every cell that has no signal connection     Sign-off structure of run r24 (passes); ECO log of run r24
+       both pins unconnected; sign-off's structure check reports its                 before legalization (flow/eco.tcl). Runs r23 and r24 removed
+       input as undriven.                                                            place17905 in round 1.
+D7     (Run r19.) Twelve clock pins of one ingest leaf see up to 249 ps    serious   Each ECO round lists the register clock pins over 135 ps at tt      Sign-off clocks of run r24 (129.84 ps, 0 pins over); ECO log
+       of clock slew at tt against 150 ps. The ECO splits clock nets only            (flow/clock_slew.tcl). The next round drives them from clkbuf_8     of run r24
+       over the 1.0 ns slew limit.                                                   cells in compact groups (at most four registers within 80 um), and
+                                                                                     the trim balances the stage. Groups of eight along one axis left
+                                                                                     211 ps in run r23.
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
 
@@ -343,5 +345,8 @@ D3, P3 and P11 are covered by the bench and its copies, and P5 by hold at ff
 (+0.085 ns at the low seed memory's ``din0[31]``). P4 stays open, as the kit
 gives no rising-edge arc for the read data. The unit gate enables met setup
 by 0.053 ns at ss in r19, but missed by up to 0.6 ns in trial t26 with
-another placement, so C3 holds only narrowly. D6 and D7 are open. The record
-of run r19 (``runs/r19_sram_gates.rst``) gives the figures.
+another placement, so C3 holds only narrowly. The record of run r19
+(``runs/r19_sram_gates.rst``) gives the figures. Run r24, the sign-off of
+the current RTL with the ECO of commit ``22761e6`` (``runs/r24_signoff.rst``),
+closes D6 and D7, and its binding path is again a unit gate enable (the
+register file's, +0.020 ns at ss).

@@ -26,23 +26,17 @@ netlists with and without supplies, SPEF and the constraints of each mode.
 The SRAM macros have a typical timing view only, so the timing models use it
 at every corner, and every figure on an SRAM path in them is an estimate.
 
-The figures in these notes come from run r19 after the ECO (one ``make
-signoff`` of commit ``f109c45`` on a clean clone; flow variant ``base``,
-ECO variant ``base_eco``), its hand-off views (``build/views/base_eco``)
-and its sign-off, unless a section says otherwise. Section 10 gives the
-source of each figure. The block is not signed off. Run r19 meets setup in
-both modes at every corner (worst slack 0.053 ns at ss in mode ``func``),
-hold in both modes at every corner (worst 0.053 ns at ff), the port skew
-limits, the 0.6 ns core skew target with the SRAM clock pins counted, the
-idle power target, slew, capacitance and antennas. Two sign-off items are
-open:
-
-- clock slew at tt: 12 of 4,346 clock pins over 150 ps, worst 249 ps at
-  ``u_ingest.input_data[61]``, in one leaf of the ingest input registers;
-- one buffer (``place12711``) that the ECO left in the layout with both its
-  pins unconnected, which sign-off reports as an undriven input. It drives
-  nothing, so it changes no function, but it stays in the netlist and the
-  layout until removed.
+The figures in these notes come from run r24 after the ECO, unless a
+section says otherwise. Run r24 is one ``make signoff`` of commit
+``22761e6``, which ran the ECO and every check on the routed database of run
+r23 (flow variant ``base``, ECO variant ``base_eco``). The figures also use
+its hand-off views (``build/views/base_eco``) and its sign-off. Section 10
+gives the source of each figure. Run r24 is signed off (``SIGNOFF PASS``).
+It meets setup in both modes at every corner, with a worst slack of 0.020 ns
+at ss in mode ``func``. It meets hold in both modes at every corner (worst
+0.039 ns at ff), and also the port skew limits and the 0.6 ns core skew
+target with the SRAM clock pins counted. It meets the clock slew limit
+(129.84 ps at tt), the idle power target, slew, capacitance and antennas.
 
 2. Pins
 =======
@@ -54,27 +48,22 @@ and resets lie within 30 um of the edge centre (x = 1,377.24 um), the register
 port from 40 to 700 um west of it and the test pins from 40 to 400 um east of
 it. Pins on the north and south edges are met2 shapes of 0.14 x 0.485 um, and
 pins on the west and east edges are met3 shapes of 0.80 x 0.30 um, each
-touching the die edge. The table below gives the pins of the abstract of run
-r16 after the ECO (the same as r14's), with the centres of the shapes in um along the edge from
-the die's origin.
+touching the die edge. The table below gives the pins of run r24's
+abstract, with the centres of the shapes in um along the edge from the die's
+origin.
 
 ===========  =====  ====  ======================================================  ========================
 Edge         Layer  Pins  Ports                                                   Position (um)
 ===========  =====  ====  ======================================================  ========================
-West         met3   67    ``cl_valid``, ``cl_ready``, ``cl_last``, ``cl_data``    y 1,141.38 to 1,758.82
-North        met2   66    ``sd_valid``, ``sd_ready``, ``sd_data``                 x 1,168.63 to 2,094.15
-East         met3   66    ``pc_valid``, ``pc_ready``, ``pc_data``                 y 137.70 to 1,016.26
+West         met3   67    ``cl_valid``, ``cl_ready``, ``cl_last``, ``cl_data``    y 1,152.26 to 1,758.82
+North        met2   66    ``sd_valid``, ``sd_ready``, ``sd_data``                 x 1,168.63 to 2,092.31
+East         met3   66    ``pc_valid``, ``pc_ready``, ``pc_data``                 y 26.18 to 999.94
 South        met2   83    ``rg_*``                                                x 677.35 to 1,336.07
 South        met2   4     ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``clk``          x 1,348.95, 1,350.79,
                                                                                   1,352.63, 1,354.47
-South        met2   18    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   x 1,418.87 to 1,775.83
+South        met2   19    ``scan_en``, ``scan_en_reg``, ``scan_mode``,            x 1,418.87 to 1,775.83
+                          ``scan_in``, ``scan_out``
 ===========  =====  ====  ======================================================  ========================
-
-The table is that of run r16's abstract. Run r19 adds a nineteenth test
-pin, ``scan_en_reg`` (section 7), which the pin script places with the other
-test pins, 40 to 400 um east of the edge centre; the positions of run r19's
-pins were not tabulated here, and its abstract (``cluster_splitter.lef``)
-gives them.
 
 Every pin lies on a routing track of the kit (met2 at x = 0.23 + 0.46 n, met3
 at y = 0.34 + 0.68 n). The die is 5,988 met2 pitches wide and 678 rows high,
@@ -90,7 +79,7 @@ presents its clock pins to the chip as sinks with the insertion delay given
 below, which the chip clock tree must balance against its own registers at
 the block ports. The latency of a clock pin is taken midway between its
 early and late arrival with the sign-off derates (5% on cells and nets, 10%
-on the SRAM macros), from sign-off's extracted parasitics of run r19 after
+on the SRAM macros), from sign-off's extracted parasitics of run r24 after
 the ECO at the corners ss (1.60 V, 100 C), tt (1.80 V, 25 C) and
 ff (1.95 V, -40 C). The registers of ``clk`` include the 14 select
 registers of the SRAM ports.
@@ -98,15 +87,15 @@ registers of the SRAM ports.
 ======  ===========  ================  =====  ========  =====  ======
 Corner  Clock        Sinks             Pins   Earliest  Mean   Latest
 ======  ===========  ================  =====  ========  =====  ======
-ss      ``clk``      registers         4,296  4.885     5.099  5.339
-ss      ``clk``      SRAM clock pins   14     4.952     5.057  5.194
-ss      ``reg_clk``  registers         50     1.684     1.699  1.740
-tt      ``clk``      registers         4,296  2.665     2.785  2.930
-tt      ``clk``      SRAM clock pins   14     2.734     2.796  2.882
-tt      ``reg_clk``  registers         50     0.923     0.936  0.960
-ff      ``clk``      registers         4,296  1.756     1.833  1.942
-ff      ``clk``      SRAM clock pins   14     1.806     1.844  1.893
-ff      ``reg_clk``  registers         50     0.617     0.627  0.643
+ss      ``clk``      registers         5,135  5.064     5.254  5.538
+ss      ``clk``      SRAM clock pins   14     5.131     5.226  5.475
+ss      ``reg_clk``  registers         51     1.550     1.653  1.702
+tt      ``clk``      registers         5,135  2.754     2.868  3.086
+tt      ``clk``      SRAM clock pins   14     2.829     2.891  3.047
+tt      ``reg_clk``  registers         51     0.870     0.910  0.936
+ff      ``clk``      registers         5,135  1.795     1.877  2.040
+ff      ``clk``      SRAM clock pins   14     1.851     1.900  2.014
+ff      ``reg_clk``  registers         51     0.587     0.611  0.627
 ======  ===========  ================  =====  ========  =====  ======
 
 All times are in ns from the clock pin. The unit clock gates are not sinks and
@@ -116,8 +105,8 @@ Each SRAM clock pin sits behind a clock gate of its port and is balanced to
 the registers' mean (block specification, section 5.1), so the pins lie
 inside the registers' range at every corner. With no traffic the SRAM
 clocks stop. The read data of the macros, launched on the falling edge,
-keeps 0.530 ns of setup at ss, and the write port's inputs 0.085 ns of hold
-at ff (run r19, estimates).
+keeps 0.688 ns of setup at ss, and the write port's inputs 0.100 ns of hold
+at ff (run r24, estimates).
 
 The port budgets of the block specification (section 5.2) count from the mean
 arrival at the registers, not from the clock pin, and sign-off measures the
@@ -130,26 +119,26 @@ counts the same port registers in both modes.
 =========  ===========  ==============  =====  =====  =====  =====
 Mode       Clock        Port registers  ss     tt     ff     Limit
 =========  ===========  ==============  =====  =====  =====  =====
-``func``   ``clk``      210             0.179  0.122  0.086  0.5
-``func``   ``reg_clk``  44              0.041  0.025  0.016  1.5
-``shift``  ``clk``      4,296           0.239  0.145  0.109  1.5
-``shift``  ``reg_clk``  50              0.041  0.025  0.016  1.5
+``func``   ``clk``      210             0.284  0.218  0.163  0.5
+``func``   ``reg_clk``  45              0.102  0.040  0.023  1.5
+``shift``  ``clk``      5,135           0.284  0.218  0.163  1.5
+``shift``  ``reg_clk``  51              0.103  0.041  0.024  1.5
 =========  ===========  ==============  =====  =====  =====  =====
 
 Every limit is met at every corner. The tightest is ``clk`` in mode
-``func`` at ss, where ``sd_ready`` of the seed queue arrives at 5.278 ns
-against the mean of 5.099 ns. In mode ``shift`` sign-off counts every
+``func`` at ss, where ``hold_off`` of the cluster input arrives at 5.538 ns
+against the mean of 5.254 ns. In mode ``shift`` sign-off counts every
 register behind a scan input as a port register.
 
 Every sink of ``clk``, the SRAM clock pins included, meets the 0.6 ns skew
 target of the core domain. The project's skew script (``make
-clock-skew``), which extracts each corner with its own rules, gives 0.479 ns
-at ss and 0.194 ns at ff, the same as for the registers alone. The spread
+clock-skew``), which extracts each corner with its own rules, gives 0.500 ns
+at ss and 0.258 ns at ff, the same as for the registers alone. The spread
 lies inside the block, and its sign-off timing includes it.
 
 Any imbalance that remains, and the spread of the port registers, moves time
 from one side of each port budget to the other, and the chip timing must count
-it. The mean latency on ``clk`` changes by 3.3 ns between ff and ss, so the
+it. The mean latency on ``clk`` changes by 3.4 ns between ff and ss, so the
 balance holds only when the chip branch to the block scales with the corner as
 the tree inside the block does, which a branch of the same clock buffers does
 best.
@@ -187,8 +176,8 @@ and ``VSS`` pins. They are 1.6 um wide and run across the core from x = 10.12
 to 2,744.36 um. Each net has a strap every 27.2 um, and the two nets alternate
 13.6 um apart. Below them, met4 straps run north-south down to the met1 rails,
 and the met5 straps join the SRAM macros' met4 supply rings. The table gives
-the grid of run r16 after the ECO; run r19 uses the same grid script and
-outline.
+the grid of run r16 after the ECO; runs r19 and r24 use the same grid
+script and outline.
 
 ======  ======  =============================  ======================================
 Net     Straps  Strap centres (y, um)          Feed points assumed at sign-off
@@ -202,17 +191,17 @@ fed the grid there (134 points on each net, generated by
 ``make power-sources``). Joining fewer straps, or one end only, raises the
 drop above the figure below and must be analysed at chip level.
 
-Static IR drop inside the block was 0.188% (3.39 mV) on ``VDD`` and 0.185%
-(3.32 mV) on ``VSS`` in run r19 after the ECO, both worst near the clock
-root (1,598.5, 943.84 um and 1,608.16, 941.12 um). Sign-off computed it at
-1.80 V from its own power analysis of the bench workload at tt (55.96 mW),
+Static IR drop inside the block was 0.200% (3.60 mV) on ``VDD`` and 0.201%
+(3.62 mV) on ``VSS`` in run r24 after the ECO, both worst near the clock
+root (1,690.04, 943.84 um and 1,689.12, 941.12 um). Sign-off computed it at
+1.80 V from its own power analysis of the bench workload at tt (58.9 mW),
 in which each SRAM macro counts its typical Liberty power plus the
 specification's 5 mW, so the drop is an estimate. The limit is
 3% per rail for the block and the chip's grid together, because their drops
 add, so the chip grid up to the feed points may take at most 2.81% on each
 rail at each instance.
 
-The power reports of run r19 after the ECO (``make power-reports``, tt,
+The power reports of run r24 after the ECO (``make power-reports``, tt,
 1.80 V, 25 C, parasitics extracted with the kit's max rules) give the figures
 below in mW. The SRAM figures are estimates, because the macros have a
 typical model only.
@@ -220,23 +209,23 @@ typical model only.
 =====================================  =========  ======
 Group                                  Full load  Idle
 =====================================  =========  ======
-Clock tree                             8.279      1.922
-Registers                              2.388      0.034
-Combinational logic                    5.057      0.000
-Standard cells                         15.724     1.957
-SRAM macros, typical Liberty (7)       4.896      0.116
+Clock tree                             10.644     2.126
+Registers                              2.642      0.035
+Combinational logic                    5.220      0.000
+Standard cells                         18.506     2.161
+SRAM macros, typical Liberty (7)       4.895      0.116
 SRAM macros, 5 mW each (7)             35.000     35.000
-Block, macros at Liberty plus 5 mW     55.620     37.072
+Block, macros at Liberty plus 5 mW     58.401     37.277
 =====================================  =========  ======
 
 Full load is the bench's sustained workload and idle is its run with both
-clocks running and no traffic. Idle standard-cell power is 12.4% of full load
-(1.957 of 15.724 mW), so the 15% limit is met. Nearly all of it (1.922 mW)
+clocks running and no traffic. Idle standard-cell power is 11.7% of full load
+(2.161 of 18.506 mW), so the 15% limit is met. Nearly all of it (2.126 mW)
 is the clock tree ahead of the closed gates: the port buffer, the root
 stages, the trunks and the hubs in front of the SRAM port gates. The SRAM
 clocks stop with no traffic, so the macros' Liberty power falls to their
 leakage. The project's idle script (``make idle-power``), which reads the
-flow's own extraction, gives 12.4% (1.916 of 15.486 mW) for the same run.
+flow's own extraction, gives 11.7% (2.124 of 18.178 mW) for the same run.
 
 6. Placement
 ============
@@ -268,16 +257,16 @@ Every flip-flop is a scan flip-flop on one of eight chains, from
 after global placement, so their lengths and order change with every run.
 The stitch writes the order of each run to
 ``scan_chains.txt`` in its reports folder. The table gives the chains of run
-r19, which the ECO's database carries unchanged.
+r24 (those of run r23's flow), which the ECO's database carries unchanged.
 
 =====  ===========  =========  ===============================================
 Chain  Clock        Registers  Note
 =====  ===========  =========  ===============================================
-0-6    ``clk``      613, 614   613 on chains 0 and 3, 614 on the others
-7      ``reg_clk``  50         register port and its reset synchronizer
+0-6    ``clk``      733, 734   733 on chains 0, 2 and 4, 734 on the others
+7      ``reg_clk``  51         register port and its reset synchronizer
 =====  ===========  =========  ===============================================
 
-The chains total 4,346 registers, and the scan shift simulation of run r19
+The chains total 5,186 registers, and the scan shift simulation of run r24
 after the ECO (``make scan-sim``) shifted every chain without error, with
 both enables driven together. No chain
 mixes the two clocks, so no lockup element is needed, and the chip may join
@@ -292,9 +281,9 @@ The protocol is listed below.
   ``shift`` only ``scan_mode`` is held by the constraints. Each enable has a
   20 ns input budget from the mean clock arrival of its own domain's
   registers and no bound of its own, so no enable path crosses between the
-  two clocks. In run r19 the worst setup slack from ``scan_en`` was 24.0 ns
-  and from ``scan_en_reg`` 27.6 ns at ss, and the worst hold slack 0.311 and
-  0.175 ns at ff.
+  two clocks. In run r24 the worst setup slack from ``scan_en`` was 23.8 ns
+  and from ``scan_en_reg`` 27.5 ns at ss, and the worst hold slack 0.305 and
+  0.234 ns at ff.
 - Both clocks run at 20 MHz (50 ns) for shift and capture. Scan inputs and
   outputs have 20 ns budgets in and out. Capture at the functional rate is not
   timed.
@@ -353,8 +342,8 @@ The off-list count (``make offlist FLOW_VARIANT=NAME``, script
 from synthesis to the final database, and prints one line per stage with the
 number of instances whose cell is not on the list, followed by each such
 cell. It fails on any count above zero, and the SRAM macros are outside the
-list. For run r19 after the ECO it printed ``offlist 1_2_yosys 0``, a zero
-for each of the six databases of run r19 after it (``1_synth`` to
+list. For run r24 after the ECO it printed ``offlist 1_2_yosys 0``, a zero
+for each of the six databases of the flow after it (``1_synth`` to
 ``6_final``) and a zero for the ECO's final database.
 
 10. Sources of the figures
@@ -362,7 +351,7 @@ for each of the six databases of run r19 after it (``1_synth`` to
 
 Every figure above is from the run that its section names. The commands
 below make each one again for another run, where NAME is its flow variant
-(``base_eco`` for run r19 after the ECO).
+(``base_eco`` for run r24 after the ECO).
 
 =================================  ==========================================================================
 Figures                            Made by
@@ -388,10 +377,13 @@ that sign-off extracts into the ``parasitics`` folder of its output (OUT)::
     LATENCY_SPEF_DIR=OUT/parasitics \
         openroad -exit -no_init scripts/clock_latency.tcl
 
-For run r19 after the ECO, ``make signoff`` ran sign-off with its default
-output, ``build/signoff/cluster_splitter``; the clock latencies were read
-from the release run's output, ``build/signoff/release``, which is OUT
-above, and the power reports are in ``build/power_reports/base_eco``. The idle ratio was measured
+For run r24 after the ECO, ``make signoff`` ran sign-off with its default
+output, ``build/signoff/cluster_splitter``, which is OUT above for the clock
+latencies and the shift enable paths (``scripts/scan_enable_paths.tcl``).
+The power reports are in ``build/power_reports/base_eco``. The SRAM read
+data and port-0 hold figures of section 3 come from an OpenSTA session of
+the same form as ``scripts/scan_enable_paths.tcl`` with ``func.sdc``, which
+is not committed. The idle ratio was measured
 on the ``6_final.odb`` and ``6_final.spef`` of ``base_eco``, the core skew on
 its ``6_final.odb`` extracted at each corner, the scan shift simulation on
 its ``6_final.odb``, and the off-list count on every stage of ``base`` and

@@ -11,17 +11,19 @@ Each row is one run that decided something, with its record beside this file
 (r10 to r13 in ``r10_sram_clock.rst``, r14 in ``r14_route_layers.rst``, r16
 in ``r16_eco_split.rst``, r17 in ``r17_rebuild.rst``, trial t25 and run r18
 in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
-``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``).
+``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``, run
+r24 in ``r24_signoff.rst``).
 Runs r20 to r22 were stopped at the stage named, and their figures are the
 flow's repair log at that stage. Run r23's are the ECO's own measure after
-its fourth and last round; the session stopped during its final report. Trial t26's figures are its ECO's own measurement
+its fourth and last round, with no sign-off. Run r24 is the ECO and
+sign-off of run r23's routed database with the ECO scripts of ``22761e6``. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
 hold at the fast corner, from the flow's report of the last stage reached,
-except for runs r06, r07, r08, r10, r13, r14, r16, r17, t25 and r18,
-whose figures are sign-off's (r08, r10, r13, r14, r16, r17 and r18 after
-their ECO, hold at the worst corner: tt for r08 and r13, ff for r14, r16,
-r17, t25 and r18). Cells are those of
+except for runs r06, r07, r08, r10, r13, r14, r16, r17, t25, r18, r19 and
+r24, whose figures are sign-off's (r08, r10, r13, r14, r16, r17, r18, r19
+and r24 after their ECO, hold at the worst corner: tt for r08 and r13, ff
+for r14, r16, r17, t25, r18, r19 and r24). Cells are those of
 synthesis. A dash marks a figure that the stage does not give.
 
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
@@ -52,4 +54,5 @@ r20    ``10bb4a3``   global route         -4.25     --          --        0     
 r21    ``6e9f49a``   global route         --        --          --        682       --     --              --
 r22    ``38419e2``   global route         -1.66     --          --        0         --     --              --
 r23    ``d1c4928``   GDS, ECO round 4     +0.03     --          +0.024    0         0      --              43,375
+r24    ``22761e6``   GDS, ECO, sign-off   +0.02     0.00        +0.039    0         0      479,923         43,375
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

@@ -7,96 +7,83 @@ with track seeds by module and position, splits every cluster that two or
 more seeds cross, and sends one 64-bit word per piece with its charge,
 charge-weighted row and column sums and pixel count.
 
-![Routed block, run r23 before the ECO](runs/r23_route.png)
+![Routed block, run r24 after the ECO](runs/r24_eco_route.png)
 
-The design is **not signed off**. The RTL changed after the layout of run
-r19 for two faults: a register access acknowledged before or during a core
-reset was performed and acknowledged again while `rg_req` was held, and
-seeds of earlier modules queued ahead of a cluster's seeds added one cycle
-each to the latency (53 cycles with 16 ahead). Both are repaired and their
-bench tests pass (verification plan, sections 7.3 to 7.5). The block was
-laid out again in run r23 (commit `d1c4928`, ECO scripts of `d8fdeef`),
-and had finished its four ECO rounds when this session stopped, so no
-sign-off has run on its final result. The targets table gives run r23's figures so
-far beside run r19's, the last run with a complete sign-off, whose RTL is
-older.
+The block is **signed off** at commit `22761e6`, in run r24: `make signoff
+SIGNOFF_ARGS=--record` ended with status 0, with `SIGNOFF PASS
+cluster_splitter: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`. The release run that followed, `signoff run
+signoff/cluster_splitter.toml -D variant=base_eco --release -j 8` at commit
+`772487e` (the recorded figures committed), ended `SIGNOFF PASS
+cluster_splitter: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`, with `record` passing against run r24's figures. Run r24 ran the ECO and every check on the routed database of
+run r23 (commit `d1c4928`, whose flow inputs `22761e6` leaves unchanged):
+`runs/r24_signoff.rst`. The RTL changed after the layout of run r19 for two
+faults. First, a register access acknowledged before or during a core
+reset was performed and acknowledged again while `rg_req` was held.
+Second, seeds of earlier modules queued ahead of a cluster's seeds added one
+cycle each to the latency. Both are repaired, and their bench tests pass
+(verification plan, sections 7.3 to 7.5).
 
 ## Targets and measured results
 
-Bench figures come from `signoff run signoff/cluster_splitter.toml --only
-lock,design,bench,mutants,coverage` at commit `d1c4928`, all passing. Layout figures name their run: run r19 (record
-`runs/r19_sram_gates.rst`, sign-off figures `runs/signoff.csv`) or run r23
-(record `runs/r22_seed_read_ahead.rst`). SRAM timing rests on the macros'
+Bench figures come from `signoff run signoff/cluster_splitter.toml` in run
+r24 at commit `22761e6` (checks bench, goals and record; the RTL and bench
+are those of `d1c4928`). Layout figures come from run r24's sign-off and
+project checks, with its record in `runs/r24_signoff.rst` and its sign-off
+figures in `runs/signoff.csv`. SRAM timing rests on the macros'
 typical-only Liberty with a 10% derate, so every figure on an SRAM path is
 an estimate.
 
-| Target | Limit | Run r23 (ECO rounds, own measure at ss) | Run r19 after the ECO, with sign-off |
-|---|---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | +0.029 ns after ECO rounds 3 and 4 (-0.249 after round 1, where sign-off gave the same; -1.195 before the ECO); not signed off | met: +0.053 ns at ss, +2.81 at tt, +3.71 at ff |
-| Hold | 0 ns or better | +0.024 ns after ECO round 4, worst of ss, tt and ff (-0.208 before) | met: +0.053 ns at ff, +0.117 at tt, +0.203 at ss |
-| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | not measured | met: +1.995 ns at ss; `scan_en` +24.005 ns and `scan_en_reg` +27.577 ns setup at ss |
-| Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds), bench of `d1c4928` | same |
-| Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | 37 cycles with none ahead, 40 with 16 (bench run `seeds` of `d1c4928`) | 37 with none, 53 with 16 (not judged then) |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 43,375 after synthesis, of which 7 SRAM macros (5,186 flip-flops) | 44,841 after synthesis |
-| Off-list instances | 0 at every stage | not counted | 0 at every stage and after the ECO |
-| Die area | at most 5.10 mm2 | 5.080 mm2 (same floorplan) | 5.080 mm2 |
-| Global route overflow | 0 | 0 (44 extra rip-up iterations) | 0 |
-| Slew and capacitance | 1.0 ns, Liberty limits | none over at ss after ECO rounds 2 to 4 (117 and 3 before, 13 and 0 after round 1) | none over at any corner |
-| Clock slew | 150 ps at tt | **missed so far**: 13 register clock pins over 135 ps at tt after ECO rounds 2 to 4, worst 194 to 211 ps (sign-off of round 1: 193.85 ps, 13 pins) | **missed**: 249 ps, 12 of 4,346 clock pins over |
-| Clock skew (core), every sink of `clk` | 0.6 ns | not measured | 0.479 ns at ss, 0.194 ns at ff |
-| Port skew | 0.5 ns | not measured | 0.179 ns at ss |
-| Idle standard-cell power | at most 15% | not measured | 12.4% |
-| Static IR drop | 3% per rail | passes in the sign-off of round 1 | 0.188% |
-| DRC, LVS, antennas | clean | router and antenna check clean after each ECO round; sign-off of round 1: DRC, LVS and antenna pass | clean |
-| Scan chains | 8, every flip-flop | not traced | 8 chains, 4,346 registers shift |
+| Target | Limit | Run r24 (after the ECO, sign-off) |
+|---|---|---|
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | met: +0.020 ns at ss, +2.859 at tt, +3.739 at ff |
+| Hold | 0 ns or better | met: +0.039 ns at ff, +0.101 at tt, +0.264 at ss |
+| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +1.908 ns setup at ss; `scan_en` +23.806 ns and `scan_en_reg` +27.467 ns setup at ss |
+| Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) |
+| Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | met: 37 cycles with none ahead, 40 with 16 (3 extra) |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 43,375 instances after synthesis, of which 7 SRAM macros (5,186 flip-flops); 41,495 cells at sign-off, buffers and ties aside |
+| Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
+| Die area | at most 5.10 mm2 | 5.080 mm2 |
+| Global route overflow | 0 | 0 (run r23) |
+| Slew and capacitance | 1.0 ns, Liberty limits | none over at any corner (worst 0.796 ns at ss, an SRAM address pin) |
+| Clock slew | 150 ps at tt | met: 129.84 ps, 0 of 5,186 register clock pins over |
+| Clock skew (core), every sink of `clk` | 0.6 ns | 0.500 ns at ss, 0.258 ns at ff |
+| Port skew | 0.5 ns | 0.284 ns at ss (`clk`, mode `func`) |
+| Idle standard-cell power | at most 15% | 11.7% |
+| Static IR drop | 3% per rail | 0.200% on VDD, 0.201% on VSS |
+| DRC, LVS, antennas | clean | clean |
+| Scan chains | 8, every flip-flop | 8 chains, 5,186 registers shift |
 
 ## Status
 
 Closed:
 - Interface specification, block plan, design-review tables, reference
   model and generated bench cases. The interface states that an
-  acknowledged register access is complete through a core reset and that
-  the 44-cycle latency holds with up to 16 seeds of earlier modules queued
-  ahead.
-- RTL with `SPLIT_ENGINES` = 1, changed after freeze for the register port
-  (`request_answered`) and the seed queue's sixteen read-ahead places with
-  the drop of earlier-module seeds together. Bench 16 of 16 (the held-request
-  sweep of `reset_core` and the seeds-ahead judgement against 44 cycles and
-  three extra cycles among them), coverage 99.10% of lines, mutants 28 of 30
-  and 19 of 20, four-state reset simulation passing, all at commit
-  `d1c4928`. Three surviving mutants are listed in the verification plan.
-- Latency with up to 16 earlier-module seeds ahead: 40 cycles (bench run
-  `seeds`), 37 with none.
-- ECO: clock leaves over the clock slew target get `clkbuf_8` drivers at
-  their registers, and cells left without a signal connection are removed
-  in each round (run r23 removed one in its first round, and the sign-off
-  of that round's database passes `structure`).
+  acknowledged register access is complete through a core reset. It also
+  states that the 44-cycle latency holds with up to 16 seeds of earlier
+  modules queued ahead.
+- RTL with `SPLIT_ENGINES` = 1, changed after freeze in two places: the
+  register port (`request_answered`), and the seed queue's sixteen
+  read-ahead places, which drop earlier-module seeds together. Bench 16 of
+  16, among them the held-request sweep of `reset_core` and the seeds-ahead
+  judgement against 44 cycles and three extra cycles. Coverage 99.10% of
+  lines, mutants 28 of 30 and 19 of 20, four-state reset simulation
+  passing. Three surviving mutants are listed in the verification plan.
+- Layout and sign-off of the current RTL, run r24 (figures above). The ECO
+  drives clock leaves over 135 ps at tt from `clkbuf_8` cells. Each cell
+  drives a compact group: at most four registers within 80 um. The ECO
+  also removes cells left without a signal connection (design review, rows
+  D6 and D7).
+- Hand-off views and power reports of run r24 (`make views`, `make
+  power-reports`), and the integration notes with run r24's figures.
 
 Open:
-- Layout of the current RTL. Run r23 (clean clone, 8 threads) routed
-  without overflow or violations and was in its ECO rounds when this
-  session stopped: round 0 measured 117 pins over the slew limit, setup
-  -1.195 ns and hold -0.208 ns at ss; round 1 left 13 slew pins, setup
-  -0.249 ns and hold +0.016 ns; round 2 left no slew or capacitance pin,
-  setup -0.026 ns and hold +0.035 ns; rounds 3 and 4 setup +0.029 ns and
-  hold +0.015 and +0.024 ns with no slew pin. The ECO's final report was
-  running at the stop. A sign-off of round
-  1's database, run as a diagnosis beside the later rounds, passed 26 checks
-  (structure, equiv, gatesim, drc, lvs, ir, goals among them) and failed
-  slack, electrical and clocks with the figures above, and record against
-  run r19's figures. The ECO's final result, its sign-off, the project
-  checks, views and power reports were not run, so every other layout
-  figure of the current RTL is open. `make signoff` on a clean clone runs
-  the whole of it again (run r23: flow 1 h 49 min on 8 threads, ECO
-  round 1 34 minutes).
 - Root clock gate enables. The unit gates sit in one column at the clock
-  root, so their enables, launched from registers 3 ns later in the tree,
-  are the binding paths (pixel buffer, matcher, register file, seed queue;
-  `runs/r22_seed_read_ahead.rst`).
-- Clock slew at tt. Run r19's sign-off missed it (249 ps). Run r23's ECO
-  splits leaves over 135 ps, but one matcher entry's registers spread over
-  about 150 by 190 um, and its `clkbuf_8` for eight of them left 211 ps;
-  smaller groups are the next step.
+  root, so their enables are the binding paths. Those enables are launched
+  from registers 3 ns later in the tree. In run r24 the worst setup path
+  (+0.020 ns at ss) is the register file's unit gate enable
+  (`runs/r22_seed_read_ahead.rst`, `runs/r24_signoff.rst`).
 - Repeatability of global routing at 8 threads was not shown, and run r18's
   differing checksums were not looked into.
 - Macro read data after the next rising edge has no timing arc in the kit
@@ -106,11 +93,14 @@ Open:
   for each (45 cycles with 12, from a probe). Those seeds belong to other
   clusters, so they are contention and no case judges them (verification
   plan, section 3.7).
-- Integration notes (`doc/integration.rst`) give run r19's clock latencies,
-  port skews and pin figures; they were not measured on run r23.
 
+## Releases
 
-## Release 1.1
+The release bars pass on run r24 at commit `772487e` (see the top of this
+page and `runs/r24_signoff.rst`). No version tag was made for it. Later
+commits change only documents and records.
+
+### Release 1.1
 
 Version 1.1 of `cluster_splitter` is the commit tagged `v1.1`. Its layout,
 views and power reports are run r19's: one `make signoff` of commit
@@ -167,8 +157,10 @@ simulation (`make scan-sim`), the idle power ratio (`make idle-power`), the
 core clock skew (`make clock-skew`) and `signoff run` on the ECO's result
 (`SIGNOFF_ARGS` passes options such as `--record`). For run r19 the flow
 took 89 minutes on 8 threads, the ECO with its final report and GDS 38, and
-the checks with sign-off 32 (2 h 39 min in all); for run r23 the flow took
-1 h 49 min and its first ECO round 34 minutes. Each stage runs again only when its inputs change in content. Other
+the checks with sign-off 32 (2 h 39 min in all). For run r23 the flow took
+1 h 49 min. For run r24 on r23's routed database, the ECO took 86 minutes
+(four rounds), its final report and GDS 4, and the checks with sign-off 37.
+Each stage runs again only when its inputs change in content. Other
 targets: `make bench`, `make synth`, `make floorplan`, `make place`, `make
 cts`, `make route`, `make final`, `make xcheck`, `make power-sources`,
 `make clock-groups` (latency by gate group), `make views`, `make
@@ -180,8 +172,8 @@ cell list is made by `make cells` (`scripts/approved_cells.py`).
 
 After `make signoff`, `make views FLOW_VARIANT=base_eco` and `make
 power-reports FLOW_VARIANT=base_eco` build these from the ECO's database;
-they are not committed. Those listed were built from run r19, whose RTL
-is older than the current one; they were not built for run r23:
+they are not committed. Those listed were built from run r24 at commit
+`22761e6` (`VIEWS CHECK PASS`):
 
 | View | File in `build/views/base_eco/` | Target |
 |---|---|---|
@@ -192,7 +184,7 @@ is older than the current one; they were not built for run r23:
 | SPEF at the maximum, minimum and nominal RC corners | `cluster_splitter_max.spef`, `_min.spef`, `_nom.spef` | `make views` |
 | SDC of modes `func` and `shift`, values resolved | `cluster_splitter_MODE.sdc` | `make views` |
 | View check (ports, directions and bus widths of LEF, Liberty and netlists against the RTL top) | | `make views` |
-| Power reports, full load and idle (excerpts in `runs/r19_sram_gates.rst`) | `build/power_reports/base_eco/` | `make power-reports` |
+| Power reports, full load and idle (excerpts in `runs/r24_signoff.rst`) | `build/power_reports/base_eco/` | `make power-reports` |
 | Integration notes | `doc/integration.rst` | |
 | Approved cell list | `build/cells/` | `make cells` (`scripts/approved_cells.py`) |
 
