@@ -306,7 +306,9 @@ Run               Traffic                 Checks                                
                                           earlier modules ahead, at most 44 cycles for every window
                                           and at most three more than with none ahead, ``FIGURE
                                           seeds_ahead_latency_cycles`` and ``FIGURE
-                                          seeds_ahead_extra_cycles``
+                                          seeds_ahead_extra_cycles``, at most 44 cycles for every
+                                          window of a module with 8 to 16 seeds queued, ``FIGURE
+                                          module_windows_latency_cycles``
 ================  ======================  ==============================================================  ==============
 
 Findings R5, R6, R10 and R11 concern synthesis, scan and layout, and are
@@ -485,7 +487,7 @@ the interface specification, section 5, which 32 of the 84 steps reached.
 3.7 Four-seed rate and seeds ahead
 ----------------------------------
 
-The ``seeds`` run has three phases at the reset settings, with no gaps and no
+The ``seeds`` run has four phases at the reset settings, with no gaps and no
 output stalls. Every cluster in it matches exactly four seeds, which the
 generator checks against the model.
 
@@ -536,20 +538,36 @@ seeds_ahead_latency_cycles``, which sign-off holds to 44 cycles, and the
 worst latency without seeds ahead is printed for each cluster length.
 
 The 44-cycle limit leaves room for a drop that stops early in one read-ahead
-place. Every window with 1 to 16 seeds ahead is therefore also compared with
-the worst window of the same number of words without seeds ahead, and may
-take at most three cycles more, which is the bound of the block
-specification, section 3. A window whose length has no such reference fails
-the run. The largest difference is printed as ``FIGURE
+place. Every window of phases 1 and 2 with 1 to 16 seeds ahead is therefore
+also compared with the worst window of the same number of words without
+seeds ahead, and may take at most three cycles more, which is the bound of
+the block specification, section 3. A window whose length has no such
+reference fails the run. The largest difference is printed as ``FIGURE
 seeds_ahead_extra_cycles``.
 
-The first window of a module whose later windows have queued their own seeds
-waits one cycle for each of those seeds, because the matcher loads every seed
-of the module before it ranks (in a probe outside the committed cases, 45
-cycles with 12 seeds of module M for three windows of one pixel word, and 48
-with 16 seeds of earlier modules ahead as well). Those seeds belong to other
-clusters, so they are contention outside the 44-cycle limit, and no case
-judges them.
+Phase 3 is driven as phase 1, and each of its ten events holds the windows
+of one module M. These are two to four clusters of one pixel word in row
+bands 40 pixels apart, offered in the order of the bands. The seed stream of
+the event holds 0, 8 or 16 seeds of modules M-3 to M-1 (at least two of each
+when there are any), then four seeds for each window of M in window order,
+and then either one seed of module M+1 or the seed marker alone. Every seed
+of M therefore lies inside its own window and outside the others, and half of
+the seeds ahead cross one of the windows of M. The nine combinations of 8, 12
+or 16 seeds of M with 0, 8 or 16 ahead appear once each, taking the two
+endings in turn, and 16 with 16 appears once more with the other ending. All
+the seeds of a module are queued before its first window arrives, and while
+the block is idle they compete with nothing, as the seeds ahead do.
+
+Every window of phase 3, the first of its module and each later one, must
+have a latency of at most 44 cycles. The bench prints one line per window
+with the seeds of its module in the event, the seeds of earlier modules ahead
+of them (0 for a later window), whether it is the first window of the module,
+and its latency. A window over the limit fails the run with these counts. The
+run also fails when the phase holds no first window with 16 seeds of its
+module and 16 ahead. The worst latency over the phase is printed as ``FIGURE
+module_windows_latency_cycles``, which sign-off holds to 44 cycles. The
+windows of phase 3 take no part in the judgement of phases 1 and 2 or in its
+two figures.
 
 4. Figures
 ==========
@@ -568,6 +586,8 @@ Figure                              Run       Meaning
                                               modules ahead
 ``seeds_ahead_extra_cycles``        seeds     Most cycles that a window with 1 to 16 seeds ahead
                                               takes over the worst of its length with none ahead
+``module_windows_latency_cycles``   seeds     Worst latency over the windows of modules with 8
+                                              to 16 seeds queued, first windows included
 ==================================  ========  =================================================
 
 5. Four-state reset simulation

@@ -783,6 +783,9 @@ SEEDS_AHEAD_MAX = 16
 NEIGHBOUR_AHEAD = (8, 12, 16)
 NEIGHBOUR_MODULES = 3
 MODULE_BITS = 12
+MODULE_WINDOW_SEEDS = (8, 12, 16)
+MODULE_WINDOWS_AHEAD = (0, 8, 16)
+BAND_ROWS = 40
 
 
 def padded_pixels(rng, pixels, words):
@@ -951,6 +954,63 @@ def module_bit_events(rng, traffic, first_event):
         event += 1
 
 
+def module_window_events(rng, traffic, first_event):
+    """Events whose module M has two to four windows of one pixel word, each
+    with its four seeds, queued behind 0, 8 or 16 seeds of modules M-3 to
+    M-1.  The windows lie in row bands BAND_ROWS apart, so that every seed
+    crosses its own window alone.  The seed stream of an event ends with one
+    seed of module M+1 or with the marker alone.  The nine pairs of counts
+    take the two endings in turn, and 16 with 16 is run with both."""
+    plan = [(own, ahead) for own in MODULE_WINDOW_SEEDS
+            for ahead in MODULE_WINDOWS_AHEAD]
+    endings = [index % 2 == 1 for index in range(len(plan))]
+    plan.append((MODULE_WINDOW_SEEDS[-1], MODULE_WINDOWS_AHEAD[-1]))
+    endings.append(not endings[-1])
+
+    event = first_event
+    for (own, ahead), later_module in zip(plan, endings):
+        module = rng.randint(NEIGHBOUR_MODULES, 4093)
+        windows = own // 4
+        first_row = rng.randint(0, 504 - BAND_ROWS * (windows - 1))
+        origins = [(first_row + BAND_ROWS * band, rng.randint(0, 504))
+                   for band in range(windows)]
+
+        # seeds ahead, half across the windows
+        counts = []
+        if ahead:
+            counts = [count + 1 for count in
+                      spread(rng, ahead - NEIGHBOUR_MODULES, NEIGHBOUR_MODULES)]
+        for earlier, count in zip(range(module - NEIGHBOUR_MODULES, module),
+                                  counts):
+            for _ in range(count):
+                if rng.random() < 0.5:
+                    row, column, *_ = four_seeds(rng, rng.choice(origins))[0]
+                else:
+                    row, column = rng.randrange(4096), rng.randrange(4096)
+                traffic.add_seed(earlier, row, column, random_slope(rng),
+                                 random_slope(rng), rng.randrange(4096))
+
+        # windows of module M in order
+        clusters = []
+        for origin in origins:
+            seeds = four_seeds(rng, origin)
+            for seed in seeds:
+                traffic.add_seed(module, *seed)
+            centres = seed_centres(seeds, origin)
+            cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
+            clusters.append(Cluster(module, *origin, rng.randrange(4),
+                                    charge_profile(rng, cells, centres)))
+        for cluster in clusters:
+            traffic.add_cluster(cluster)
+
+        if later_module:
+            row, column, *_ = four_seeds(rng, origins[-1])[0]
+            traffic.add_seed(module + 1, row, column, random_slope(rng),
+                             random_slope(rng), rng.randrange(4096))
+        traffic.add_markers(event)
+        event += 1
+
+
 def seeds_case():
     """Phase 0: one event of 40 clusters of 31 pixel words, so that no
     marker word falls inside the stretch, then 200 clusters of one or two
@@ -958,7 +1018,8 @@ def seeds_case():
     16 seeds of earlier modules ahead of their own in the seed queue.
     Phase 2: clusters of one pixel word with 8, 12 and 16 seeds of the
     three modules just below their own ahead, then with 16 seeds ahead for
-    each bit of the module number."""
+    each bit of the module number.  Phase 3: modules of two to four windows
+    whose seeds are all queued before the first window arrives."""
     rng = random.Random(1013)
     rate = Traffic(rng)
     event = four_seed_events(rng, rate, 40, (40, 40), True, first_event=120)
@@ -971,8 +1032,12 @@ def seeds_case():
     neighbours_ahead = Traffic(rng)
     event = neighbour_ahead_events(rng, neighbours_ahead, first_event=220)
     module_bit_events(rng, neighbours_ahead, first_event=event)
+
+    rng = random.Random(1015)
+    module_windows = Traffic(rng)
+    module_window_events(rng, module_windows, first_event=240)
     return [Phase(rate, DEFAULTS), Phase(ahead, DEFAULTS),
-            Phase(neighbours_ahead, DEFAULTS)]
+            Phase(neighbours_ahead, DEFAULTS), Phase(module_windows, DEFAULTS)]
 
 
 def require_four_matches(name, result):

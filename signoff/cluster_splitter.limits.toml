@@ -106,6 +106,13 @@ max    = 44
 figure = "bench_seeds_ahead_latency_cycles"
 max    = 44
 
+# The same for the first window of a module whose later windows' seeds are
+# queued as well (up to 16 seeds of the module), with up to 16 seeds of
+# earlier modules ahead: they compete with nothing either
+[[goal]]
+figure = "bench_module_windows_latency_cycles"
+max    = 44
+
 # ------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------

@@ -1602,15 +1602,27 @@ module cluster_splitter_tb;
         return count;
     endfunction
 
+    function automatic int seeds_of_module(input int first, input int last, input int module_number);
+        int count;
+        count = 0;
+        for (int index = first; index <= last; index++)
+            if (int'(seed_words[index][63:52]) == module_number)
+                count++;
+        return count;
+    endfunction
+
     // Seeds of the event wait this long in the idle block before its first cluster
     localparam int SEED_SETTLE_CYCLES      = 100;
     localparam int SEEDS_AHEAD_MAX         = 16;
     localparam int SEEDS_AHEAD_EXTRA_LIMIT = 3;
+    localparam int MODULE_SEEDS_MAX        = 16;
 
-    int     ahead_count   [MAX_ENTRIES];
-    int     ahead_words   [MAX_ENTRIES];
-    int     ahead_phase   [MAX_ENTRIES];
-    longint ahead_latency [MAX_ENTRIES];
+    int     ahead_count        [MAX_ENTRIES];
+    int     ahead_words        [MAX_ENTRIES];
+    int     ahead_phase        [MAX_ENTRIES];
+    longint ahead_latency      [MAX_ENTRIES];
+    int     ahead_module_seeds [MAX_ENTRIES];
+    bit     ahead_first_window [MAX_ENTRIES];
     int     ahead_total = 0;
 
     task automatic seeds_ahead_latency(input int phase, input int phases);
@@ -1621,6 +1633,8 @@ module cluster_splitter_tb;
         int  previous;
         int  module_number;
         int  ahead;
+        int  module_seeds;
+        bit  first_window;
         int  words;
         bit  marker;
 
@@ -1654,6 +1668,8 @@ module cluster_splitter_tb;
                 if (!marker) begin
                     module_number = int'(cluster_words[cursor][63:52]);
                     ahead         = seeds_ahead(seed_first, seed_end, previous, module_number);
+                    module_seeds  = seeds_of_module(seed_first, seed_end, module_number);
+                    first_window  = module_number != previous;
                     previous      = module_number;
                     latency_last  = -1;
                 end
@@ -1668,12 +1684,15 @@ module cluster_splitter_tb;
                     fail_now($sformatf("no piece word measured for the window at cluster word %0d", last));
                 if (ahead_total >= MAX_ENTRIES)
                     fail_now("too many windows in the seeds-ahead phase");
-                $display("%s %s: %2d seeds ahead, %2d-word cluster, latency %0d cycles", test_name, phase_label,
-                         ahead, words, latency_last);
-                ahead_count[ahead_total]   = ahead;
-                ahead_words[ahead_total]   = words;
-                ahead_phase[ahead_total]   = phase;
-                ahead_latency[ahead_total] = latency_last;
+                $display("%s %s: %2d seeds of its module, %2d ahead, %s window, %2d-word cluster, latency %0d cycles",
+                         test_name, phase_label, module_seeds, ahead, first_window ? "first" : "later", words,
+                         latency_last);
+                ahead_count[ahead_total]        = ahead;
+                ahead_words[ahead_total]        = words;
+                ahead_phase[ahead_total]        = phase;
+                ahead_latency[ahead_total]      = latency_last;
+                ahead_module_seeds[ahead_total] = module_seeds;
+                ahead_first_window[ahead_total] = first_window;
                 ahead_total++;
             end
         end
@@ -1743,14 +1762,47 @@ module cluster_splitter_tb;
         $display("FIGURE seeds_ahead_extra_cycles %0d", extra_worst);
     endtask
 
+    // Module windows against the latency limit
+    task automatic judge_module_windows();
+        longint worst;
+        bit     fullest;
+
+        phase_label = "module windows";
+        worst       = -1;
+        fullest     = 1'b0;
+        for (int window = 0; window < ahead_total; window++) begin
+            if (ahead_latency[window] > LATENCY_LIMIT)
+                fail($sformatf("phase%0d: latency %0d cycles, %s window of a module with %0d seeds queued and %0d seeds of earlier modules ahead, %0d-word cluster, limit %0d",
+                               ahead_phase[window], ahead_latency[window],
+                               ahead_first_window[window] ? "first" : "later", ahead_module_seeds[window],
+                               ahead_count[window], ahead_words[window], LATENCY_LIMIT));
+            if (ahead_latency[window] > worst)
+                worst = ahead_latency[window];
+            if (ahead_first_window[window] && ahead_module_seeds[window] == MODULE_SEEDS_MAX
+                && ahead_count[window] == SEEDS_AHEAD_MAX)
+                fullest = 1'b1;
+        end
+        if (!fullest) begin
+            fail_now($sformatf("the module-windows phase needs a first window with %0d seeds of its module and %0d ahead",
+                               MODULE_SEEDS_MAX, SEEDS_AHEAD_MAX));
+            return;
+        end
+        $display("FIGURE module_windows_latency_cycles %0d", worst);
+    endtask
+
     task automatic run_seeds();
-        if (count_phases() != 3)
-            fail_now("the seeds run takes three phases");
-        four_seed_rate(0, 3);
+        if (count_phases() != 4)
+            fail_now("the seeds run takes four phases");
+        four_seed_rate(0, 4);
+
         ahead_total = 0;
-        seeds_ahead_latency(1, 3);
-        seeds_ahead_latency(2, 3);
+        seeds_ahead_latency(1, 4);
+        seeds_ahead_latency(2, 4);
         judge_seeds_ahead();
+
+        ahead_total = 0;
+        seeds_ahead_latency(3, 4);
+        judge_module_windows();
     endtask
 
     // ------------------------------------------------------------------
