@@ -111,6 +111,11 @@ module cluster_splitter #(
     logic                           seed_taking;
     logic                           seed_drop;
     logic [11:0]                    drop_module;
+    logic [9:0]                     window_row_low;
+    logic [9:0]                     window_column_low;
+    logic                           places_later;
+    logic                           places_module_inside;
+    logic [5:0]                     places_module_count;
     logic [9:0]                     seed_count;
 
     logic [3:0]                     threshold;
@@ -223,6 +228,11 @@ module cluster_splitter #(
         .seed_taking    (seed_taking),
         .seed_drop      (seed_drop),
         .drop_module    (drop_module),
+        .window_row_low       (window_row_low),
+        .window_column_low    (window_column_low),
+        .places_later         (places_later),
+        .places_module_inside (places_module_inside),
+        .places_module_count  (places_module_count),
         .seed_count     (seed_count),
         .seed_increment (seed_increment)
     );
@@ -254,6 +264,11 @@ module cluster_splitter #(
         .seed_taking                 (seed_taking),
         .seed_drop                   (seed_drop),
         .drop_module                 (drop_module),
+        .window_row_low              (window_row_low),
+        .window_column_low           (window_column_low),
+        .places_later                (places_later),
+        .places_module_inside        (places_module_inside),
+        .places_module_count         (places_module_count),
         .threshold                   (threshold),
         .charge_scale                (charge_scale),
         .radius                      (radius),

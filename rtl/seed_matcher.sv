@@ -37,6 +37,11 @@ module seed_matcher #(
     output logic                     seed_taking,
     output logic                     seed_drop,
     output logic [11:0]              drop_module,
+    output logic [9:0]               window_row_low,
+    output logic [9:0]               window_column_low,
+    input  logic                     places_later,
+    input  logic                     places_module_inside,
+    input  logic [5:0]               places_module_count,
 
     // settings
     input  logic [3:0]               threshold,
@@ -312,6 +317,10 @@ module seed_matcher #(
     logic               any_above;
     logic               full;
     logic               evidence;
+    logic               places_evidence;
+    logic [5:0]         module_total;
+    logic               early_next;
+    logic               early_rank;
     logic               take_marker;
     logic               drop_seed;
     logic               evict;
@@ -332,7 +341,18 @@ module seed_matcher #(
     // Every seed of the module counts as seen
     assign evidence = marker_held | any_above |
                       (seed_valid & ~seed_below & ~seed_equal) |
-                      (full & seed_valid & ~seed_equal);
+                      (full & seed_valid & ~seed_equal) |
+                      early_rank;
+
+    // The window also ranks once the read-ahead places hold a later module's
+    // seed and none of the window's module that lies inside it. The remaining
+    // seeds of the module then stay queued for its later windows. This is
+    // taken only while the module's seeds all fit in the candidate window,
+    // so that no eviction is skipped. The flag is registered, and a cycle
+    // later the places have lost at most their oldest seed to the head.
+    assign module_total    = 6'(count_effective) + 6'(seed_valid & seed_equal) + places_module_count;
+    assign places_evidence = places_later & ~places_module_inside & (module_total <= 6'(ENTRIES));
+    assign early_next      = collecting & ~rank_now & places_evidence;
 
     assign rank_now    = collecting & evidence & ~retest_waiting;
     assign take_marker = collecting & seed_valid & seed_marker & ~marker_held;
@@ -494,7 +514,9 @@ module seed_matcher #(
     assign seed_taking = (head_state == HEAD_START) | (head_state == HEAD_COLLECT) | marker_phase;
     assign seed_pop    = take_marker | drop_seed | load_seed | marker_pop;
     assign seed_drop   = drop_seed;
-    assign drop_module = head_module;
+    assign drop_module       = head_module;
+    assign window_row_low    = row_low;
+    assign window_column_low = column_low;
 
     // ------------------------------------------------------------------
     // Ranking of matches
@@ -722,7 +744,9 @@ module seed_matcher #(
             retest_group     <= 2'd0;
             retest_last      <= 2'd0;
             candidate_module <= 12'd0;
+            early_rank       <= 1'b0;
         end else begin
+            early_rank <= early_next;
             if (marker_start) begin
                 entry_count <= 5'd0;
                 oldest_slot <= 4'd0;

@@ -22,10 +22,23 @@ module seed_queue (
     input  logic        seed_taking,
     input  logic        seed_drop,
     input  logic [11:0] drop_module,
+    input  logic [9:0]  window_row_low,
+    input  logic [9:0]  window_column_low,
+    output logic        places_later,
+    output logic        places_module_inside,
+    output logic [5:0]  places_module_count,
 
     output logic [9:0]  seed_count,
     output logic        seed_increment
 );
+
+    // Crossing pixel inside the window widened by one pixel, as the matcher
+    // tests it
+    function automatic logic inside_window(input logic [8:0] crossing, input logic [9:0] low);
+        logic [9:0] distance;
+        distance = {1'b0, crossing} - low;
+        return distance <= 10'd9;
+    endfunction
 
     // ------------------------------------------------------------------
     // Clocks
@@ -146,17 +159,20 @@ module seed_queue (
     // Look-ahead buffer
     // ------------------------------------------------------------------
 
-    // Read data goes straight into one of sixteen places, with no logic
-    // ahead of the flop, and the oldest place moves into the look-ahead
-    // register. The places fill while the matcher waits for a header. When
-    // the matcher drops a seed, the earlier-module seeds at the front of the
-    // places go with it but the last of them, which moves up as usual, so
-    // that the head load never waits for the module compares.
-    localparam int PLACES = 16;
+    // Read data goes straight into one of 32 places, with no logic ahead of
+    // the flop, and the oldest place moves into the look-ahead register. The
+    // places fill while the matcher waits for a header, so that 16 seeds of
+    // earlier modules, 16 of the window's module and the seed after them are
+    // all out of the memory when it comes. When the matcher drops a seed, the
+    // earlier-module seeds at the front of the places go with it but the
+    // last of them, which moves up as usual, so that the head load never
+    // waits for the module compares.
+    localparam int PLACES     = 32;
+    localparam int PLACE_BITS = $clog2(PLACES);
 
-    logic [4:0]              buffer_count;
-    logic [3:0]              buffer_head;
-    logic [3:0]              buffer_tail;
+    logic [PLACE_BITS:0]     buffer_count;
+    logic [PLACE_BITS-1:0]   buffer_head;
+    logic [PLACE_BITS-1:0]   buffer_tail;
     logic                    read_arriving;
     logic [PLACES-1:0][63:0] buffer_data;
     logic [63:0]             buffer_first;
@@ -166,13 +182,17 @@ module seed_queue (
     logic                    clk_head;
     logic [PLACES-1:0]       place_below;
     logic [PLACES-1:0]       age_below;
-    logic [4:0]              drop_places;
+    logic [PLACE_BITS:0]     drop_places;
     logic                    drop_many;
+    logic [PLACES-1:0][PLACE_BITS-1:0] place_age;
+    logic [PLACES-1:0]       place_valid;
+    logic [PLACES-1:0]       place_equal;
+    logic [PLACES-1:0]       place_inside;
 
     assign read_enable = (read_pointer != write_pointer) &
-                         (buffer_count + {4'd0, read_arriving} < 5'(PLACES));
-    assign seed_fill   = ~seed_valid & (buffer_count != 5'd0);
-    assign head_load   = seed_fill | (seed_pop & (buffer_count != 5'd0));
+                         (buffer_count + (PLACE_BITS+1)'(read_arriving) < (PLACE_BITS+1)'(PLACES));
+    assign seed_fill   = ~seed_valid & (buffer_count != '0);
+    assign head_load   = seed_fill | (seed_pop & (buffer_count != '0));
 
     // The pop comes from the header compares of the matcher, a path too
     // long for a gate enable, so the head's gate opens whenever the matcher
@@ -181,21 +201,21 @@ module seed_queue (
 
     // Earlier-module seeds at the front of the places
     for (genvar age = 0; age < PLACES; age++) begin : g_age
-        logic [3:0] place;
+        logic [PLACE_BITS-1:0] place;
 
-        assign place          = buffer_head + 4'(age);
-        assign age_below[age] = place_below[place] & (buffer_count > 5'(age));
+        assign place          = buffer_head + PLACE_BITS'(age);
+        assign age_below[age] = place_below[place] & (buffer_count > (PLACE_BITS+1)'(age));
     end
 
     always_comb begin
-        drop_places = 5'd0;
+        drop_places = '0;
         for (int age = PLACES - 1; age >= 0; age--) begin
             if (!age_below[age]) begin
-                drop_places = 5'(age);
+                drop_places = (PLACE_BITS+1)'(age);
             end
         end
         if (&age_below) begin
-            drop_places = 5'(PLACES);
+            drop_places = (PLACE_BITS+1)'(PLACES);
         end
     end
 
@@ -206,9 +226,9 @@ module seed_queue (
             read_pointer  <= 10'd0;
             pop_pointer   <= 10'd0;
             read_arriving <= 1'b0;
-            buffer_count  <= 5'd0;
-            buffer_head   <= 4'd0;
-            buffer_tail   <= 4'd0;
+            buffer_count  <= '0;
+            buffer_head   <= '0;
+            buffer_tail   <= '0;
             seed_valid    <= 1'b0;
         end else begin
             read_arriving <= read_enable;
@@ -216,20 +236,20 @@ module seed_queue (
                 read_pointer <= read_pointer + 10'd1;
             end
             if (read_arriving) begin
-                buffer_tail <= buffer_tail + 4'd1;
+                buffer_tail <= buffer_tail + 1'b1;
             end
             if (drop_many) begin
-                buffer_head <= buffer_head + drop_places[3:0];
+                buffer_head <= buffer_head + drop_places[PLACE_BITS-1:0];
             end else if (head_load) begin
-                buffer_head <= buffer_head + 4'd1;
+                buffer_head <= buffer_head + 1'b1;
             end
             if (drop_many) begin
-                pop_pointer <= pop_pointer + {5'd0, drop_places};
+                pop_pointer <= pop_pointer + 10'(drop_places);
             end else if (seed_pop) begin
                 pop_pointer <= pop_pointer + 10'd1;
             end
-            buffer_count <= buffer_count + {4'd0, read_arriving} -
-                            (drop_many ? drop_places : {4'd0, head_load});
+            buffer_count <= buffer_count + (PLACE_BITS+1)'(read_arriving) -
+                            (drop_many ? drop_places : (PLACE_BITS+1)'(head_load));
             seed_valid   <= head_load | (seed_valid & ~seed_pop);
         end
     end
@@ -238,7 +258,7 @@ module seed_queue (
         logic        clk_place;
         logic [63:0] stored;
 
-        assign buffer_load[place] = read_arriving & (buffer_tail == 4'(place));
+        assign buffer_load[place] = read_arriving & (buffer_tail == PLACE_BITS'(place));
 
         clock_gate u_gate_place (
             .clk_in      (clk_unit),
@@ -261,13 +281,35 @@ module seed_queue (
         // belongs to. The check inside the place's block follows whichever
         // clock the place is on.
         place_load_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
-            !($past(read_enable, 2) && $past(buffer_tail) == 4'(place)) || clk_place);
+            !($past(read_enable, 2) && $past(buffer_tail) == PLACE_BITS'(place)) || clk_place);
 
         place_load_only_after_read : assert property (@(negedge clk) disable iff (!rst_n || test_enable)
-            !clk_place || ($past(read_enable, 2) && $past(buffer_tail) == 4'(place)));
+            !clk_place || ($past(read_enable, 2) && $past(buffer_tail) == PLACE_BITS'(place)));
 
-        assign buffer_data[place] = stored;
-        assign place_below[place] = stored[63:52] < drop_module;
+        assign buffer_data[place]  = stored;
+        assign place_below[place]  = stored[63:52] < drop_module;
+        assign place_equal[place]  = stored[63:52] == drop_module;
+        assign place_age[place]    = PLACE_BITS'(place) - buffer_head;
+        assign place_valid[place]  = {1'b0, place_age[place]} < buffer_count;
+        assign place_inside[place] = inside_window(stored[51:43], window_row_low) &
+                                     inside_window(stored[39:31], window_column_low);
+    end
+
+    // ------------------------------------------------------------------
+    // Window's module in the places
+    // ------------------------------------------------------------------
+
+    // Seeds are in module order within an event, so a seed of a later module
+    // (or the marker) in the places puts every remaining seed of the
+    // window's module in the places or ahead of them
+    assign places_later         = |(place_valid & ~place_below & ~place_equal);
+    assign places_module_inside = |(place_valid & place_equal & place_inside);
+
+    always_comb begin
+        places_module_count = 6'd0;
+        for (int place = 0; place < PLACES; place++) begin
+            places_module_count = places_module_count + 6'(place_valid[place] & place_equal[place]);
+        end
     end
 
     clock_gate u_gate_head (
