@@ -101,8 +101,14 @@ N9     The SRAMs have a typical view only, and a 10% derate may not cover  minor
 N10    One engine at 41,029 cells is still 8% over the planned 38,000,     minor     No change. The requirements give about 38,000 cells, and the cell   Cell count of each run in the run table
        and the shared logic is about 2.5 times its estimate.                         ceiling of the limits is 76,000.
 N11    The latency condition did not say whether seeds of earlier modules  minor     The 44-cycle bound holds with up to 16 seeds of earlier modules     Bench run ``seeds`` (latency with 0 to 16 seeds ahead, each
-       may stand ahead of the cluster's seeds. Six such seeds add six                ahead. The seed queue reads 16 seeds ahead while the matcher        window judged against 44 cycles)
+       may stand ahead of the cluster's seeds. Six such seeds add six                ahead. The seed queue reads 32 seeds ahead while the matcher        window judged against 44 cycles)
        loads to the match step.                                                      waits, and drops the earlier-module seeds among them together.
+N12    The latency condition left out the seeds of the window's module     serious   The read-ahead places grow to 32 and report whether they hold a     Bench run ``seeds``, phase 3 (8, 12 or 16 seeds of the module
+       that belong to its other windows. The matcher loaded every seed of            later module's seed and any seed of the module inside the window.   with 0, 8 or 16 ahead, every window judged against 44 cycles)
+       the module before it ranked, so with 16 of them and 16 of earlier             The window ranks once they do not hold one inside, and the
+       modules queued the first window took 52 cycles.                               module's other seeds stay queued for its later windows. A seed of
+                                                                                     the module that misses the window and is queued ahead of one that
+                                                                                     matches it still costs one cycle (listed as open).
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
 

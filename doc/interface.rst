@@ -198,9 +198,14 @@ buffer.
    dispatched once every seed of module M can be taken as seen, which is when a
    seed marker is held, when an entry has a module above M, or when the
    candidate window is full and the next seed in the queue has a module other
-   than M. When the candidate window is full, every entry has module M and the
-   next seed also has module M, the oldest entry is evicted and counted
-   (``EVICTED_SEEDS``), and the next seed is loaded.
+   than M. It is also dispatched when the seeds read ahead of the queue head
+   hold a seed marker or a seed of a module above M, no seed of module M among
+   them matches the window, and the candidate window has room for all of them.
+   Those seeds are loaded when the next window of module M starts, so which
+   seeds join each window does not change. When the candidate window is full,
+   every entry has module M and the next seed also has module M, the oldest
+   entry is evicted and counted (``EVICTED_SEEDS``), and the next seed is
+   loaded.
 2. **Matching.** A seed matches the window when its module equals M and both
    ``rr = crossing_row - 8 * origin_row`` and
    ``cc = crossing_column - 8 * origin_column`` lie in -8 to 71, which is the
@@ -304,8 +309,12 @@ the two cycles after its header.
 The latency from the cycle in which the last word of a cluster is accepted to
 the cycle in which its first piece word is transferred is at most 44 cycles,
 for an idle block whose seed queue already holds the seeds and a later module
-or marker of the same event, with up to 16 seeds of earlier modules ahead of
-them and ``pc_ready`` held high.
+or marker of the same event, with ``pc_ready`` held high. This holds with up
+to 16 seeds of the window's module queued, its own and those of the module's
+other windows, and up to 16 seeds of earlier modules ahead of them, when no
+seed of the module that misses the window is queued ahead of one that
+matches it. Each such seed adds up to one cycle, so with ``n`` of them the
+bound is ``40 + n`` cycles (52 with 12).
 
 4. Registers
 ============

@@ -47,7 +47,7 @@ Unit                   Function
                        charges, and 256 windows form a circular buffer
 ``header_store``       One 256x32 macro with the module, origin and flags of each buffered window
 ``seed_queue``         Two 512x32 macros (low and high half of a seed), a 512-entry circular FIFO
-                       with a look-ahead register at its head
+                       with 32 read-ahead places and a look-ahead register at its head
 ``seed_matcher``       16-entry candidate window in flip-flops, module and position compare,
                        ranking of the matches by momentum, dispatch to a free engine, marker
                        pairing
@@ -71,8 +71,9 @@ most 31 pixel words, as the interface specification states.
 
 Latency is counted from the cycle in which the last word of a cluster is
 accepted, for an idle block whose seed queue already holds the seeds and a
-later module or marker, with up to 16 seeds of earlier modules ahead of them
-and the output ready. The plan below allots the 44-cycle limit.
+later module or marker, with up to 16 seeds of the window's module, up to 16
+seeds of earlier modules ahead of them and the output ready. The plan below
+allots the 44-cycle limit.
 
 ==============================================  ======  =============
 Step                                            Cycles  Running total
@@ -89,9 +90,10 @@ Output FIFO, output register and cluster word   3       37
 
 This leaves 7 cycles of the 44. An engine takes a new cluster every 26 cycles
 when every cluster has four seeds, and sooner with fewer seeds, because the
-sums and output of one cluster overlap the load of the next. The match and
-dispatch step can take up to 8 cycles for a small cluster with four seeds,
-because the matcher loads one seed per cycle, which the margin absorbs.
+sums and output of one cluster overlap the load of the next. The matcher
+loads one seed per cycle into the candidate window, so the match and dispatch
+step takes up to 8 cycles for a small cluster with four seeds, which the
+margin absorbs.
 
 The matcher works on the next window while the engine is busy. A ranked
 window waits in the dispatch register until an engine is free and is
@@ -99,11 +101,28 @@ dispatched in that cycle, and the matcher then starts on the window after it.
 Matching therefore adds to the engine interval only when it takes longer than
 the engine, which for four seeds it does not.
 
-The seed queue reads up to 16 seeds ahead of the matcher into registers while
-the matcher waits for a header. A seed of a module below the window's leaves
-together with every seed of a lower module read ahead behind it, and the next
-seed reaches the matcher one cycle later. Up to 16 seeds of earlier modules
-therefore add at most three cycles to the match step.
+The seed queue reads up to 32 seeds ahead of the matcher into registers while
+the matcher waits for a header. With 16 seeds of earlier modules, 16 of the
+window's module and the seed after them, 33 in all, every seed that the
+window depends on is out of the macros when its header arrives. Two things
+keep the match step short:
+
+- A seed of a module below the window's leaves together with every seed of a
+  lower module read ahead behind it, and the next seed reaches the matcher
+  one cycle later. Up to 16 seeds of earlier modules therefore add at most
+  three cycles.
+- Each read-ahead place compares its seed's module with the window's and its
+  crossing with the window. Once the places hold a seed of a later module (or
+  the seed marker) and no seed of the window's module inside the window, the
+  window ranks after the seeds that match it have been loaded. This flag is
+  registered and costs one cycle. The other seeds of the module stay queued
+  for the module's later windows, which load them when they start. The flag
+  is not taken when the module's seeds would overflow the candidate window,
+  so that evictions happen as before.
+
+Seeds of the module's other windows therefore cost nothing when they follow
+the window's own seeds, as they do in window order, and seeds of the module
+that arrive ahead of the window's own cost one cycle each.
 
 The residual update (read, subtract, saturate, compare, write back) closes in
 one cycle, because the next seed may update the same row in the next cycle.

@@ -142,8 +142,8 @@ such a register takes valid data, and the word comparison does not see
 read-data register must therefore load in the cycle after its read and at no
 other time, which assertions in the RTL check beside each register, because
 the bench reads nothing inside ``dut``. They are listed in the table below,
-where ``g_place[0]`` to ``g_place[15]`` are the sixteen read-ahead places of
-the seed queue.
+where ``g_place[0]`` to ``g_place[31]`` are the 32 read-ahead places of the
+seed queue.
 
 ==========================  ================  ==============  =========================================
 Register                    Module            Gated clock     Assertions
@@ -232,19 +232,21 @@ Copy                     Edit                                    Bench          
 ``header_late``          As ``rows_late``, in the header store   11 of 12 fail on                      11 of 12 fail, 8 on an output
                                                                  ``header_load_after_read``            word, 1 on a counter and 2 on
                                                                                                        the watchdog
-``places_every_cycle``   The sixteen places clocked by ``clk``   12 of 12 fail on                      11 of 12 fail on an output word
+``places_every_cycle``   The 32 places clocked by ``clk``        12 of 12 fail on                      11 of 12 fail on an output word
                                                                  ``g_place[0].place_load_on_arrival``
 ``places_arrival_held``  As ``rows_arrival_held``, in the seed   11 of 12 fail on                      11 of 12 fail on an output word
-                         queue                                   ``g_place[1]``, ``[2]``, ``[5]``,
-                                                                 or ``[10]``
+                         queue                                   ``g_place[1]``, ``[2]``, ``[9]``,
+                                                                 ``[10]`` or ``[24]``
                                                                  ``.place_load_only_after_read``
 ``places_late``          Place gates enabled by a registered     11 of 12 fail on                      11 of 12 fail on an output word
                          copy of ``buffer_load``                 ``g_place[0].place_load_after_read``
 =======================  ======================================  ====================================  ===============================
 
 The three place copies were run again with the assertions on the queue of
-sixteen read-ahead places, which gave the third column. Their last column
-comes from the earlier queue of three places and was not repeated.
+32 read-ahead places (commit ``fb69c63``), which gave the third column. In
+``places_arrival_held`` and ``places_late`` the ``idle`` run, which reads no
+seed, passes. Their last column comes from the earlier queue of three places
+and was not repeated.
 
 Two more copies remove the unselected edge after an access, which the
 macro's simulation model does not need, so that only the port assertions
@@ -977,6 +979,53 @@ The three survivors are the missing resets of ``read_last`` in pixel bank 3
 and of ``rows_odd_stage`` in the seed matcher, and ``read_last`` of the header
 store stuck at 0 (control set), all described in section 6. None is new, and
 none lies in the read-ahead drop logic.
+
+7.6 Windows of one module
+-------------------------
+
+Phase 3 of the ``seeds`` run (section 3.7) was first run on the RTL of
+commit ``1d74cd8``, as ``signoff run signoff/cluster_splitter.toml --only
+design,bench``. It failed, with seven first windows over 44 cycles and
+``module_windows_latency_cycles`` 52:
+
+.. code-block:: text
+
+   BENCH FAIL seeds module windows at 572007.300 ns: phase3: latency 52 cycles, first window of a
+       module with 16 seeds queued and 16 seeds of earlier modules ahead, 2-word cluster, limit 44
+
+The RTL of commit ``fb69c63`` (32 read-ahead places and ranking from their
+module summary) was then run as CI runs it, ``signoff run
+signoff/cluster_splitter.toml --only lock,design,bench,mutants,coverage``
+on seven cores, and the four-state reset simulation as ``make xcheck``. Every
+check passed. The results are listed below.
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+``bench``       Pass, 16 of 16 bench items. ``module_windows_latency_cycles``
+                is 39: first windows take 37 cycles with no seed ahead and 39
+                with 8 or 16 ahead, and every later window takes 37.
+                ``seeds_ahead_latency_cycles`` is 39 and
+                ``seeds_ahead_extra_cycles`` 2. Every other figure is as in
+                section 7.3.
+``coverage``    Pass. 99.11% of lines (670 of 676) and 99.05% of branches (313
+                of 316), with the same three places unreached as in section 7.
+``mutants``     Pass. 28 of 30 over all modules and 19 of 20 in control logic,
+                after two and three mutants were proved equivalent and one was
+                set aside by the rule for RAM pins. One mutant lies in the new
+                logic, ``places_module_inside`` stuck at 1, and ``seeds`` catches
+                it. The three survivors are those of section 7.5.
+``xcheck``      Pass. The copy with a lost reset fails with 797 unknown samples.
+==============  ==============================================================
+
+Two probes outside the committed cases reorder the seeds of module M in
+phase 3 and keep the clusters in window order. With the seeds in reverse
+window order the first windows take 41 to 51 cycles, and with the seeds of
+the module shuffled they take 41 to 51 cycles, so each seed of the module
+queued ahead of the window's own still costs one cycle (interface
+specification, section 3.4). The same probes gave 52 and 51 cycles on the
+two other designs that were tried, 16 places with ranking from their summary
+and 32 places without it.
 
 8. Checks on the layout
 =======================
