@@ -216,6 +216,18 @@ def seed_centres(seeds, origin):
             for row, column, *_ in seeds]
 
 
+def small_window(rng, traffic, module, origin):
+    """Four seeds of module inside the window at origin, queued now, and the
+    window's cluster of at most one pixel word, returned."""
+    seeds = four_seeds(rng, origin)
+    for seed in seeds:
+        traffic.add_seed(module, *seed)
+    centres = seed_centres(seeds, origin)
+    cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
+    return Cluster(module, *origin, rng.randrange(4),
+                   charge_profile(rng, cells, centres))
+
+
 @dataclass
 class EventShape:
     modules: tuple = (6, 14)
@@ -444,13 +456,7 @@ def latency_case():
     modules = sorted(rng.sample(range(4095), SHORT_FOUR_SEED_CLUSTERS))
     for module in modules:
         origin = (rng.randint(0, 504), rng.randint(0, 504))
-        seeds = four_seeds(rng, origin)
-        for seed in seeds:
-            traffic.add_seed(module, *seed)
-        centres = seed_centres(seeds, origin)
-        cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
-        traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
-                                    charge_profile(rng, cells, centres)))
+        traffic.add_cluster(small_window(rng, traffic, module, origin))
     traffic.add_markers(event)
     return [Phase(traffic, DEFAULTS)]
 
@@ -906,13 +912,7 @@ def window_behind(rng, traffic, module, origin, ahead):
                 row, column = rng.randrange(4096), rng.randrange(4096)
             traffic.add_seed(earlier, row, column, random_slope(rng),
                              random_slope(rng), rng.randrange(4096))
-    seeds = four_seeds(rng, origin)
-    for seed in seeds:
-        traffic.add_seed(module, *seed)
-    centres = seed_centres(seeds, origin)
-    cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
-    traffic.add_cluster(Cluster(module, *origin, rng.randrange(4),
-                                charge_profile(rng, cells, centres)))
+    traffic.add_cluster(small_window(rng, traffic, module, origin))
 
 
 def neighbour_ahead_events(rng, traffic, first_event):
@@ -991,15 +991,8 @@ def module_window_events(rng, traffic, first_event):
                                  random_slope(rng), rng.randrange(4096))
 
         # windows of module M in order
-        clusters = []
-        for origin in origins:
-            seeds = four_seeds(rng, origin)
-            for seed in seeds:
-                traffic.add_seed(module, *seed)
-            centres = seed_centres(seeds, origin)
-            cells = grow_pixels(rng, centres, rng.randint(1, PIXEL_SLOTS), [])
-            clusters.append(Cluster(module, *origin, rng.randrange(4),
-                                    charge_profile(rng, cells, centres)))
+        clusters = [small_window(rng, traffic, module, origin)
+                    for origin in origins]
         for cluster in clusters:
             traffic.add_cluster(cluster)
 
