@@ -318,7 +318,7 @@ module seed_matcher #(
     logic               full;
     logic               evidence;
     logic               places_evidence;
-    logic [5:0]         module_total;
+    logic [5:0]         module_held;
     logic               early_next;
     logic               early_rank;
     logic               take_marker;
@@ -348,11 +348,16 @@ module seed_matcher #(
     // seed and none of the window's module that lies inside it. The remaining
     // seeds of the module then stay queued for its later windows. This is
     // taken only while the module's seeds all fit in the candidate window,
-    // so that no eviction is skipped. The flag is registered, and a cycle
-    // later the places have lost at most their oldest seed to the head.
-    assign module_total    = 6'(count_effective) + 6'(seed_valid & seed_equal) + places_module_count;
-    assign places_evidence = places_later & ~places_module_inside & (module_total <= 6'(ENTRIES));
-    assign early_next      = collecting & ~rank_now & places_evidence;
+    // so that no eviction is skipped. The queue's summary describes the
+    // places of the cycle before, module_held counts the entries and the
+    // head seed of that cycle, and the flag is registered once more. Over
+    // those two cycles every seed that reaches the head has been seen in the
+    // places, and a seed of the module inside the window at the head then
+    // was loaded. Both cycles lie in one window, because the flag is taken
+    // only while collecting after the start.
+    assign places_evidence = places_later & ~places_module_inside &
+                             (module_held + places_module_count <= 6'(ENTRIES));
+    assign early_next      = (head_state == HEAD_COLLECT) & ~rank_now & places_evidence;
 
     assign rank_now    = collecting & evidence & ~retest_waiting;
     assign take_marker = collecting & seed_valid & seed_marker & ~marker_held;
@@ -745,8 +750,10 @@ module seed_matcher #(
             retest_last      <= 2'd0;
             candidate_module <= 12'd0;
             early_rank       <= 1'b0;
+            module_held      <= 6'd0;
         end else begin
-            early_rank <= early_next;
+            early_rank  <= early_next;
+            module_held <= 6'(count_effective) + 6'(seed_valid & seed_equal);
             if (marker_start) begin
                 entry_count <= 5'd0;
                 oldest_slot <= 4'd0;

@@ -184,6 +184,10 @@ module seed_queue (
     logic [PLACES-1:0]       age_below;
     logic [PLACE_BITS:0]     drop_places;
     logic                    drop_many;
+    logic [PLACES-1:0]       place_droppable;
+    logic                    taking_before;
+    logic [PLACE_BITS-1:0]   head_next;
+    logic [PLACES-1:0]       head_select;
     logic [PLACES-1:0][PLACE_BITS-1:0] place_age;
     logic [PLACES-1:0]       place_valid;
     logic [PLACES-1:0]       place_equal;
@@ -199,12 +203,15 @@ module seed_queue (
     // may take the head seed, and the load itself is selected at the flop
     assign head_open   = seed_fill | (seed_taking & seed_valid);
 
-    // Earlier-module seeds at the front of the places
+    // Earlier-module seeds at the front of the places. The module compare is
+    // registered, so a drop takes only places that held an earlier-module
+    // seed a cycle before, under the same window, and never one that has
+    // just arrived.
     for (genvar age = 0; age < PLACES; age++) begin : g_age
         logic [PLACE_BITS-1:0] place;
 
         assign place          = buffer_head + PLACE_BITS'(age);
-        assign age_below[age] = place_below[place] & (buffer_count > (PLACE_BITS+1)'(age));
+        assign age_below[age] = place_droppable[place] & (buffer_count > (PLACE_BITS+1)'(age));
     end
 
     always_comb begin
@@ -219,7 +226,16 @@ module seed_queue (
         end
     end
 
-    assign drop_many = seed_drop & age_below[0];
+    assign drop_many = seed_drop & taking_before & age_below[0];
+
+    always_comb begin
+        head_next = buffer_head;
+        if (drop_many) begin
+            head_next = buffer_head + drop_places[PLACE_BITS-1:0];
+        end else if (head_load) begin
+            head_next = buffer_head + 1'b1;
+        end
+    end
 
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -228,6 +244,7 @@ module seed_queue (
             read_arriving <= 1'b0;
             buffer_count  <= '0;
             buffer_head   <= '0;
+            head_select   <= PLACES'(1);
             buffer_tail   <= '0;
             seed_valid    <= 1'b0;
         end else begin
@@ -238,11 +255,8 @@ module seed_queue (
             if (read_arriving) begin
                 buffer_tail <= buffer_tail + 1'b1;
             end
-            if (drop_many) begin
-                buffer_head <= buffer_head + drop_places[PLACE_BITS-1:0];
-            end else if (head_load) begin
-                buffer_head <= buffer_head + 1'b1;
-            end
+            buffer_head <= head_next;
+            head_select <= PLACES'(1) << head_next;
             if (drop_many) begin
                 pop_pointer <= pop_pointer + 10'(drop_places);
             end else if (seed_pop) begin
@@ -301,14 +315,31 @@ module seed_queue (
 
     // Seeds are in module order within an event, so a seed of a later module
     // (or the marker) in the places puts every remaining seed of the
-    // window's module in the places or ahead of them
-    assign places_later         = |(place_valid & ~place_below & ~place_equal);
-    assign places_module_inside = |(place_valid & place_equal & place_inside);
+    // window's module in the places or ahead of them. The summary and the
+    // drop flags are registered and describe the places of the cycle before,
+    // which is why the unit clock runs while the matcher takes seeds.
+    logic [5:0] module_count;
 
     always_comb begin
-        places_module_count = 6'd0;
+        module_count = 6'd0;
         for (int place = 0; place < PLACES; place++) begin
-            places_module_count = places_module_count + 6'(place_valid[place] & place_equal[place]);
+            module_count = module_count + 6'(place_valid[place] & place_equal[place]);
+        end
+    end
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            place_droppable      <= '0;
+            taking_before        <= 1'b0;
+            places_later         <= 1'b0;
+            places_module_inside <= 1'b0;
+            places_module_count  <= 6'd0;
+        end else begin
+            place_droppable      <= place_valid & place_below;
+            taking_before        <= seed_taking;
+            places_later         <= |(place_valid & ~place_below & ~place_equal);
+            places_module_inside <= |(place_valid & place_equal & place_inside);
+            places_module_count  <= module_count;
         end
     end
 
@@ -319,7 +350,14 @@ module seed_queue (
         .clk_out     (clk_head)
     );
 
-    assign buffer_first = buffer_data[buffer_head];
+    // The head place is selected by a one-hot copy of its pointer, which
+    // keeps a decoder off the path into the matcher's momentum compare
+    always_comb begin
+        buffer_first = '0;
+        for (int place = 0; place < PLACES; place++) begin
+            buffer_first = buffer_first | ({64{head_select[place]}} & buffer_data[place]);
+        end
+    end
 
     always_ff @(posedge clk_head) begin
         if (head_load) begin
@@ -338,8 +376,7 @@ module seed_queue (
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge. Pops and head loads
     // happen only while the matcher may take the head seed, or as a fill.
-    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_fill |
-                         (seed_taking & seed_valid);
+    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_fill | seed_taking;
 
     // ------------------------------------------------------------------
     // Assertions
@@ -353,6 +390,9 @@ module seed_queue (
 
     drop_with_pop : assert property (@(posedge clk) disable iff (!rst_n)
         !seed_drop || seed_pop);
+
+    head_select_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
+        head_select == PLACES'(1) << buffer_head);
 
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
         occupancy <= 10'd512);
