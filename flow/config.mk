@@ -88,7 +88,12 @@ export PRE_PDN_TCL                      = $(FLOW_DIR)/dont_use.tcl
 # The engine's residual array packed to the 0.50 target and overflowed
 # global routing once the tree was in; the core has room to spread it
 export PLACE_DENSITY                    = 0.35
-export GPL_ROUTABILITY_DRIVEN           = 0
+
+# The channel between the pixel banks and the seed memories fills to the
+# density target from end to end, and with 32 read-ahead places global
+# routing could not clear its overflow there (run r25). Routability-driven
+# placement moves cells from congested bins to the free strips.
+export GPL_ROUTABILITY_DRIVEN           = 1
 
 # Every repair_design aims 20% inside the slew and capacitance limits:
 # it works on estimated parasitics, and run r06's extracted design had
