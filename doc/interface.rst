@@ -314,7 +314,7 @@ to 16 seeds of the window's module queued, its own and those of the module's
 other windows, and up to 16 seeds of earlier modules ahead of them, when no
 seed of the module that misses the window is queued ahead of one that
 matches it. Each such seed adds up to one cycle, so with ``n`` of them the
-bound is ``40 + n`` cycles (52 with 12).
+bound is ``41 + n`` cycles (53 with 12).
 
 4. Registers
 ============

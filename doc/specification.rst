@@ -109,16 +109,18 @@ keep the match step short:
 
 - A seed of a module below the window's leaves together with every seed of a
   lower module read ahead behind it, and the next seed reaches the matcher
-  one cycle later. Up to 16 seeds of earlier modules therefore add at most
-  three cycles.
+  one cycle later. The places compare their modules with the window's one
+  cycle ahead, so this starts with the second seed dropped. Up to 16 seeds
+  of earlier modules therefore add at most three cycles.
 - Each read-ahead place compares its seed's module with the window's and its
   crossing with the window. Once the places hold a seed of a later module (or
   the seed marker) and no seed of the window's module inside the window, the
-  window ranks after the seeds that match it have been loaded. This flag is
-  registered and costs one cycle. The other seeds of the module stay queued
-  for the module's later windows, which load them when they start. The flag
-  is not taken when the module's seeds would overflow the candidate window,
-  so that evictions happen as before.
+  window ranks after the seeds that match it have been loaded. The queue
+  registers this summary and the matcher registers the flag, which costs two
+  cycles. The other seeds of the module stay queued for the module's later
+  windows, which load them when they start. The flag is not taken when the
+  module's seeds would overflow the candidate window, so that evictions
+  happen as before.
 
 Seeds of the module's other windows therefore cost nothing when they follow
 the window's own seeds, as they do in window order, and seeds of the module

@@ -243,7 +243,8 @@ Copy                     Edit                                    Bench          
 =======================  ======================================  ====================================  ===============================
 
 The three place copies were run again with the assertions on the queue of
-32 read-ahead places (commit ``fb69c63``), which gave the third column. In
+32 read-ahead places (commits ``fb69c63`` and ``c2bf8e1``, the same results),
+which gave the third column. In
 ``places_arrival_held`` and ``places_late`` the ``idle`` run, which reads no
 seed, passes. Their last column comes from the earlier queue of three places
 and was not repeated.
@@ -993,39 +994,48 @@ design,bench``. It failed, with seven first windows over 44 cycles and
    BENCH FAIL seeds module windows at 572007.300 ns: phase3: latency 52 cycles, first window of a
        module with 16 seeds queued and 16 seeds of earlier modules ahead, 2-word cluster, limit 44
 
-The RTL of commit ``fb69c63`` (32 read-ahead places and ranking from their
-module summary) was then run as CI runs it, ``signoff run
-signoff/cluster_splitter.toml --only lock,design,bench,mutants,coverage``
-on seven cores, and the four-state reset simulation as ``make xcheck``. Every
-check passed. The results are listed below.
+The RTL of commit ``c2bf8e1`` (32 read-ahead places and ranking from their
+module summary, with the summary and the drop flags registered) was then run
+as CI runs it, ``signoff run signoff/cluster_splitter.toml --only
+lock,design,bench,mutants,coverage -j 3``, and the four-state reset
+simulation as ``make xcheck``. Every check passed. The results are listed
+below.
 
 ==============  ==============================================================
 Check           Result
 ==============  ==============================================================
 ``bench``       Pass, 16 of 16 bench items. ``module_windows_latency_cycles``
-                is 39: first windows take 37 cycles with no seed ahead and 39
-                with 8 or 16 ahead, and every later window takes 37.
-                ``seeds_ahead_latency_cycles`` is 39 and
-                ``seeds_ahead_extra_cycles`` 2. Every other figure is as in
+                is 41: first windows take 38 cycles with no seed ahead and 41
+                with 8 or 16 ahead, and later windows 36 to 38.
+                ``seeds_ahead_latency_cycles`` is 40 and
+                ``seeds_ahead_extra_cycles`` 3, so the relative check has no
+                margin, as in section 7.5. Every other figure is as in
                 section 7.3.
-``coverage``    Pass. 99.11% of lines (670 of 676) and 99.05% of branches (313
-                of 316), with the same three places unreached as in section 7.
+``coverage``    Pass. 99.14% of lines (694 of 700) and 99.06% of branches (315
+                of 318), with the same three places unreached as in section 7.
 ``mutants``     Pass. 28 of 30 over all modules and 19 of 20 in control logic,
                 after two and three mutants were proved equivalent and one was
-                set aside by the rule for RAM pins. One mutant lies in the new
-                logic, ``places_module_inside`` stuck at 1, and ``seeds`` catches
-                it. The three survivors are those of section 7.5.
+                set aside by the rule for RAM pins. Two mutants lie in the new
+                logic, bit 6 of the window's module stuck at 0 in the places'
+                below compare and the collect-state term of ``early_next``
+                inverted, and both are caught. The three survivors are those
+                of section 7.5.
 ``xcheck``      Pass. The copy with a lost reset fails with 797 unknown samples.
 ==============  ==============================================================
 
+The first version of the change, commit ``fb69c63``, took 37 and 39 cycles
+in the same places and passed the same checks (coverage 99.11% of lines,
+mutants 28 of 30 and 19 of 20). Its layout missed timing (runs record
+``runs/r25_module_windows.rst``), and ``c2bf8e1`` adds a register stage to
+the summary.
+
 Two probes outside the committed cases reorder the seeds of module M in
-phase 3 and keep the clusters in window order. With the seeds in reverse
-window order the first windows take 41 to 51 cycles, and with the seeds of
-the module shuffled they take 41 to 51 cycles, so each seed of the module
-queued ahead of the window's own still costs one cycle (interface
-specification, section 3.4). The same probes gave 52 and 51 cycles on the
-two other designs that were tried, 16 places with ranking from their summary
-and 32 places without it.
+phase 3 and keep the clusters in window order. On ``c2bf8e1``, with the
+seeds in reverse window order the first windows take 41 to 52 cycles, and
+with the seeds of the module shuffled 41 to 52 cycles, so each seed of the
+module queued ahead of the window's own still costs one cycle (interface
+specification, section 3.4). The reverse-order probe gives 41 to 52 cycles
+on the RTL of ``1d74cd8`` as well.
 
 8. Checks on the layout
 =======================

@@ -1,0 +1,86 @@
+.. Run record: runs r25 and r26, the 32 read-ahead places of the seed queue.
+
+=====================================================================
+Runs r25 and r26: ranking from 32 read-ahead places
+=====================================================================
+
+The first window of a module waited one cycle for every seed of its module
+that the matcher loaded before it could rank, including the seeds of the
+module's other windows. Phase 3 of the ``seeds`` run (verification plan,
+section 3.7) queues 8, 12 or 16 seeds of module M behind 0, 8 or 16 seeds of
+earlier modules. On the RTL of ``1d74cd8`` its first windows took 41 to 52
+cycles against the 44-cycle limit.
+
+Designs tried
+=============
+
+Three designs were run on the bench before any layout. The table gives the
+latency of the first window of module M in phase 3, in cycles. The last
+column is a probe outside the committed cases, with the seeds of module M
+queued in reverse window order (the first window's own seeds last).
+
+=====================================  ========  ========  =========  =========  ==============
+Design                                 16 own,   16 own,   16 own,    Later      16 own, 16
+                                       none      8 ahead   16 ahead   windows    ahead, reverse
+                                       ahead                                     order (probe)
+=====================================  ========  ========  =========  =========  ==============
+RTL of ``1d74cd8``                     49        51        52         36 to 38   52
+A: 16 places, ranking from their       37        44        52         36 to 38   52
+summary
+B: 32 places, no ranking from their    49        51        51         36 to 38   51
+summary
+C: 32 places and ranking from their    37        39        39         37         51
+summary (``fb69c63``)
+C with the timing changes below        38        41        41         36 to 38   52
+(``c2bf8e1``)
+=====================================  ========  ========  =========  =========  ==============
+
+Ranking from the summary needs the seed of the next module to be out of the
+memories when the header arrives, which with 16 seeds ahead and 16 of the
+module takes 33 registers (the look-ahead register and 32 places), and it
+needs the window's own seeds ahead of the module's other seeds in the queue.
+Design C was laid out in run r25. Synthesis gave 49,625 instances against
+43,375 for ``1d74cd8``.
+
+Run r25
+=======
+
+``make signoff SIGNOFF_ARGS=--record`` of ``fb69c63`` on a clean clone, 8
+threads. It was stopped in global routing.
+
+- Clock tree stage: the repair after the tree ended at -1.895 ns with 260
+  endpoints failing (run r23: -0.466 ns, 45 endpoints). The paths, read with
+  OpenSTA on the tree database with placement parasitics:
+
+  ======================================  ========  ===========================================
+  Endpoint                                Slack ns  Path
+  ======================================  ========  ===========================================
+  ``u_matcher.seed_ahead[4]``             -1.06     ``buffer_head`` decoded for the 32 to 1 head
+                                                    mux (3.0 ns of select buffering), then the
+                                                    momentum compare in the matcher
+  ``u_matcher.early_rank``                -0.55     header module, 32 module compares, count of
+                                                    the window's module and the entry count sum
+  ``u_seed_queue.pop_pointer[6]``         -0.22     header module, 32 below compares, drop
+                                                    count, pointer sum
+  ======================================  ========  ===========================================
+
+- Global routing: after 35 of its 100 rip-up iterations 2,513 overflow
+  remained (7,215 after 5, 1,617 after 15, 4,012 after 25), and each
+  iteration took several minutes. The overflow lies in the channel between
+  the pixel banks and the seed memories, x 1,000 to 1,750 um and y 750 to
+  1,500 um. The detailed placement fills that channel to 31% to 37% of its
+  area from end to end, at the 0.35 density target, with the seed queue and
+  the matcher in its middle. The strip above the seed memories is at 1%.
+
+Changes for run r26
+===================
+
+- ``c2bf8e1``: the head place is selected by a one-hot register beside the
+  binary pointer; the module compares that choose the places to drop are
+  registered, and a drop takes them only when the cycle before was in the
+  same window; the queue's summary of the places is registered, and the
+  matcher registers its entry count beside it. Each costs nothing in the
+  argument for ranking early (``rtl/seed_matcher.sv``), and phase 3's worst
+  first window goes from 39 to 41 cycles.
+- ``707e66b``: routability-driven global placement, which moves cells out of
+  congested bins, and 12 threads for the flow and the ECO.
