@@ -128,7 +128,7 @@ ID     Failing case                                                        Sever
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 C1     The outline was sized for two engines: 42.6% at the start against   minor     Core of 2,734.24 x 1,822.40 um, macro and pin positions by the      Floorplan check (starting utilization 45% within one point,
        the 45% starting utilization, on a 5.27 mm2 core.                             same rules. The floorplan check holds the starting utilization      read from the floorplan database): fails r06 at 42.9%, passes
-                                                                                     to 45% within one point.                                            r07 at 45.3%. Goal ``die_area_um2`` in sign-off
+                                                                                     to 45% within one point, 47% from ``c2bf8e1``.                      r07 at 45.3%. Goal ``die_area_um2`` in sign-off
 C2     Registers passed zero, one or two gates and SRAM pins none, so      serious   Equal gate levels with ``clkbuf_4`` stand-ins, trunks from the      Clock structure trials and the tree stage of run r07; clock
        1,032 balancing cells gave 7.35 ns of latency at ss, the gate                 root point, a leaf split and balancing chains that end on a         skew script at ss and ff; sign-off ``clocks``; idle power
        enable miss, 496 ps of clock slew and a small idle margin.                    ``clkbuf_8`` (specification, section 5.1).                          script

@@ -368,7 +368,8 @@ constraint file of its own (``flow_scan.sdc``) after ``func.sdc``.
 ================
 
 The outline is a 3:2 rectangle, wide east-west, sized for 45% utilization,
-counted as standard-cell area with taps plus macro area over core area.
+counted as standard-cell area with taps plus macro area over core area, and
+kept at 47% for the netlist with 32 read-ahead places.
 
 6.1 Outline
 -----------
@@ -379,11 +380,13 @@ one-engine netlist takes about 0.293 mm2 of standard cells after the scan
 swap and 0.052 mm2 of taps, so the core needs (1.898 + 0.293 + 0.052) /
 0.45 = 4.98 mm2. At 3:2 on the site and row grid this is 5,944 sites by 670
 rows, 2,734.24 x 1,822.40 um, and with 10 um margins the die is 2,754.48 x
-1,844.16 um (5.08 mm2, within the 5.10 mm2 goal). The 45% is the starting
-utilization at the floorplan, which the floorplan check holds to within one
-point. The tree, repair and buffering add to it afterwards. The engine's
-residual array is kept routable by the placement density of 0.35, not by
-core area.
+1,844.16 um (5.08 mm2, within the 5.10 mm2 goal). The 32 read-ahead places
+of the seed queue (``c2bf8e1``) raise the cells and taps at the floorplan to
+0.434 mm2, and the 5.10 mm2 goal leaves no room for a larger die, so the
+outline stays and the starting utilization becomes 46.8%. The floorplan
+check holds it to 47% within one point. The tree, repair and buffering add
+to it afterwards. The engine's residual array is kept routable by the
+placement density of 0.35, not by core area.
 
 6.2 Placement of regions
 ------------------------

@@ -50,7 +50,8 @@ result [expr {abs($aspect - 1.5) < 0.015}] outline [format "core %.1f x %.1f um,
 
 # The starting utilization is read from the floorplan database of the
 # same run: cells after the scan swap, taps and SRAMs, before the tree and
-# repair add to them. The outline is sized for 45%, within one point.
+# repair add to them. The outline was sized for 45% and is kept at 47%
+# for the netlist with 32 read-ahead places, within one point.
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) :
     [file join [file dirname $database] 2_floorplan.odb]}]
 if {![file exists $floorplan_db]} {
@@ -72,7 +73,7 @@ if {![file exists $floorplan_db]} {
         }
     }
     set start_utilization [expr {100.0 * ($start_cells + $start_macros) / ([um [$start_core dx]] * [um [$start_core dy]])}]
-    result [expr {abs($start_utilization - 45.0) <= 1.0}] starting_utilization \
+    result [expr {abs($start_utilization - 47.0) <= 1.0}] starting_utilization \
         [format "%.1f%% at the floorplan (cells and taps %.0f um2, macros %.0f um2)" \
             $start_utilization $start_cells $start_macros]
 }
