@@ -89,11 +89,11 @@ export PRE_PDN_TCL                      = $(FLOW_DIR)/dont_use.tcl
 # global routing once the tree was in; the core has room to spread it
 export PLACE_DENSITY                    = 0.35
 
-# The channel between the pixel banks and the seed memories fills to the
-# density target from end to end, and with 32 read-ahead places global
-# routing could not clear its overflow there (run r25). Routability-driven
-# placement moves cells from congested bins to the free strips.
-export GPL_ROUTABILITY_DRIVEN           = 1
+# Routability-driven placement cleared run r25's global-route overflow in
+# run r26, but spread the seed queue as far as the east edge: the wires grew
+# by half and the output unit gate enable missed by 9.1 ns after global
+# routing
+export GPL_ROUTABILITY_DRIVEN           = 0
 
 # Every repair_design aims 20% inside the slew and capacitance limits:
 # it works on estimated parasitics, and run r06's extracted design had

@@ -8,7 +8,7 @@ ECO_VARIANT    := $(FLOW_VARIANT)_eco
 ECO_RESULTS    := $(FLOW_WORK)/results/sky130hd/cluster_splitter/$(ECO_VARIANT)
 ECO_LOGS       := $(FLOW_WORK)/logs/sky130hd/cluster_splitter/$(ECO_VARIANT)
 ECO_ROUNDS     ?= 4
-ECO_CORES      ?= 12
+ECO_CORES      ?= 8
 ECO_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_SPEF       ?=
 
