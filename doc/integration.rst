@@ -32,6 +32,10 @@ section says otherwise. Run r24 is one ``make signoff`` of commit
 r23 (flow variant ``base``, ECO variant ``base_eco``). The figures also use
 its hand-off views (``build/views/base_eco``) and its sign-off. Section 10
 gives the source of each figure. Run r24 is signed off (``SIGNOFF PASS``).
+Its RTL is the one before commit ``c2bf8e1``, which grew the seed queue's
+read-ahead places from 16 to 32 (about 6,700 more instances and 1,107 more
+scan registers at synthesis). The current RTL has no closed layout, so these
+notes describe run r24's block and will change with the new layout.
 It meets setup in both modes at every corner, with a worst slack of 0.020 ns
 at ss in mode ``func``. It meets hold in both modes at every corner (worst
 0.039 ns at ff), and also the port skew limits and the 0.6 ns core skew

@@ -84,3 +84,31 @@ Changes for run r26
   first window goes from 39 to 41 cycles.
 - ``707e66b``: routability-driven global placement, which moves cells out of
   congested bins, and 12 threads for the flow and the ECO.
+
+Run r26
+=======
+
+``make signoff SIGNOFF_ARGS=--record`` of ``707e66b`` on a clean clone, 12
+threads. It was stopped in the timing repair after global routing.
+
+- Floorplan: the netlist gives a starting utilization of 46.8% (cells and
+  taps 434,191 um2) on the unchanged outline. The floorplan check, then at
+  45% within one point, would have failed it; ``492376e`` holds it to 47%.
+- Placement: routability driving lowered the channel to 21% to 34% and put
+  much of the seed queue east of the high seed memory, as far as the east
+  edge, and into the strip above the memories.
+- Clock tree stage: the repair ended at -1.631 ns with 316 endpoints
+  failing. OpenSTA with placement parasitics gave -2.96 ns on 56 ``pc_data``
+  outputs, -2.44 ns on ``pc_valid``, -2.09 ns on ``sd_ready``, -1.38 ns at
+  the output unit gate, and -0.72 to -0.36 ns on the queue's pop pointer,
+  summary, count and head select.
+- Global routing: no overflow after 49 rip-up iterations (7 min 52 s), but
+  6,439,121 um of wire against 4,299,479 um in run r23. The repair after it
+  found 7,293 slew and 71 capacitance violations and took 2,252 s (6,922
+  cells resized, 1,963 buffers).
+- Timing repair after global routing: -9.144 ns at the output unit gate
+  (``u_output.u_unit_gate``), 740 endpoints failing, with no gain over 590
+  iterations. The run was stopped there.
+
+Routability driving was turned off again in ``0ba5d52``, and the flow went
+back to 8 threads.

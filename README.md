@@ -9,40 +9,49 @@ charge-weighted row and column sums and pixel count.
 
 ![Routed block, run r24 after the ECO](runs/r24_eco_route.png)
 
-The block is **signed off** at commit `22761e6`, in run r24: `make signoff
-SIGNOFF_ARGS=--record` ended with status 0, with `SIGNOFF PASS
-cluster_splitter: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`. The release run that followed, `signoff run
-signoff/cluster_splitter.toml -D variant=base_eco --release -j 8` at commit
-`772487e` (the recorded figures committed), ended `SIGNOFF PASS
-cluster_splitter: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, with `record` passing against run r24's figures. Run r24 ran the ECO and every check on the routed database of
-run r23 (commit `d1c4928`, whose flow inputs `22761e6` leaves unchanged):
-`runs/r24_signoff.rst`. The RTL changed after the layout of run r19 for two
-faults. First, a register access acknowledged before or during a core
-reset was performed and acknowledged again while `rg_req` was held.
-Second, seeds of earlier modules queued ahead of a cluster's seeds added one
-cycle each to the latency. Both are repaired, and their bench tests pass
-(verification plan, sections 7.3 to 7.5).
+**The current RTL is not signed off.** Commit `c2bf8e1` changed the RTL after
+run r24: the seed queue reads 32 seeds ahead instead of 16, and the matcher
+ranks a window once those seeds show a later module and none of the
+window's module inside it. The first window of a module now meets 44 cycles
+with up to 16 seeds of its module and 16 of earlier modules queued, when the
+module's seeds come in window order (bench run `seeds`, phase 3: 41
+cycles). That RTL has no closed layout yet. Run r25 (`fb69c63`, the first
+version of the change) missed timing after the tree and did not clear global
+routing overflow in the channel between the pixel banks and the seed
+memories. Run r26 (`707e66b`, routability-driven placement) cleared the
+overflow but grew the wires by half and was stopped at -9.1 ns after global
+routing. Both are recorded in `runs/r25_module_windows.rst`. `make signoff`
+of the current main is therefore expected to fail timing.
+
+The last signed-off layout is run r24 of commit `22761e6`, whose RTL is that
+of `d1c4928` with 16 read-ahead places: `make signoff SIGNOFF_ARGS=--record`
+ended with status 0 and `SIGNOFF PASS cluster_splitter: 29 passed`, and the
+release run at `772487e` ended `SIGNOFF PASS cluster_splitter: 30 passed`
+(`runs/r24_signoff.rst`). The layout figures, picture, hand-off views,
+power reports and integration notes below are run r24's and describe that
+RTL, not the current one.
 
 ## Targets and measured results
 
-Bench figures come from `signoff run signoff/cluster_splitter.toml` in run
-r24 at commit `22761e6` (checks bench, goals and record; the RTL and bench
-are those of `d1c4928`). Layout figures come from run r24's sign-off and
-project checks, with its record in `runs/r24_signoff.rst` and its sign-off
-figures in `runs/signoff.csv`. SRAM timing rests on the macros'
-typical-only Liberty with a 10% derate, so every figure on an SRAM path is
-an estimate.
+Bench figures (latency and engine cycles) are those of the current RTL,
+from `signoff run signoff/cluster_splitter.toml --only
+lock,design,bench,mutants,coverage` at commit `c2bf8e1` (verification
+plan, section 7.6). Every layout figure comes from run r24's sign-off and
+project checks, of the earlier RTL, with its record in `runs/r24_signoff.rst`
+and its sign-off figures in `runs/signoff.csv`. SRAM timing rests on the
+macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
+path is an estimate.
 
-| Target | Limit | Run r24 (after the ECO, sign-off) |
+| Target | Limit | Measured (bench: `c2bf8e1`; layout: run r24 of the earlier RTL) |
 |---|---|---|
 | Core clock, setup | 80.16 MHz (12.475 ns) at ss | met: +0.020 ns at ss, +2.859 at tt, +3.739 at ff |
 | Hold | 0 ns or better | met: +0.039 ns at ff, +0.101 at tt, +0.264 at ss |
 | Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +1.908 ns setup at ss; `scan_en` +23.806 ns and `scan_en_reg` +27.467 ns setup at ss |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) |
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | met: 37 cycles with none ahead, 40 with 16 (3 extra) |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | 43,375 instances after synthesis, of which 7 SRAM macros (5,186 flip-flops); 41,495 cells at sign-off, buffers and ties aside |
+| Latency, first window of a module with up to 16 seeds of its module queued | at most 44 cycles, with up to 16 earlier-module seeds ahead | met with the module's seeds in window order: 38 cycles with none ahead, 41 with 8 or 16 (phase 3 of `seeds`) |
+| The same, seeds of the module that miss the window queued ahead of its own | at most 44 cycles | **not met**: 52 cycles with 12 such seeds and 16 ahead (probe, reverse window order); pending row |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 50,087 instances after synthesis, of which 7 SRAM macros (6,293 flip-flops, run r26); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
 | Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 |
 | Global route overflow | 0 | 0 (run r23) |
@@ -60,45 +69,50 @@ an estimate.
 Closed:
 - Interface specification, block plan, design-review tables, reference
   model and generated bench cases. The interface states that an
-  acknowledged register access is complete through a core reset. It also
-  states that the 44-cycle latency holds with up to 16 seeds of earlier
-  modules queued ahead.
-- RTL with `SPLIT_ENGINES` = 1, changed after freeze in two places: the
-  register port (`request_answered`), and the seed queue's sixteen
-  read-ahead places, which drop earlier-module seeds together. Bench 16 of
-  16, among them the held-request sweep of `reset_core` and the seeds-ahead
-  judgement against 44 cycles and three extra cycles. Coverage 99.10% of
-  lines, mutants 28 of 30 and 19 of 20, four-state reset simulation
-  passing. Three surviving mutants are listed in the verification plan.
-- Layout and sign-off of the current RTL, run r24 (figures above). The ECO
-  drives clock leaves over 135 ps at tt from `clkbuf_8` cells. Each cell
-  drives a compact group: at most four registers within 80 um. The ECO
-  also removes cells left without a signal connection (design review, rows
-  D6 and D7).
-- Hand-off views and power reports of run r24 (`make views`, `make
-  power-reports`), and the integration notes with run r24's figures.
+  acknowledged register access is complete through a core reset, and the
+  latency bound with seeds of earlier modules and of the window's own module
+  queued (section 3.4).
+- RTL with `SPLIT_ENGINES` = 1, changed after freeze for three faults: the
+  register port (`request_answered`), the seed queue's drop of
+  earlier-module seeds, and, at `c2bf8e1`, 32 read-ahead places with ranking
+  from their module summary (design review, row N12). Bench 16 of 16, among
+  them the held-request sweep of `reset_core` and phase 3 of `seeds`, which
+  fails on the RTL of `1d74cd8` with 52 cycles. Coverage 99.14% of lines,
+  mutants 28 of 30 and 19 of 20, four-state reset simulation passing, the
+  read-data load copies of the seed queue still failing. Three surviving
+  mutants are listed in the verification plan.
+- Layout, sign-off, hand-off views and power reports of the earlier RTL, run
+  r24 (`runs/r24_signoff.rst`).
 
 Open:
+- Layout of the current RTL. With 32 read-ahead places the netlist has
+  50,087 instances (43,375 before) and the starting utilization 46.8% on the
+  same outline. Run r25 left 2,513 global-route overflow in the channel
+  between the pixel banks and the seed memories after 35 iterations, and
+  run r26 with routability-driven placement ended at -9.1 ns after global
+  routing (`runs/r25_module_windows.rst`, which also records the trial
+  with less routing resource held back that ran when this page was
+  written). No hand-off view, power report or integration figure exists for
+  the current RTL.
+- Latency when seeds of the window's module that miss it are queued ahead of
+  its own seeds: one cycle for each, 52 cycles in a probe with the seeds in
+  reverse window order (interface specification, section 3.4; row in
+  `signoff/pending`). Three designs were run (`runs/r25_module_windows.rst`);
+  each leaves this case at 51 or 52 cycles.
 - Root clock gate enables. The unit gates sit in one column at the clock
-  root, so their enables are the binding paths. Those enables are launched
-  from registers 3 ns later in the tree. In run r24 the worst setup path
-  (+0.020 ns at ss) is the register file's unit gate enable
-  (`runs/r22_seed_read_ahead.rst`, `runs/r24_signoff.rst`).
-- Repeatability of global routing at 8 threads was not shown, and run r18's
-  differing checksums were not looked into.
+  root, so their enables are the binding paths. In run r24 the worst setup
+  path (+0.020 ns at ss) is the register file's unit gate enable.
+- Repeatability of global routing at a fixed thread count was not shown,
+  and run r18's differing checksums were not looked into.
 - Macro read data after the next rising edge has no timing arc in the kit
   (finding P4): only the model's 1 ns and the 0.6 ns skew bound it.
-- A first window of a module with more seeds of its own module queued than
-  it uses (seeds of later windows of the same module) takes one cycle more
-  for each (45 cycles with 12, from a probe). Those seeds belong to other
-  clusters, so they are contention and no case judges them (verification
-  plan, section 3.7).
 
 ## Releases
 
-The release bars pass on run r24 at commit `772487e` (see the top of this
-page and `runs/r24_signoff.rst`). No version tag was made for it. Later
-commits change only documents and records.
+The release bars passed on run r24 at commit `772487e` (see the top of this
+page and `runs/r24_signoff.rst`). No version tag was made for it. Commits
+after `1d74cd8` change the RTL, so that commit is the last whose RTL has a
+signed-off layout.
 
 ### Release 1.1
 
@@ -173,7 +187,8 @@ cell list is made by `make cells` (`scripts/approved_cells.py`).
 After `make signoff`, `make views FLOW_VARIANT=base_eco` and `make
 power-reports FLOW_VARIANT=base_eco` build these from the ECO's database;
 they are not committed. Those listed were built from run r24 at commit
-`22761e6` (`VIEWS CHECK PASS`):
+`22761e6` (`VIEWS CHECK PASS`), whose RTL is the one before `c2bf8e1`. None
+has been built for the current RTL:
 
 | View | File in `build/views/base_eco/` | Target |
 |---|---|---|
