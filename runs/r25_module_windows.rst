@@ -112,3 +112,43 @@ threads. It was stopped in the timing repair after global routing.
 
 Routability driving was turned off again in ``0ba5d52``, and the flow went
 back to 8 threads.
+
+Trial t28
+=========
+
+``make route FLOW_CORES=14`` on a clean clone of ``0ba5d52`` (placement
+without routability driving, as run r25), with one uncommitted change in
+``flow/global_route.tcl``: met1 holds back 0.50 of its resource instead of
+0.60, and met2 0.40 instead of 0.45. The hypothesis was that run r25's
+overflow, horizontal and vertical alike, came from the resource held back
+on the two lower layers in the channel, where met3 is already whole.
+
+- Clock tree stage: the repair ended at -1.291 ns with 137 endpoints
+  failing, worst at ``u_seed_queue.places_module_inside``. OpenSTA with
+  placement parasitics: -2.75 ns at ``pc_valid``, -2.65 ns on 56 ``pc_data``
+  outputs, -2.11 ns at ``sd_ready``, -1.30 ns at the summary flag of the
+  places (the header module and window through 32 compares into one flop),
+  -0.96 ns at the 16 candidate entry gates, -0.89 ns at the output unit
+  gate, -0.75 to -0.46 ns on the queue's count, pop pointer, summary count
+  and head select.
+- Global routing: no overflow after 30 rip-up iterations (3 min 31 s),
+  5,424,566 um of wire (run r23: 4,299,479 um, run r26: 6,439,121 um).
+  Usage 37% on met1, 34% on met2, 34% on met3 and 17% on met4.
+- Repair after global routing: 6,856 slew and 21 capacitance violations
+  found, 6,509 cells resized and 1,306 buffers in 1,324 s. The timing
+  repair then started at -6.287 ns (``u_seed_queue.buffer_count[5]``, 922
+  endpoints) and ended after 1,745 s at -3.115 ns at the output unit gate
+  (815 endpoints). Hold ended at -1.433 ns at
+  ``u_matcher.dispatch_origin_column[1]``.
+- Detailed routing: 54,270 violations at the first iteration (run r23:
+  35,339), 308 at the ninth (r23: 66) and none after fourteen. The antenna
+  check then found 12 nets, and after their repair the router ended again
+  at no violation, with 3 nets left for the antenna check. The trial was
+  stopped there, during the route's track assignment, because the session's
+  time was up.
+
+With less held back on met1 and met2, the design with 32 places routes.
+What remains is timing: the header module reaches the places' compares
+across the channel, the drop count feeds the queue's count and pointers, and
+the output ports and unit gates are worse than in run r23 after the same
+stages.

@@ -90,10 +90,14 @@ Open:
   same outline. Run r25 left 2,513 global-route overflow in the channel
   between the pixel banks and the seed memories after 35 iterations, and
   run r26 with routability-driven placement ended at -9.1 ns after global
-  routing (`runs/r25_module_windows.rst`, which also records the trial
-  with less routing resource held back that ran when this page was
-  written). No hand-off view, power report or integration figure exists for
-  the current RTL.
+  routing. Trial t28, with less of met1 and met2 held back in global
+  routing, routed globally without overflow but stood at -3.1 ns setup and
+  -1.4 ns hold after its repair, worst at the output unit gate, the seed
+  queue's count and the places' summary flag, and was stopped in detailed
+  routing (`runs/r25_module_windows.rst`). The next step is RTL timing work
+  on the summary and drop paths, which carry the header module across the
+  channel into 32 compares. No hand-off view, power report or integration
+  figure exists for the current RTL.
 - Latency when seeds of the window's module that miss it are queued ahead of
   its own seeds: one cycle for each, 52 cycles in a probe with the seeds in
   reverse window order (interface specification, section 3.4; row in
