@@ -14,9 +14,14 @@ source $::env(FLOW_DIR)/dont_use.tcl
 # clock nets 0.5 to 2.3 mm round those channels (run r13: core clock skew
 # 1.59 ns at ss). Routed again from r13's tree database with met3 left
 # whole, 2 clock nets went round, and the guides were 8% shorter.
+# With 0.60 and 0.45 on met1 and met2, the netlist with 32 read-ahead
+# places left 2,513 overflow after 35 iterations in the channel between
+# the pixel banks and the seed memories (run r25); with 0.50 and 0.40,
+# global routing ended without overflow in 30 iterations and detailed
+# routing reached no violation (trial t28).
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.60
-set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met1 0.50
+set_global_routing_layer_adjustment met2 0.40
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.15
 

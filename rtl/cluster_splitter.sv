@@ -143,6 +143,7 @@ module cluster_splitter #(
     logic [SPLIT_ENGINES-1:0]       engine_last;
 
     logic                           order_push;
+    logic                           order_push_possible;
     logic                           order_is_event;
     logic [8:0]                     order_payload;
     logic                           order_space;
@@ -287,6 +288,7 @@ module cluster_splitter #(
         .dispatch_cluster_word       (dispatch_cluster_word),
         .order_space                 (order_space),
         .order_push                  (order_push),
+        .order_push_possible         (order_push_possible),
         .order_is_event              (order_is_event),
         .order_payload               (order_payload),
         .evicted_increment           (evicted_increment),
@@ -342,22 +344,23 @@ module cluster_splitter #(
     piece_output #(
         .SPLIT_ENGINES (SPLIT_ENGINES)
     ) u_output (
-        .clk             (clk),
-        .rst_n           (core_rst_n),
-        .test_enable     (test_enable),
-        .order_push      (order_push),
-        .order_is_event  (order_is_event),
-        .order_payload   (order_payload),
-        .order_space     (order_space),
-        .engine_valid    (engine_valid),
-        .engine_ready    (engine_ready),
-        .engine_data     (engine_data),
-        .engine_last     (engine_last),
-        .pc_valid        (pc_valid),
-        .pc_ready        (pc_ready),
-        .pc_data         (pc_data),
-        .piece_increment (piece_increment),
-        .event_increment (event_increment)
+        .clk                 (clk),
+        .rst_n               (core_rst_n),
+        .test_enable         (test_enable),
+        .order_push          (order_push),
+        .order_push_possible (order_push_possible),
+        .order_is_event      (order_is_event),
+        .order_payload       (order_payload),
+        .order_space         (order_space),
+        .engine_valid        (engine_valid),
+        .engine_ready        (engine_ready),
+        .engine_data         (engine_data),
+        .engine_last         (engine_last),
+        .pc_valid            (pc_valid),
+        .pc_ready            (pc_ready),
+        .pc_data             (pc_data),
+        .piece_increment     (piece_increment),
+        .event_increment     (event_increment)
     );
 
     // ------------------------------------------------------------------

@@ -11,6 +11,7 @@ module piece_output #(
 
     // order tokens from the matcher
     input  logic                           order_push,
+    input  logic                           order_push_possible,
     input  logic                           order_is_event,
     input  logic [8:0]                     order_payload,
     output logic                           order_space,
@@ -207,11 +208,14 @@ module piece_output #(
 
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
-    assign unit_enable = ~rst_n | order_push | head_valid | pc_valid | spare_valid | ~order_space;
+    assign unit_enable = ~rst_n | order_push_possible | head_valid | pc_valid | spare_valid | ~order_space;
 
     // ------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------
+
+    push_within_possible : assert property (@(posedge clk) disable iff (!rst_n)
+        !order_push || order_push_possible);
 
     order_bound : assert property (@(posedge clk) disable iff (!rst_n)
         !order_push || order_space);

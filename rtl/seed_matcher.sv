@@ -66,6 +66,7 @@ module seed_matcher #(
     // output order
     input  logic                     order_space,
     output logic                     order_push,
+    output logic                     order_push_possible,
     output logic                     order_is_event,
     output logic [8:0]               order_payload,
 
@@ -321,6 +322,7 @@ module seed_matcher #(
     logic [5:0]         module_held;
     logic               early_next;
     logic               early_rank;
+    logic               collect_before;
     logic               take_marker;
     logic               drop_seed;
     logic               evict;
@@ -353,11 +355,15 @@ module seed_matcher #(
     // head seed of that cycle, and the flag is registered once more. Over
     // those two cycles every seed that reaches the head has been seen in the
     // places, and a seed of the module inside the window at the head then
-    // was loaded. Both cycles lie in one window, because the flag is taken
-    // only while collecting after the start.
+    // was loaded. The queue compares the places with a copy of the module
+    // and corners taken one cycle later still, so the flag is taken only
+    // from the second cycle of HEAD_COLLECT on (collect_before), when the
+    // cycles before lie in the same window. The matcher's unit clock runs
+    // in every state but HEAD_IDLE, so collect_before is low in the first
+    // cycle of HEAD_COLLECT.
     assign places_evidence = places_later & ~places_module_inside &
                              (module_held + places_module_count <= 6'(ENTRIES));
-    assign early_next      = (head_state == HEAD_COLLECT) & ~rank_now & places_evidence;
+    assign early_next      = (head_state == HEAD_COLLECT) & collect_before & ~rank_now & places_evidence;
 
     assign rank_now    = collecting & evidence & ~retest_waiting;
     assign take_marker = collecting & seed_valid & seed_marker & ~marker_held;
@@ -750,9 +756,11 @@ module seed_matcher #(
             retest_last      <= 2'd0;
             candidate_module <= 12'd0;
             early_rank       <= 1'b0;
+            collect_before   <= 1'b0;
             module_held      <= 6'd0;
         end else begin
-            early_rank  <= early_next;
+            early_rank     <= early_next;
+            collect_before <= head_state == HEAD_COLLECT;
             module_held <= 6'(count_effective) + 6'(seed_valid & seed_equal);
             if (marker_start) begin
                 entry_count <= 5'd0;
@@ -899,6 +907,10 @@ module seed_matcher #(
     // ------------------------------------------------------------------
 
     assign order_push     = dispatch_fire | event_push;
+
+    // Registers alone, for the output unit's root gate: the event compare
+    // behind event_push is too long a path for a gate enable
+    assign order_push_possible = dispatch_fire | (marker_phase & marker_held);
     assign order_is_event = ~dispatch_fire;
     assign order_payload  = dispatch_fire ? {7'd0, dispatch_engine} : {event_mismatch, head_event};
 
@@ -927,6 +939,16 @@ module seed_matcher #(
 
     head_load_in_unit : assert property (@(posedge clk) disable iff (!rst_n)
         !seed_advance || unit_enable);
+
+    // The summary that early_next reads was made in the cycle just before,
+    // under the same header, and an early rank acts only in the window that
+    // set it
+    summary_current : assert property (@(posedge clk) disable iff (!rst_n)
+        !early_next || ($past(seed_taking) && $past(seed_taking, 2) &&
+                        $past(head_module) == head_module && $past(head_module, 2) == head_module));
+
+    early_rank_in_window : assert property (@(posedge clk) disable iff (!rst_n)
+        !early_rank || ((head_state == HEAD_COLLECT) && $past(head_state == HEAD_COLLECT)));
 
     single_order_push : assert property (@(posedge clk) disable iff (!rst_n)
         !(dispatch_fire && event_push));

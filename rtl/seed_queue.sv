@@ -183,7 +183,19 @@ module seed_queue (
     logic [PLACES-1:0]       place_below;
     logic [PLACES-1:0]       age_below;
     logic [PLACE_BITS:0]     drop_places;
+    logic                    drop_ready;
     logic                    drop_many;
+    logic [PLACE_BITS-1:0]   head_drop;
+    logic [PLACE_BITS-1:0]   head_step;
+    logic [PLACES-1:0]       select_drop;
+    logic [PLACES-1:0]       select_step;
+    logic [PLACES-1:0]       select_next;
+    logic [PLACE_BITS:0]     count_arrive;
+    logic [PLACE_BITS:0]     count_drop;
+    logic [PLACE_BITS:0]     count_step;
+    logic [PLACE_BITS:0]     count_next;
+    logic [9:0]              pop_drop;
+    logic [9:0]              pop_step;
     logic [PLACES-1:0]       place_droppable;
     logic                    taking_before;
     logic [PLACE_BITS-1:0]   head_next;
@@ -191,6 +203,10 @@ module seed_queue (
     logic [PLACES-1:0][PLACE_BITS-1:0] place_age;
     logic [PLACES-1:0]       place_valid;
     logic [PLACES-1:0]       place_equal;
+    logic [PLACES-1:0]       place_above;
+    logic [11:0]             summary_module;
+    logic [9:0]              summary_row_low;
+    logic [9:0]              summary_column_low;
     logic [PLACES-1:0]       place_inside;
 
     assign read_enable = (read_pointer != write_pointer) &
@@ -226,14 +242,34 @@ module seed_queue (
         end
     end
 
-    assign drop_many = seed_drop & taking_before & age_below[0];
+    assign drop_ready = taking_before & age_below[0];
+    assign drop_many  = seed_drop & drop_ready;
+
+    // The drop and the pop come late from the matcher's compares. Each next
+    // value is made from registers alone for a drop and for a single step,
+    // and the late flags only select among them.
+    assign head_drop    = buffer_head + drop_places[PLACE_BITS-1:0];
+    assign head_step    = buffer_head + 1'b1;
+    assign select_drop  = PLACES'(1) << head_drop;
+    assign select_step  = {head_select[PLACES-2:0], head_select[PLACES-1]};
+    assign count_arrive = buffer_count + (PLACE_BITS+1)'(read_arriving);
+    assign count_drop   = count_arrive - drop_places;
+    assign count_step   = count_arrive - 1'b1;
+    assign pop_drop     = pop_pointer + 10'(drop_places);
+    assign pop_step     = pop_pointer + 10'd1;
 
     always_comb begin
-        head_next = buffer_head;
+        head_next   = buffer_head;
+        select_next = head_select;
+        count_next  = count_arrive;
         if (drop_many) begin
-            head_next = buffer_head + drop_places[PLACE_BITS-1:0];
+            head_next   = head_drop;
+            select_next = select_drop;
+            count_next  = count_drop;
         end else if (head_load) begin
-            head_next = buffer_head + 1'b1;
+            head_next   = head_step;
+            select_next = select_step;
+            count_next  = count_step;
         end
     end
 
@@ -256,14 +292,13 @@ module seed_queue (
                 buffer_tail <= buffer_tail + 1'b1;
             end
             buffer_head <= head_next;
-            head_select <= PLACES'(1) << head_next;
+            head_select <= select_next;
             if (drop_many) begin
-                pop_pointer <= pop_pointer + 10'(drop_places);
+                pop_pointer <= pop_drop;
             end else if (seed_pop) begin
-                pop_pointer <= pop_pointer + 10'd1;
+                pop_pointer <= pop_step;
             end
-            buffer_count <= buffer_count + (PLACE_BITS+1)'(read_arriving) -
-                            (drop_many ? drop_places : (PLACE_BITS+1)'(head_load));
+            buffer_count <= count_next;
             seed_valid   <= head_load | (seed_valid & ~seed_pop);
         end
     end
@@ -302,11 +337,12 @@ module seed_queue (
 
         assign buffer_data[place]  = stored;
         assign place_below[place]  = stored[63:52] < drop_module;
-        assign place_equal[place]  = stored[63:52] == drop_module;
+        assign place_equal[place]  = stored[63:52] == summary_module;
+        assign place_above[place]  = stored[63:52] > summary_module;
         assign place_age[place]    = PLACE_BITS'(place) - buffer_head;
         assign place_valid[place]  = {1'b0, place_age[place]} < buffer_count;
-        assign place_inside[place] = inside_window(stored[51:43], window_row_low) &
-                                     inside_window(stored[39:31], window_column_low);
+        assign place_inside[place] = inside_window(stored[51:43], summary_row_low) &
+                                     inside_window(stored[39:31], summary_column_low);
     end
 
     // ------------------------------------------------------------------
@@ -316,8 +352,14 @@ module seed_queue (
     // Seeds are in module order within an event, so a seed of a later module
     // (or the marker) in the places puts every remaining seed of the
     // window's module in the places or ahead of them. The summary and the
-    // drop flags are registered and describe the places of the cycle before,
-    // which is why the unit clock runs while the matcher takes seeds.
+    // drop flags are registered on the unit clock, which runs while the
+    // matcher takes seeds, and describe the places of the cycle before only
+    // when the matcher took seeds in that cycle. A drop acts on the flags
+    // only then (taking_before). The summary compares the places with a
+    // local copy of the window's module and corners, taken a cycle later, so
+    // that the header's wires reach only the drop compare. The matcher reads
+    // the summary only in the second and later cycles of HEAD_COLLECT, whose
+    // two cycles before belong to the same header.
     logic [5:0] module_count;
 
     always_comb begin
@@ -330,16 +372,35 @@ module seed_queue (
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
             place_droppable      <= '0;
-            taking_before        <= 1'b0;
+            summary_module       <= 12'd0;
+            summary_row_low      <= 10'd0;
+            summary_column_low   <= 10'd0;
             places_later         <= 1'b0;
             places_module_inside <= 1'b0;
             places_module_count  <= 6'd0;
         end else begin
             place_droppable      <= place_valid & place_below;
-            taking_before        <= seed_taking;
-            places_later         <= |(place_valid & ~place_below & ~place_equal);
+            summary_module       <= drop_module;
+            summary_row_low      <= window_row_low;
+            summary_column_low   <= window_column_low;
+            places_later         <= |(place_valid & place_above);
             places_module_inside <= |(place_valid & place_equal & place_inside);
             places_module_count  <= module_count;
+        end
+    end
+
+    // The unit clock stops between windows, and the registers above then
+    // keep the flags of the last cycle in which the matcher took seeds,
+    // which may belong to another header. taking_before is on the free
+    // clock, so it is high only when the matcher took seeds in the cycle
+    // just before, which is when the unit clock ran and the flags were
+    // made for the same header: the matcher leaves a header only through
+    // HEAD_IDLE and HEAD_READ, where it takes no seed.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            taking_before <= 1'b0;
+        end else begin
+            taking_before <= seed_taking;
         end
     end
 
@@ -393,6 +454,11 @@ module seed_queue (
 
     head_select_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
         head_select == PLACES'(1) << buffer_head);
+
+    // Flags that a drop or the summary acts on were made in the cycle just
+    // before, for the same header's module and window
+    drop_flags_current : assert property (@(posedge clk) disable iff (!rst_n)
+        !drop_many || ($past(seed_taking) && $past(drop_module) == drop_module));
 
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
         occupancy <= 10'd512);
