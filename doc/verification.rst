@@ -490,9 +490,9 @@ the interface specification, section 5, which 32 of the 84 steps reached.
 3.7 Four-seed rate and seeds ahead
 ----------------------------------
 
-The ``seeds`` run has four phases at the reset settings, with no gaps and no
-output stalls. Every cluster in it matches exactly four seeds, which the
-generator checks against the model.
+The ``seeds`` run has five phases at the reset settings, with no gaps and no
+output stalls. Every cluster of phases 0 to 3 matches exactly four seeds,
+which the generator checks against the model.
 
 Phase 0 offers one event of 40 clusters of exactly 31 pixel words (windows of
 40 to 64 pixels, padded with repeated positions and empty slots), then 200
@@ -571,6 +571,23 @@ module and 16 ahead. The worst latency over the phase is printed as ``FIGURE
 module_windows_latency_cycles``, which sign-off holds to 44 cycles. The
 windows of phase 3 take no part in the judgement of phases 1 and 2 or in its
 two figures.
+
+Phase 4 checks the first window that the matcher takes after a pair of
+markers, when no seed has moved in the queue since that pair. It holds eight
+pairs of events, driven one pair at a time: both events' seeds and seed
+markers are accepted first, the pair's cluster words follow 100 cycles after
+the last seed word, one a cycle, and the next pair starts once the output is
+quiet. In the second event of each pair, seeds of lower modules stand ahead
+of the window's own (1 to 16 of them, from 1 to 8 seeds of the window's
+module in one or two windows), and the first event is empty, holds a window
+of a lower or a higher module, or holds seeds of a module without a window.
+The first pair is the smallest such case: one seed of module 190 ahead of
+two seeds of module 200 that both cross the window of module 200, which must
+give two pieces. The second holds four seeds of module 100, four of 103 and
+five of 104 for two windows of module 104. The pairs are judged only by the
+output words against the model, like every phase. One seed ahead with one
+seed of the window's module cannot show a drop of too many places, since
+the marker follows it, so no pair has that shape.
 
 4. Figures
 ==========

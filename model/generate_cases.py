@@ -200,10 +200,10 @@ def random_slope(rng):
     return rng.randint(-128, 127)
 
 
-def four_seeds(rng, origin):
-    """Four seeds whose crossings lie inside the window at origin."""
+def seeds_inside(rng, origin, count):
+    """count seeds whose crossings lie inside the window at origin."""
     seeds = []
-    for _ in range(4):
+    for _ in range(count):
         rr, cc = rng.randint(0, 63), rng.randint(0, 63)
         seeds.append((8 * origin[0] + rr, 8 * origin[1] + cc,
                       random_slope(rng), random_slope(rng),
@@ -211,15 +211,19 @@ def four_seeds(rng, origin):
     return seeds
 
 
+def four_seeds(rng, origin):
+    return seeds_inside(rng, origin, 4)
+
+
 def seed_centres(seeds, origin):
     return [((row - 8 * origin[0]) // 8, (column - 8 * origin[1]) // 8)
             for row, column, *_ in seeds]
 
 
-def small_window(rng, traffic, module, origin):
-    """Four seeds of module inside the window at origin, queued now, and the
-    window's cluster of at most one pixel word, returned."""
-    seeds = four_seeds(rng, origin)
+def small_window(rng, traffic, module, origin, count=4):
+    """count seeds of module inside the window at origin, queued now, and
+    the window's cluster of at most one pixel word, returned."""
+    seeds = seeds_inside(rng, origin, count)
     for seed in seeds:
         traffic.add_seed(module, *seed)
     centres = seed_centres(seeds, origin)
@@ -318,6 +322,7 @@ class Phase:
     setup: list = None                  # (address, data), None = standard
     extra_reads: list = field(default_factory=list)
     cut: bool = False
+    four_matches: bool = False          # every window matches four seeds
     counter_clear_value: int = 0
 
 
@@ -1004,6 +1009,96 @@ def module_window_events(rng, traffic, first_event):
         event += 1
 
 
+# Pairs of events for windows after a marker pair, as (seeds of earlier
+# modules ahead, seeds in each window of module M, contents of the event
+# before)
+AFTER_MARKERS = [
+    (1, (2,), "empty"),
+    (16, (4, 4), "above"),
+    (5, (3,), "below"),
+    (16, (1,), "below"),
+    (2, (4, 4), "empty"),
+    (9, (2, 4), "above"),
+]
+AHEAD_MODULES_MAX = 3
+AHEAD_MODULE_SPAN = 16
+
+
+def pair_of_events(rng, traffic, event, before, ahead, module, own):
+    """Event `event` with the contents of before, then event `event` + 1
+    with windows of module in row bands, own[k] seeds in window k, queued
+    behind the (module, count) seeds of ahead.  Half of the seeds ahead
+    cross one of the windows, so only the module keeps them out.
+
+    before is None for an empty event, ("seeds", module, count) for seeds
+    of a module without a window, which the marker pair retires, or
+    ("window", module) for a window with four seeds."""
+    if before is not None and before[0] == "seeds":
+        for _ in range(before[2]):
+            traffic.add_seed(before[1], rng.randrange(4096), rng.randrange(4096),
+                             random_slope(rng), random_slope(rng),
+                             rng.randrange(4096))
+    elif before is not None:
+        origin = (rng.randint(0, 504), rng.randint(0, 504))
+        traffic.add_cluster(small_window(rng, traffic, before[1], origin))
+    traffic.add_markers(event)
+
+    first_row = rng.randint(0, 504 - BAND_ROWS * (len(own) - 1))
+    origins = [(first_row + BAND_ROWS * band, rng.randint(0, 504))
+               for band in range(len(own))]
+    for earlier, count in ahead:
+        for _ in range(count):
+            if rng.random() < 0.5:
+                row, column, *_ = seeds_inside(rng, rng.choice(origins), 1)[0]
+            else:
+                row, column = rng.randrange(4096), rng.randrange(4096)
+            traffic.add_seed(earlier, row, column, random_slope(rng),
+                             random_slope(rng), rng.randrange(4096))
+    clusters = [small_window(rng, traffic, module, origin, count)
+                for origin, count in zip(origins, own)]
+    for cluster in clusters:
+        traffic.add_cluster(cluster)
+    traffic.add_markers(event + 1)
+
+
+def after_marker_events(rng, traffic):
+    """Pairs of events, the second holding windows of one module whose
+    seeds queue behind seeds of earlier modules.
+
+    The first pair is an empty event 5, then one seed of module 190 outside
+    the window and two seeds of module 200 in its window of two pixels.
+    In the second, the pair retires three seeds of a module without a window
+    and the next event holds four seeds of module 100, four of module 103
+    and five of module 104 in two windows.  The rest follow AFTER_MARKERS,
+    where the event before is empty or holds a window of a module above or
+    below those of the next event."""
+    traffic.add_markers(5)
+    traffic.add_seed(190, 800, 800, 0, 0, 33)
+    traffic.add_seed(200, 820, 820, 0, 0, 11)
+    traffic.add_seed(200, 852, 852, 0, 0, 22)
+    traffic.add_cluster(Cluster(200, 100, 100, 0, [(2, 2, 15), (6, 6, 15)]))
+    traffic.add_markers(6)
+
+    pair_of_events(rng, traffic, 7, ("seeds", 2000, 3), [(100, 4), (103, 4)],
+                   104, (3, 2))
+
+    event = 9
+    for ahead, own, contents in AFTER_MARKERS:
+        module = rng.randint(AHEAD_MODULE_SPAN, 4093)
+        parts = rng.randint(1, min(AHEAD_MODULES_MAX, ahead))
+        modules = sorted(rng.sample(range(module - AHEAD_MODULE_SPAN, module),
+                                    parts))
+        counts = spread(rng, ahead, parts)
+        before = None
+        if contents == "above":
+            before = ("window", rng.randint(module + 1, 4094))
+        elif contents == "below":
+            before = ("window", rng.randint(0, modules[0] - 1))
+        pair_of_events(rng, traffic, event, before, list(zip(modules, counts)),
+                       module, own)
+        event += 2
+
+
 def seeds_case():
     """Phase 0: one event of 40 clusters of 31 pixel words, so that no
     marker word falls inside the stretch, then 200 clusters of one or two
@@ -1012,7 +1107,11 @@ def seeds_case():
     Phase 2: clusters of one pixel word with 8, 12 and 16 seeds of the
     three modules just below their own ahead, then with 16 seeds ahead for
     each bit of the module number.  Phase 3: modules of two to four windows
-    whose seeds are all queued before the first window arrives."""
+    whose seeds are all queued before the first window arrives.  Phase 4:
+    pairs of events, each queued whole before its clusters, whose second
+    event starts with a window behind seeds of earlier modules, so that the
+    matcher takes that window right after the marker pair with no seed
+    moving in the queue in between."""
     rng = random.Random(1013)
     rate = Traffic(rng)
     event = four_seed_events(rng, rate, 40, (40, 40), True, first_event=120)
@@ -1029,8 +1128,15 @@ def seeds_case():
     rng = random.Random(1015)
     module_windows = Traffic(rng)
     module_window_events(rng, module_windows, first_event=240)
-    return [Phase(rate, DEFAULTS), Phase(ahead, DEFAULTS),
-            Phase(neighbours_ahead, DEFAULTS), Phase(module_windows, DEFAULTS)]
+
+    rng = random.Random(1016)
+    after_markers = Traffic(rng)
+    after_marker_events(rng, after_markers)
+    return [Phase(rate, DEFAULTS, four_matches=True),
+            Phase(ahead, DEFAULTS, four_matches=True),
+            Phase(neighbours_ahead, DEFAULTS, four_matches=True),
+            Phase(module_windows, DEFAULTS, four_matches=True),
+            Phase(after_markers, DEFAULTS)]
 
 
 def require_four_matches(name, result):
@@ -1115,7 +1221,7 @@ def main():
                    f"{sizes['setup']:5d} {sizes['counters']:5d}")
             index.append(row)
             print(row)
-            if run == "seeds":
+            if phase.four_matches:
                 require_four_matches(label, sizes["result"])
             if run == "workload":
                 text = distribution_text(sizes["result"])

@@ -1790,19 +1790,69 @@ module cluster_splitter_tb;
         $display("FIGURE module_windows_latency_cycles %0d", worst);
     endtask
 
+    // The phase holds pairs of events. Each pair's seeds and both its seed
+    // markers are queued in the idle block first, and its cluster words
+    // follow one a cycle, so the first window of the second event is taken
+    // right after the marker pair, with no seed moving in the queue between.
+    localparam int EVENTS_PER_PAIR = 2;
+
+    task automatic windows_after_markers(input int phase, input int phases);
+        int cursor;
+        int first;
+        int last;
+        int seed_end;
+
+        set_traffic(0, 0, 0);
+        enter_phase(phase, phases);
+        apply_setup();
+        start_streams(0, 0);
+        @(posedge clk);
+
+        cursor   = 1;
+        seed_end = 0;
+        while (cursor <= cluster_total) begin
+            if (seed_end >= seed_total)
+                fail_now("seed stream ended before the cluster stream");
+            for (int marker = 0; marker < EVENTS_PER_PAIR; marker++) begin
+                seed_end++;
+                while (seed_end < seed_total && !seed_word_is_marker(seed_end))
+                    seed_end++;
+            end
+            seed_limit = seed_end;
+            wait (seed_next > seed_end);
+            repeat (SEED_SETTLE_CYCLES) @(posedge clk);
+
+            // Clusters up to the second cluster marker
+            last = cursor - 1;
+            for (int marker = 0; marker < EVENTS_PER_PAIR; marker++) begin
+                do begin
+                    first = last + 1;
+                    last  = cluster_end(first);
+                end while (!cluster_word_is_marker(first) && last < cluster_total);
+            end
+            cluster_limit = last;
+            wait (cluster_next > last);
+            wait_output_quiet();
+            cursor = last + 1;
+        end
+        finish_phase();
+    endtask
+
     task automatic run_seeds();
-        if (count_phases() != 4)
-            fail_now("the seeds run takes four phases");
-        four_seed_rate(0, 4);
+        if (count_phases() != 5)
+            fail_now("the seeds run takes five phases");
+        four_seed_rate(0, 5);
 
         ahead_total = 0;
-        seeds_ahead_latency(1, 4);
-        seeds_ahead_latency(2, 4);
+        seeds_ahead_latency(1, 5);
+        seeds_ahead_latency(2, 5);
         judge_seeds_ahead();
 
         ahead_total = 0;
-        seeds_ahead_latency(3, 4);
+        seeds_ahead_latency(3, 5);
         judge_module_windows();
+
+        windows_after_markers(4, 5);
     endtask
 
     // ------------------------------------------------------------------
