@@ -109,6 +109,12 @@ N12    The latency condition left out the seeds of the window's module     serio
        modules queued the first window took 52 cycles.                               module's other seeds stay queued for its later windows. A seed of
                                                                                      the module that misses the window and is queued ahead of one that
                                                                                      matches it still costs one cycle (listed as open).
+N13    The seed queue's drop flags are registered on its unit clock,       serious   A drop acts on the flags only when the matcher took seeds in the    Bench run ``seeds``, phase 4 (eight pairs of events, output
+       which stops between windows. The first window after a marker pair,            cycle just before, which a register on the free clock shows. The    words against the model; fails on ``3558e63``); the
+       with no seed moved since, dropped on the marker phase's flags,                places' summary is compared against the queue's copy of the         assertions, seen to fire on copies with the old timing
+       where module 4095 marks every held seed as below, so seeds of its             window's module and corners and is read from the second collect     (verification plan, section 7.7)
+       own module were lost and the pieces were wrong.                               cycle on. Assertions hold both (drop_flags_current,
+                                                                                     summary_current).
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
 
@@ -127,8 +133,11 @@ the run records give the figures.
 ID     Failing case                                                        Severity  Fix                                                                 Covered by
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 C1     The outline was sized for two engines: 42.6% at the start against   minor     Core of 2,734.24 x 1,822.40 um, macro and pin positions by the      Floorplan check (starting utilization 45% within one point,
-       the 45% starting utilization, on a 5.27 mm2 core.                             same rules. The floorplan check holds the starting utilization      read from the floorplan database): fails r06 at 42.9%, passes
-                                                                                     to 45% within one point, 47% from ``c2bf8e1``.                      r07 at 45.3%. Goal ``die_area_um2`` in sign-off
+       the 45% starting utilization, on a 5.27 mm2 core.                             same rules. The floorplan check holds the starting utilization to   read from the floorplan database): fails r06 at 42.9%, passes
+                                                                                     45% within one point. The netlist with 32 read-ahead places misses  r07 at 45.3%, reports r28 as a listed miss and fails it when
+                                                                                     it (46.9% in run r28), and a core for 45% would put the die over    the row is taken out. Goal ``die_area_um2`` in sign-off
+                                                                                     its 5.10 mm2 limit, so the miss is listed in sign-off's pending
+                                                                                     list and reported by the check.
 C2     Registers passed zero, one or two gates and SRAM pins none, so      serious   Equal gate levels with ``clkbuf_4`` stand-ins, trunks from the      Clock structure trials and the tree stage of run r07; clock
        1,032 balancing cells gave 7.35 ns of latency at ss, the gate                 root point, a leaf split and balancing chains that end on a         skew script at ss and ff; sign-off ``clocks``; idle power
        enable miss, 496 ps of clock slew and a small idle margin.                    ``clkbuf_8`` (specification, section 5.1).                          script

@@ -111,13 +111,21 @@ keep the match step short:
   lower module read ahead behind it, and the next seed reaches the matcher
   one cycle later. The places compare their modules with the window's one
   cycle ahead, so this starts with the second seed dropped. Up to 16 seeds
-  of earlier modules therefore add at most three cycles.
+  of earlier modules therefore add at most three cycles. The queue's unit
+  clock stops between windows, and its registered flags then still describe
+  the last header under which the matcher took seeds, so a drop acts on them
+  only when the matcher took seeds in the cycle just before (a register on
+  the free clock), which is always under the same header.
 - Each read-ahead place compares its seed's module with the window's and its
   crossing with the window. Once the places hold a seed of a later module (or
   the seed marker) and no seed of the window's module inside the window, the
-  window ranks after the seeds that match it have been loaded. The queue
-  registers this summary and the matcher registers the flag, which costs two
-  cycles. The other seeds of the module stay queued for the module's later
+  window ranks after the seeds that match it have been loaded. The places
+  compare against a copy of the window's module and corners that the queue
+  takes one cycle after the header, so that the header's wires reach only
+  the drop compare. The queue registers this summary and the matcher
+  registers the flag, which costs two cycles, and reads it from the second
+  collect cycle on, when the summary belongs to the same header. The other
+  seeds of the module stay queued for the module's later
   windows, which load them when they start. The flag is not taken when the
   module's seeds would overflow the candidate window, so that evictions
   happen as before.
@@ -326,7 +334,10 @@ sit behind port gates of their own. A unit gate's clock arrives about
 3.5 ns before its registers' clock, so its enable has that much less time
 than a register path, and an enable taken straight from an input port
 missed its budget (run r05: ``sd_valid`` at -1.0 ns, ``pc_ready`` at
--0.8 ns). No unit gate's enable depends on a port.
+-0.8 ns). No unit gate's enable depends on a port. The output unit's gate
+opens for an order push from registers alone, a dispatch in flight or a
+paired marker, since the event compare behind the push is too long a path
+for a gate enable.
 
 5.2 Port budgets
 ----------------
@@ -367,9 +378,10 @@ constraint file of its own (``flow_scan.sdc``) after ``func.sdc``.
 6. Physical plan
 ================
 
-The outline is a 3:2 rectangle, wide east-west, sized for 45% utilization,
-counted as standard-cell area with taps plus macro area over core area, and
-kept at 47% for the netlist with 32 read-ahead places.
+The outline is a 3:2 rectangle, wide east-west, sized for 45% starting
+utilization, counted as standard-cell area with taps plus macro area over
+core area. The netlist with 32 read-ahead places misses this target
+(section 6.1).
 
 6.1 Outline
 -----------
@@ -381,11 +393,14 @@ swap and 0.052 mm2 of taps, so the core needs (1.898 + 0.293 + 0.052) /
 0.45 = 4.98 mm2. At 3:2 on the site and row grid this is 5,944 sites by 670
 rows, 2,734.24 x 1,822.40 um, and with 10 um margins the die is 2,754.48 x
 1,844.16 um (5.08 mm2, within the 5.10 mm2 goal). The 32 read-ahead places
-of the seed queue (``c2bf8e1``) raise the cells and taps at the floorplan to
-0.434 mm2, and the 5.10 mm2 goal leaves no room for a larger die, so the
-outline stays and the starting utilization becomes 46.8%. The floorplan
-check holds it to 47% within one point. The tree, repair and buffering add
-to it afterwards. The engine's residual array is kept routable by the
+of the seed queue raise the cells after the scan swap to 0.389 mm2, with
+0.049 mm2 of taps, so the starting utilization on this outline is 46.9%
+(run r28), a miss against 45% within one point. At 45% the core would need
+about 5.20 mm2, more than the 5.10 mm2 die goal allows even without
+margins, so the outline stays and the miss is listed: the floorplan check
+holds the starting utilization to 45% within one point and reports this
+miss from sign-off's pending list. The tree, repair and buffering add to
+the utilization afterwards. The engine's residual array is kept routable by the
 placement density of 0.35, not by core area.
 
 6.2 Placement of regions

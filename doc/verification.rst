@@ -1054,6 +1054,53 @@ module queued ahead of the window's own still costs one cycle (interface
 specification, section 3.4). The reverse-order probe gives 41 to 52 cycles
 on the RTL of ``1d74cd8`` as well.
 
+7.7 First window after a marker pair
+------------------------------------
+
+Phase 4 of the ``seeds`` run (section 3.7) was run with ``signoff run
+signoff/cluster_splitter.toml --only design,bench`` on the RTL of commit
+``3558e63``, whose seed queue registers its drop flags on the unit clock
+and acts on them whenever the matcher took seeds in the last cycle that
+clock ran. It failed at the first pair, where the seed of track 22 is
+dropped unseen and track 11 takes both pixels:
+
+.. code-block:: text
+
+   BENCH FAIL seeds phase4 at 585757.388 ns: output word 1: expected 8320c86440000000, got
+       8320c86420000000
+
+Each of the eight pairs, run alone, fails on that RTL. On commit
+``560288a`` (drop only on flags of the cycle just before, summary against
+the queue's copy of the window, next values from registers, the output
+unit's gate enabled from registers) the checks that CI runs were run as
+``make bench-ci`` and ``make xcheck``, and all passed:
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+``bench``       Pass, 16 of 16 bench items; phase 4 gives 70 output words,
+                all matching. Every figure is as in section 7.6
+                (``module_windows_latency_cycles`` 41,
+                ``seeds_ahead_latency_cycles`` 40, ``seeds_ahead_extra_cycles``
+                3, ``latency_cycles`` 37, ``cluster_interval_cycles`` 15.2).
+``coverage``    Pass. 99.16% of lines (710 of 716) and 99.06% of branches (317
+                of 320), with the same three places unreached as in section 7.
+``mutants``     Pass. 28 of 30 over all modules and 19 of 20 in control logic,
+                with the three survivors of section 7.5. Mutants in the
+                changed logic (the places' later-module flag inverted, the
+                step of the pop pointer changed, the collect-state term of
+                ``early_next`` inverted) are caught.
+``xcheck``      Pass. The copy with a lost reset fails with 797 unknown samples.
+==============  ==============================================================
+
+Two copies of the RTL, made outside the repository and run once with the
+same command, show that the new assertions fire. With ``taking_before`` on
+the unit clock again, ``drop_flags_current`` fails in phase 4 (at 585,633
+ns). With ``early_next`` taken in the first collect cycle too,
+``summary_current`` fails in the ``workload``, ``latency`` and
+``backpressure`` runs, among eleven failing. These copies are not part of
+CI.
+
 8. Checks on the layout
 =======================
 

@@ -131,8 +131,24 @@ flow-ci:
 
 CHECK_STAGE ?= 3_place
 
+# A miss listed in signoff/pending is reported and passes. The same check
+# with the floorplan rows taken out of the list must fail on each of them,
+# so that a listed miss is seen as one.
 check-floorplan:
 	CHECK_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	@mkdir -p $(FLOW_WORK)/check
+	@grep -v '^project:floorplan:' $(FLOW_ROOT)/signoff/pending > $(FLOW_WORK)/check/pending_unlisted || true
+	@listed=$$(grep -c '^project:floorplan:' $(FLOW_ROOT)/signoff/pending || true); \
+	if [ "$$listed" = 0 ]; then \
+	    echo "FLOORPLAN CHECK: no listed miss, so no unlisted copy to run"; \
+	elif PENDING_FILE=$(FLOW_WORK)/check/pending_unlisted CHECK_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb \
+	    openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/check/unlisted.log 2>&1; then \
+	    echo "FLOORPLAN CHECK FAIL: the copy without the listed misses passed"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(FLOW_WORK)/check/unlisted.log)" != "$$listed" ]; then \
+	    cat $(FLOW_WORK)/check/unlisted.log; echo "FLOORPLAN CHECK FAIL: the copy without the listed misses did not fail on each of them"; exit 1; \
+	else \
+	    echo "FLOORPLAN CHECK without the listed misses: $$(grep '^FAIL' $(FLOW_WORK)/check/unlisted.log | tr -s ' '), as expected"; \
+	fi
 
 early:
 	signoff run signoff/cluster_splitter.toml --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb --out build/flow/early

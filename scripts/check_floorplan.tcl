@@ -10,10 +10,39 @@ read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set failures 0
+set misses   0
+
+# A target that the design misses is listed in signoff/pending as a row
+# 'project:floorplan:ITEM reason'. Such an item is reported as MISS and
+# does not fail the check; an unlisted miss fails it, and so does a listed
+# item that is met, so that the list never outlives the miss.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "$root/signoff/pending"}]
+set listed_misses {}
+if {![file exists $pending_file]} {
+    puts "FAIL pending_list                 no file $pending_file"
+    incr failures
+} else {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^project:floorplan:(\w+)\s} $line -> item]} {
+            lappend listed_misses $item
+        }
+    }
+    close $handle
+}
 
 proc result {ok item detail} {
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $item $detail]
-    if {!$ok} {
+    set listed [expr {$item in $::listed_misses}]
+    if {$ok && $listed} {
+        puts [format "%-4s %-28s %s (met, but listed as a miss in signoff/pending)" FAIL $item $detail]
+        incr ::failures
+    } elseif {$ok} {
+        puts [format "%-4s %-28s %s" ok $item $detail]
+    } elseif {$listed} {
+        puts [format "%-4s %-28s %s (listed in signoff/pending)" MISS $item $detail]
+        incr ::misses
+    } else {
+        puts [format "%-4s %-28s %s" FAIL $item $detail]
         incr ::failures
     }
 }
@@ -50,12 +79,11 @@ result [expr {abs($aspect - 1.5) < 0.015}] outline [format "core %.1f x %.1f um,
 
 # The starting utilization is read from the floorplan database of the
 # same run: cells after the scan swap, taps and SRAMs, before the tree and
-# repair add to them. The outline was sized for 45% and is kept at 47%
-# for the netlist with 32 read-ahead places, within one point.
+# repair add to them. The target is 45%, within one point.
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) :
     [file join [file dirname $database] 2_floorplan.odb]}]
 if {![file exists $floorplan_db]} {
-    result 0 starting_utilization "no floorplan database $floorplan_db"
+    result 0 floorplan_database "no floorplan database $floorplan_db"
 } else {
     set start_db [odb::dbDatabase_create]
     odb::read_db $start_db $floorplan_db
@@ -73,7 +101,7 @@ if {![file exists $floorplan_db]} {
         }
     }
     set start_utilization [expr {100.0 * ($start_cells + $start_macros) / ([um [$start_core dx]] * [um [$start_core dy]])}]
-    result [expr {abs($start_utilization - 47.0) <= 1.0}] starting_utilization \
+    result [expr {abs($start_utilization - 45.0) <= 1.0}] starting_utilization \
         [format "%.1f%% at the floorplan (cells and taps %.0f um2, macros %.0f um2)" \
             $start_utilization $start_cells $start_macros]
 }
@@ -426,5 +454,5 @@ for {set chain 0} {$chain < 8} {incr chain} {
 result [expr {[dict size $visited] == [dict size $registers]}] chain_coverage \
     "[dict size $visited] of [dict size $registers] scan registers on a chain"
 
-puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: passed"}]
+puts [expr {$failures ? "floorplan check: $failures failed, $misses listed misses" : "floorplan check: passed with $misses listed misses"}]
 exit [expr {$failures ? 1 : 0}]
