@@ -372,7 +372,13 @@ module seed_matcher #(
     assign evict       = load_seed & full;
 
     assign load_slot   = full ? oldest_slot : count_effective[3:0];
-    assign load_enable = load_seed ? (ENTRIES'(1) << load_slot) : '0;
+
+    // The slot is decoded by compares, not by a shift: synthesis shares
+    // shifters whose uses never meet, and a shifter shared with the queue's
+    // head decode put the queue's drop count on these gate enables
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_load
+        assign load_enable[k] = load_seed & (load_slot == 4'(k));
+    end
 
     // ------------------------------------------------------------------
     // Momentum order

@@ -247,16 +247,22 @@ module seed_queue (
 
     // The drop and the pop come late from the matcher's compares. Each next
     // value is made from registers alone for a drop and for a single step,
-    // and the late flags only select among them.
+    // and the late flags only select among them. The head after a drop is
+    // decoded by compares, not by a shift, so that synthesis cannot share a
+    // shifter with the matcher's slot decode and put the drop count on the
+    // matcher's gate enables.
     assign head_drop    = buffer_head + drop_places[PLACE_BITS-1:0];
     assign head_step    = buffer_head + 1'b1;
-    assign select_drop  = PLACES'(1) << head_drop;
     assign select_step  = {head_select[PLACES-2:0], head_select[PLACES-1]};
     assign count_arrive = buffer_count + (PLACE_BITS+1)'(read_arriving);
     assign count_drop   = count_arrive - drop_places;
     assign count_step   = count_arrive - 1'b1;
     assign pop_drop     = pop_pointer + 10'(drop_places);
     assign pop_step     = pop_pointer + 10'd1;
+
+    for (genvar place = 0; place < PLACES; place++) begin : g_select
+        assign select_drop[place] = head_drop == PLACE_BITS'(place);
+    end
 
     always_comb begin
         head_next   = buffer_head;
