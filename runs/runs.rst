@@ -13,10 +13,11 @@ in ``r16_eco_split.rst``, r17 in ``r17_rebuild.rst``, trial t25 and run r18
 in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
 ``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``, run
 r24 in ``r24_signoff.rst``, runs r25 and r26 and trial t28 in
-``r25_module_windows.rst``).
-Runs r20 to r22, r25 and r26 were stopped at the stage named, and their
+``r25_module_windows.rst``, runs r28 and r29 in ``r28_stale_flags.rst``).
+Runs r20 to r22, r25, r26 and r28 were stopped at the stage named, and their
 figures are the flow's repair log at that stage (r25's slack after the tree,
-its overflow after 35 of 100 global-route iterations). Run r23's are the ECO's own measure after
+its overflow after 35 of 100 global-route iterations, r28's slack at the
+last logged iteration of the repair after global routing). Run r23's are the ECO's own measure after
 its fourth and last round, with no sign-off. Run r24 is the ECO and
 sign-off of run r23's routed database with the ECO scripts of ``22761e6``. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
@@ -59,4 +60,5 @@ r23    ``d1c4928``   GDS, ECO round 4     +0.03     --          +0.024    0     
 r24    ``22761e6``   GDS, ECO, sign-off   +0.02     0.00        +0.039    0         0      479,923         43,375
 r25    ``fb69c63``   global route         -1.90     --          --        2,513     --     --              49,625
 r26    ``707e66b``   global route         -9.14     --          --        0         --     --              50,087
+r28    ``560288a``   global route         -3.60     --          --        0         --     --              50,668
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
