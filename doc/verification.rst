@@ -1093,6 +1093,13 @@ Check           Result
 ``xcheck``      Pass. The copy with a lost reset fails with 797 unknown samples.
 ==============  ==============================================================
 
+Commit ``1c42e00`` then changed only how two one-hot decodes are written
+(compares instead of shifts). The same checks were run on it, on one core
+for the mutants (839 s), and passed: bench 16 of 16 with the same figures,
+coverage 99.16% of lines (709 of 715) and 99.06% of branches (315 of 318),
+mutants 28 of 30 and 19 of 20 with the same three survivors (a mutant
+inverting the new slot compare is caught), and ``xcheck``.
+
 Two copies of the RTL, made outside the repository and run once with the
 same command, show that the new assertions fire. With ``taking_before`` on
 the unit clock again, ``drop_flags_current`` fails in phase 4 (at 585,633
