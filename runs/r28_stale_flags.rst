@@ -105,4 +105,61 @@ Run r29
 =======
 
 ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=14 ECO_CORES=14`` of
-``1c42e00`` on a clean clone, under ``taskset`` on 14 cores.
+``1c42e00`` on a clean clone, under ``taskset`` on 14 cores. The flow from
+synthesis to GDS took 2 h 32 min (placement 20 min, tree 19, global
+routing with its repair 56, detailed routing 53, final report and GDS 4).
+
+.. image:: r29_route.png
+   :alt: Run r29, routed block before the ECO
+
+- Synthesis: 51,108 instances with the 7 macros, 6,326 flip-flops.
+- Floorplan: starting utilization 46.9% (391,202 um2 of cells after the
+  scan swap and 49,177 um2 of taps), the listed miss.
+- Clock tree stage: the repair ended at -0.665 ns with 108 endpoints
+  failing (r28: -1.605 ns, 62). Read with OpenSTA on the tree database
+  (placement parasitics, ss), -0.66 ns and -21.9 ns TNS; the worst twenty
+  are the seed queue's ``pop_pointer``, ``head_select``, ``buffer_head`` and
+  ``seed_data`` and the matcher's ``seed_ahead``, all behind the matcher's
+  late pop and drop. No gate enable is among them, and the seed queue's unit
+  gate enable meets by +0.97 ns.
+- Global routing: no overflow after 15 extra iterations, 5,066,173 um of
+  wire.
+- Repair after global routing: ``repair_design`` 1,371 s; ``repair_timing``
+  found 341 endpoints failing, started at -2.696 ns (``seed_data[35]``) and
+  ended at -0.917 ns with 250 (1,437 s), hold met to its 0.05 ns margin.
+  The antenna repair then put in 2,099 diodes.
+- Detailed routing: 50,959 violations after the first pass, none after
+  thirteen iterations; each of the three routing passes after antenna repair
+  ended with none as well.
+- The flow's final report on the extracted design: -2.86 ns setup, -311.85
+  ns TNS, 215 setup and 68 hold violations (worst hold -0.19 ns) and 198
+  pins over the slew limit. The worst path runs from ``header_data[24]`` of
+  the header store (clock latency 5.68 ns behind its two gates and two
+  balancing delay cells) through the matcher's compares and the late pop
+  into the head register ``seed_data[35]`` (latency 5.17 ns), 12.96 ns from
+  the launching register's output. ``clk`` min period 15.34 ns.
+
+ECO rounds on the routed database (the ECO's own measure after each round,
+extracted parasitics, the worst over its corners):
+
+=====  =========================================================  ===========  ==========  ========
+Round  Clock changes before the round                             Slew pins    Setup ns    Hold ns
+=====  =========================================================  ===========  ==========  ========
+0      none (measure of the routed database)                      251          -3.575      -0.119
+1      trim of 17 changes (window 5.489 to 6.439 ns), 114         19           -1.504      -0.120
+       register clock pins over 0.135 ns on 15 leaf nets split
+2      trim of 58 changes (window 5.724 to 6.424 ns), 1 pin       0            -1.563      -0.011
+       over 0.135 ns
+=====  =========================================================  ===========  ==========  ========
+
+Rounds 1 and 2 took 16 and 51 minutes. The setup repair of each round
+started at the seed queue's head register (``seed_data[39]`` at -1.389 ns in
+round 1, ``seed_data[35]`` at -1.510 ns in round 2) and then at the
+matcher's unit gate enable. The run was stopped in round 3, so it has no
+ECO result, no sign-off and no views. The binding path is the pop decision
+of the match step: the header store's ``header_data`` register, whose clock
+runs behind two gate levels and two balancing delay cells, feeds the
+matcher's module compares, and their pop selects the load of the queue's
+head register in the same cycle. A compare of the next head seed's module
+made a cycle ahead, as the key compare already is, would take the header
+and the pop off that path; it was not tried.

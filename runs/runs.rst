@@ -18,7 +18,8 @@ Runs r20 to r22, r25, r26 and r28 were stopped at the stage named, and their
 figures are the flow's repair log at that stage (r25's slack after the tree,
 its overflow after 35 of 100 global-route iterations, r28's slack at the
 last logged iteration of the repair after global routing). Run r23's are the ECO's own measure after
-its fourth and last round, with no sign-off. Run r24 is the ECO and
+its fourth and last round, with no sign-off, and run r29's the same measure
+after its second round, where it was stopped. Run r24 is the ECO and
 sign-off of run r23's routed database with the ECO scripts of ``22761e6``. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
@@ -61,4 +62,5 @@ r24    ``22761e6``   GDS, ECO, sign-off   +0.02     0.00        +0.039    0     
 r25    ``fb69c63``   global route         -1.90     --          --        2,513     --     --              49,625
 r26    ``707e66b``   global route         -9.14     --          --        0         --     --              50,087
 r28    ``560288a``   global route         -3.60     --          --        0         --     --              50,668
+r29    ``1c42e00``   GDS, ECO round 2     -1.56     --          -0.011    0         0      --              51,108
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

@@ -9,19 +9,26 @@ charge-weighted row and column sums and pixel count.
 
 ![Routed block, run r24 after the ECO](runs/r24_eco_route.png)
 
-**The current RTL is not signed off.** Commit `c2bf8e1` changed the RTL after
-run r24: the seed queue reads 32 seeds ahead instead of 16, and the matcher
-ranks a window once those seeds show a later module and none of the
-window's module inside it. The first window of a module now meets 44 cycles
-with up to 16 seeds of its module and 16 of earlier modules queued, when the
-module's seeds come in window order (bench run `seeds`, phase 3: 41
-cycles). That RTL has no closed layout yet. Run r25 (`fb69c63`, the first
-version of the change) missed timing after the tree and did not clear global
-routing overflow in the channel between the pixel banks and the seed
-memories. Run r26 (`707e66b`, routability-driven placement) cleared the
-overflow but grew the wires by half and was stopped at -9.1 ns after global
-routing. Both are recorded in `runs/r25_module_windows.rst`. `make signoff`
-of the current main is therefore expected to fail timing.
+**The current RTL is not signed off.** The RTL changed twice after run r24.
+Commit `c2bf8e1` made the seed queue read 32 seeds ahead instead of 16, and
+the matcher rank a window once those seeds show a later module and none of
+the window's module inside it, so that the first window of a module meets
+44 cycles with up to 16 seeds of its module and 16 of earlier modules
+queued (bench run `seeds`, phase 3: 41 cycles). Commits `560288a` and
+`1c42e00` mend a fault of that change: after a marker pair the queue
+dropped on stale flags and lost seeds of the next window's module (design
+review, row N13; phase 4 of `seeds` fails on the RTL before and passes
+now). They also shorten the paths that run r28 and trial t28 found.
+
+That RTL has no closed layout. Run r25 (`fb69c63`) and run r26 (`707e66b`)
+are recorded in `runs/r25_module_windows.rst`, and runs r28 (`560288a`) and
+r29 (`1c42e00`) in `runs/r28_stale_flags.rst`. Run r29, `make signoff
+SIGNOFF_ARGS=--record` of `1c42e00` on 14 threads, routed without
+global-route overflow and without detailed-route violations, and its ECO
+reached -1.563 ns setup and -0.011 ns hold with no pin over the slew limit
+after round 2 of 4 (the ECO's own measure). It was stopped in round 3, so
+the current RTL has no sign-off result, and `make signoff` of the current
+main is expected to fail timing.
 
 The last signed-off layout is run r24 of commit `22761e6`, whose RTL is that
 of `d1c4928` with 16 read-ahead places: `make signoff SIGNOFF_ARGS=--record`
@@ -29,20 +36,23 @@ ended with status 0 and `SIGNOFF PASS cluster_splitter: 29 passed`, and the
 release run at `772487e` ended `SIGNOFF PASS cluster_splitter: 30 passed`
 (`runs/r24_signoff.rst`). The layout figures, picture, hand-off views,
 power reports and integration notes below are run r24's and describe that
-RTL, not the current one.
+RTL, not the current one. The ECO scripts (`flow/eco.mk`, `flow/eco.tcl`,
+`flow/eco_split.tcl`, `flow/clock_trim.tcl`, `flow/clock_slew.tcl`) are
+those that ran at `22761e6` for r24, and every `make signoff` runs them.
 
 ## Targets and measured results
 
 Bench figures (latency and engine cycles) are those of the current RTL,
 from `signoff run signoff/cluster_splitter.toml --only
-lock,design,bench,mutants,coverage` at commit `c2bf8e1` (verification
-plan, section 7.6). Every layout figure comes from run r24's sign-off and
+lock,design,bench,mutants,coverage` at commit `1c42e00` (verification
+plan, section 7.7). The starting utilization is that of the current RTL in
+run r29's floorplan. Every layout figure comes from run r24's sign-off and
 project checks, of the earlier RTL, with its record in `runs/r24_signoff.rst`
 and its sign-off figures in `runs/signoff.csv`. SRAM timing rests on the
 macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
 path is an estimate.
 
-| Target | Limit | Measured (bench: `c2bf8e1`; layout: run r24 of the earlier RTL) |
+| Target | Limit | Measured (bench: `1c42e00`; layout: run r24 of the earlier RTL) |
 |---|---|---|
 | Core clock, setup | 80.16 MHz (12.475 ns) at ss | met: +0.020 ns at ss, +2.859 at tt, +3.739 at ff |
 | Hold | 0 ns or better | met: +0.039 ns at ff, +0.101 at tt, +0.264 at ss |
@@ -51,7 +61,8 @@ path is an estimate.
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | met: 37 cycles with none ahead, 40 with 16 (3 extra) |
 | Latency, first window of a module with up to 16 seeds of its module queued | at most 44 cycles, with up to 16 earlier-module seeds ahead | met with the module's seeds in window order: 38 cycles with none ahead, 41 with 8 or 16 (phase 3 of `seeds`) |
 | The same, seeds of the module that miss the window queued ahead of its own | at most 44 cycles | **not met**: 52 cycles with 12 such seeds and 16 ahead (probe, reverse window order); pending row |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 50,087 instances after synthesis, of which 7 SRAM macros (6,293 flip-flops, run r26); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,108 instances after synthesis, of which 7 SRAM macros (6,326 flip-flops, run r29); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
+| Starting utilization | 45% (requirements), within one point | **not met**: 46.9% on the fixed outline (current RTL, run r29's floorplan; 45.3% in run r24); 45% needs a die over the 5.10 mm2 limit; pending row |
 | Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 |
 | Global route overflow | 0 | 0 (run r23) |
@@ -72,32 +83,39 @@ Closed:
   acknowledged register access is complete through a core reset, and the
   latency bound with seeds of earlier modules and of the window's own module
   queued (section 3.4).
-- RTL with `SPLIT_ENGINES` = 1, changed after freeze for three faults: the
+- RTL with `SPLIT_ENGINES` = 1, changed after freeze for four faults: the
   register port (`request_answered`), the seed queue's drop of
-  earlier-module seeds, and, at `c2bf8e1`, 32 read-ahead places with ranking
-  from their module summary (design review, row N12). Bench 16 of 16, among
-  them the held-request sweep of `reset_core` and phase 3 of `seeds`, which
-  fails on the RTL of `1d74cd8` with 52 cycles. Coverage 99.14% of lines,
-  mutants 28 of 30 and 19 of 20, four-state reset simulation passing, the
-  read-data load copies of the seed queue still failing. Three surviving
-  mutants are listed in the verification plan.
+  earlier-module seeds, at `c2bf8e1` 32 read-ahead places with ranking from
+  their module summary (design review, row N12), and at `560288a` the drop
+  on stale flags after a marker pair (row N13), with the timing changes of
+  `560288a` and `1c42e00`. Bench 16 of 16, among them the held-request sweep
+  of `reset_core`, phase 3 of `seeds`, which fails on the RTL of `1d74cd8`
+  with 52 cycles, and phase 4 of `seeds`, which fails on the RTL of
+  `3558e63`. Coverage 99.16% of lines, mutants 28 of 30 and 19 of 20,
+  four-state reset simulation passing, the read-data load copies of the
+  seed queue still failing. Three surviving mutants are listed in the
+  verification plan.
+- The floorplan check holds the starting utilization to 45% within one
+  point again, and reports the listed miss below.
 - Layout, sign-off, hand-off views and power reports of the earlier RTL, run
   r24 (`runs/r24_signoff.rst`).
 
 Open:
-- Layout of the current RTL. With 32 read-ahead places the netlist has
-  50,087 instances (43,375 before) and the starting utilization 46.8% on the
-  same outline. Run r25 left 2,513 global-route overflow in the channel
-  between the pixel banks and the seed memories after 35 iterations, and
-  run r26 with routability-driven placement ended at -9.1 ns after global
-  routing. Trial t28, with less of met1 and met2 held back in global
-  routing, routed globally without overflow but stood at -3.1 ns setup and
-  -1.4 ns hold after its repair, worst at the output unit gate, the seed
-  queue's count and the places' summary flag, and was stopped in detailed
-  routing (`runs/r25_module_windows.rst`). The next step is RTL timing work
-  on the summary and drop paths, which carry the header module across the
-  channel into 32 compares. No hand-off view, power report or integration
-  figure exists for the current RTL.
+- Layout of the current RTL. Run r29 (`1c42e00`) routed cleanly but stood at
+  -2.86 ns setup in the flow's final report and at -1.563 ns setup and
+  -0.011 ns hold after ECO round 2, when it was stopped
+  (`runs/r28_stale_flags.rst`). The binding path runs from the header
+  store's `header_data` through the matcher's module compares and the pop
+  into the seed queue's head register; the matcher's unit gate enable
+  follows. A compare of the next head seed's module made a cycle ahead was
+  not tried. No sign-off, hand-off view, power report or integration figure
+  exists for the current RTL.
+- Starting utilization: 46.9% on the fixed outline against 45% within one
+  point (run r29's floorplan: 391,202 um2 of cells after the scan swap and
+  49,177 um2 of taps with 1,897,943 um2 of SRAM). 45% would need a core of
+  about 5.20 mm2, more than the 5.10 mm2 die limit allows even without
+  margins. Listed in `signoff/pending` as `project:floorplan:starting_utilization`;
+  the floorplan check reports it as a listed miss.
 - Latency when seeds of the window's module that miss it are queued ahead of
   its own seeds: one cycle for each, 52 cycles in a probe with the seeds in
   reverse window order (interface specification, section 3.4; row in
