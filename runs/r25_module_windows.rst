@@ -93,7 +93,9 @@ threads. It was stopped in the timing repair after global routing.
 
 - Floorplan: the netlist gives a starting utilization of 46.8% (cells and
   taps 434,191 um2) on the unchanged outline. The floorplan check, then at
-  45% within one point, would have failed it; ``492376e`` holds it to 47%.
+  45% within one point, would have failed it; ``492376e`` held it to 47%,
+  and ``eea76e8`` put it back to 45% with the miss listed in
+  ``signoff/pending`` (record of runs r28 and r29).
 - Placement: routability driving lowered the channel to 21% to 34% and put
   much of the seed queue east of the high seed memory, as far as the east
   edge, and into the strip above the memories.
