@@ -85,6 +85,7 @@ module cluster_splitter #(
     logic                           header_read_enable;
     logic [7:0]                     header_read_slot;
     logic [31:0]                    header_data;
+    logic [11:0]                    arriving_module;
 
     logic                           pixel_write_enable;
     logic [8:0]                     pixel_write_address;
@@ -107,6 +108,7 @@ module cluster_splitter #(
     logic                           seed_advance;
     logic                           seed_fill;
     logic [19:0]                    next_seed_key;
+    logic [11:0]                    next_seed_module;
     logic                           seed_pop;
     logic                           seed_taking;
     logic                           seed_drop;
@@ -196,15 +198,16 @@ module cluster_splitter #(
     );
 
     header_store u_header_store (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .test_enable  (test_enable),
-        .write_enable (header_write_enable),
-        .write_slot   (header_write_slot),
-        .write_data   (header_write_data),
-        .read_enable  (header_read_enable),
-        .read_slot    (header_read_slot),
-        .header_data  (header_data)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .test_enable     (test_enable),
+        .write_enable    (header_write_enable),
+        .write_slot      (header_write_slot),
+        .write_data      (header_write_data),
+        .read_enable     (header_read_enable),
+        .read_slot       (header_read_slot),
+        .header_data     (header_data),
+        .arriving_module (arriving_module)
     );
 
     assign window_count = header_pointer - free_pointer;
@@ -214,28 +217,29 @@ module cluster_splitter #(
     // ------------------------------------------------------------------
 
     seed_queue u_seed_queue (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .test_enable    (test_enable),
-        .sd_valid       (sd_valid),
-        .sd_ready       (sd_ready),
-        .sd_data        (sd_data),
-        .seed_valid     (seed_valid),
-        .seed_data      (seed_data),
-        .seed_advance   (seed_advance),
-        .seed_fill      (seed_fill),
-        .next_seed_key  (next_seed_key),
-        .seed_pop       (seed_pop),
-        .seed_taking    (seed_taking),
-        .seed_drop      (seed_drop),
-        .drop_module    (drop_module),
+        .clk                  (clk),
+        .rst_n                (core_rst_n),
+        .test_enable          (test_enable),
+        .sd_valid             (sd_valid),
+        .sd_ready             (sd_ready),
+        .sd_data              (sd_data),
+        .seed_valid           (seed_valid),
+        .seed_data            (seed_data),
+        .seed_advance         (seed_advance),
+        .seed_fill            (seed_fill),
+        .next_seed_key        (next_seed_key),
+        .next_seed_module     (next_seed_module),
+        .seed_pop             (seed_pop),
+        .seed_taking          (seed_taking),
+        .seed_drop            (seed_drop),
+        .drop_module          (drop_module),
         .window_row_low       (window_row_low),
         .window_column_low    (window_column_low),
         .places_later         (places_later),
         .places_module_inside (places_module_inside),
         .places_module_count  (places_module_count),
-        .seed_count     (seed_count),
-        .seed_increment (seed_increment)
+        .seed_count           (seed_count),
+        .seed_increment       (seed_increment)
     );
 
     seed_matcher #(
@@ -250,6 +254,7 @@ module cluster_splitter #(
         .header_read_enable          (header_read_enable),
         .header_read_slot            (header_read_slot),
         .header_data                 (header_data),
+        .arriving_module             (arriving_module),
         .rows_read_enable            (rows_read_enable),
         .rows_read_possible          (rows_read_possible),
         .rows_read_address           (rows_read_address),
@@ -261,6 +266,7 @@ module cluster_splitter #(
         .seed_advance                (seed_advance),
         .seed_fill                   (seed_fill),
         .next_seed_key               (next_seed_key),
+        .next_seed_module            (next_seed_module),
         .seed_pop                    (seed_pop),
         .seed_taking                 (seed_taking),
         .seed_drop                   (seed_drop),
@@ -393,6 +399,7 @@ module cluster_splitter #(
         .seed_increment              (seed_increment),
         .piece_increment             (piece_increment),
         .event_increment             (event_increment),
+        .output_valid                (pc_valid),
         .evicted_increment           (evicted_increment),
         .overflow_add                (overflow_add),
         .mismatch_increment          (mismatch_increment),

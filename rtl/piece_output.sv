@@ -173,9 +173,13 @@ module piece_output #(
 
     logic output_free;
 
+    // The spare's gate opens on every take while the output holds a word,
+    // without pc_ready, whose input budget leaves too little for a gate
+    // enable; the spare is read only once spare_valid is set, which
+    // happens only when pc_ready was low.
     assign output_free  = ~pc_valid | pc_ready;
     assign main_enable  = output_free & (spare_valid | source_take);
-    assign spare_enable = ~output_free & source_take;
+    assign spare_enable = pc_valid & source_take;
 
     always_ff @(posedge clk_main) begin
         pc_data <= spare_valid ? spare_data : source_data;

@@ -38,6 +38,7 @@ module register_block #(
     input  logic                     seed_increment,
     input  logic                     piece_increment,
     input  logic                     event_increment,
+    input  logic                     output_valid,
     input  logic                     evicted_increment,
     input  logic [3:0]               overflow_add,
     input  logic                     mismatch_increment,
@@ -280,7 +281,10 @@ module register_block #(
     // the paths inside the units. Order follows the address map from 0x020.
     // The event register has a gate of its own on the root clock, because
     // piece and event words count on pc_ready, and the unit gate at the root
-    // would leave that enable less than the output budget.
+    // would leave that enable less than the output budget. The gate opens
+    // whenever an output word is offered (output_valid), without pc_ready,
+    // whose input budget leaves too little for a gate enable; the flags
+    // themselves load the increments.
     logic [7:0] event_flags;
     logic [3:0] overflow_seen;
 
@@ -305,7 +309,7 @@ module register_block #(
         end
     end
 
-    assign event_arriving = cluster_increment | seed_increment | piece_increment | event_increment |
+    assign event_arriving = cluster_increment | seed_increment | output_valid |
                             evicted_increment | (overflow_add != 4'd0) | mismatch_increment |
                             discarded_cluster_increment | discarded_seed_increment;
 
@@ -382,5 +386,14 @@ module register_block #(
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge
     assign unit_enable = ~rst_n | access | (|counter_enable);
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // Piece and event words count only while a word is offered, inside the
+    // event gate's enable
+    output_counts_offered : assert property (@(posedge clk) disable iff (!rst_n)
+        !(piece_increment || event_increment) || output_valid);
 
 endmodule

@@ -18,6 +18,7 @@ module seed_matcher #(
     output logic                     header_read_enable,
     output logic [7:0]               header_read_slot,
     input  logic [31:0]              header_data,
+    input  logic [11:0]              arriving_module,
 
     // pixel buffer read and row delivery
     output logic                     rows_read_enable,
@@ -33,6 +34,7 @@ module seed_matcher #(
     input  logic                     seed_advance,
     input  logic                     seed_fill,
     input  logic [19:0]              next_seed_key,
+    input  logic [11:0]              next_seed_module,
     output logic                     seed_pop,
     output logic                     seed_taking,
     output logic                     seed_drop,
@@ -126,7 +128,6 @@ module seed_matcher #(
     assign head_row    = header_data[19:11];
     assign head_column = header_data[10:2];
     assign head_flags  = header_data[1:0];
-    assign head_marker = &head_module;
     assign head_event  = header_data[18:11];
     assign row_low     = {1'b0, head_row} - 10'd1;
     assign column_low  = {1'b0, head_column} - 10'd1;
@@ -147,8 +148,6 @@ module seed_matcher #(
 
     assign seed_module          = seed_data[63:52];
     assign seed_marker          = &seed_module;
-    assign seed_below           = seed_module < head_module;
-    assign seed_equal           = seed_module == head_module;
     assign seed_slope_magnitude = {seed_data[19] & (seed_data[18:12] == 7'd0), seed_data[18:12]};
     assign seed_key             = {seed_slope_magnitude, seed_data[11:0]};
     assign seed_inside          = inside_window(seed_data[51:43], row_low) &
@@ -283,6 +282,47 @@ module seed_matcher #(
     end
 
     // ------------------------------------------------------------------
+    // Module compares, made a cycle ahead
+    // ------------------------------------------------------------------
+
+    // The pop of a seed depends on how the head seed's module and the held
+    // entries' module compare with the window's. Made on the header
+    // register, those compares put the header's wires and a 12-bit compare
+    // in front of the pop, which selects the load of the queue's head
+    // register and the matcher's entry gates in the same cycle. They are
+    // made a cycle ahead instead, against the module that the window has
+    // in the next cycle: the arriving header's in HEAD_READ, in which
+    // header_data loads, and the header register's otherwise. The head
+    // seed's compare is made both for the seed that moves up next and for
+    // the seed at the head now, and the late head load only selects, as
+    // the held entries' compare is selected by the load of a seed. The
+    // unit clock runs whenever any of these inputs can change: in every
+    // state but HEAD_IDLE, and at each head load (head_load_in_unit).
+    logic        held_below;
+    logic        held_equal;
+    logic [11:0] window_module_next;
+
+    assign window_module_next = (head_state == HEAD_READ) ? arriving_module : head_module;
+
+    always_ff @(posedge clk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            seed_below  <= 1'b0;
+            seed_equal  <= 1'b0;
+            held_below  <= 1'b0;
+            held_equal  <= 1'b0;
+            head_marker <= 1'b0;
+        end else begin
+            seed_below  <= seed_advance ? (next_seed_module < window_module_next) :
+                                          (seed_module < window_module_next);
+            seed_equal  <= seed_advance ? (next_seed_module == window_module_next) :
+                                          (seed_module == window_module_next);
+            held_below  <= ~load_seed & (candidate_module < window_module_next);
+            held_equal  <= load_seed | (candidate_module == window_module_next);
+            head_marker <= &window_module_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Head control
     // ------------------------------------------------------------------
 
@@ -291,8 +331,6 @@ module seed_matcher #(
     logic marker_start;
     logic discard_start;
     logic collecting;
-    logic held_below;
-    logic held_equal;
     logic held_above;
 
     assign start         = (head_state == HEAD_START) & ~dispatch_pending;
@@ -302,8 +340,6 @@ module seed_matcher #(
     assign collecting    = window_start | (head_state == HEAD_COLLECT);
 
     // Every entry holds a seed of one module
-    assign held_below = candidate_module < head_module;
-    assign held_equal = candidate_module == head_module;
     assign held_above = ~held_below & ~held_equal;
 
     // ------------------------------------------------------------------
@@ -952,6 +988,17 @@ module seed_matcher #(
     summary_current : assert property (@(posedge clk) disable iff (!rst_n)
         !early_next || ($past(seed_taking) && $past(seed_taking, 2) &&
                         $past(head_module) == head_module && $past(head_module, 2) == head_module));
+
+    // The compares made a cycle ahead equal those of the header register
+    // wherever the matcher reads them
+    head_compares_current : assert property (@(posedge clk) disable iff (!rst_n)
+        !((head_state == HEAD_START) || (head_state == HEAD_COLLECT) || marker_phase) ||
+        (head_marker == &head_module &&
+         held_below == (candidate_module < head_module) && held_equal == (candidate_module == head_module)));
+
+    seed_compares_current : assert property (@(posedge clk) disable iff (!rst_n)
+        !(seed_taking && seed_valid) ||
+        (seed_below == (seed_module < head_module) && seed_equal == (seed_module == head_module)));
 
     early_rank_in_window : assert property (@(posedge clk) disable iff (!rst_n)
         !early_rank || ((head_state == HEAD_COLLECT) && $past(head_state == HEAD_COLLECT)));

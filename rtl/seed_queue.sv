@@ -18,6 +18,7 @@ module seed_queue (
     output logic        seed_advance,
     output logic        seed_fill,
     output logic [19:0] next_seed_key,
+    output logic [11:0] next_seed_module,
     input  logic        seed_pop,
     input  logic        seed_taking,
     input  logic        seed_drop,
@@ -208,13 +209,18 @@ module seed_queue (
     logic [9:0]              summary_row_low;
     logic [9:0]              summary_column_low;
     logic [PLACES-1:0]       place_inside;
+    logic                    valid_next;
+    logic [PLACES-1:0]       valid_stay;
+    logic [PLACES-1:0]       valid_step;
+    logic [PLACES-1:0]       valid_drop;
+    logic [PLACES-1:0]       place_valid_next;
+    logic [PLACES-1:0]       valid_from_pointers;
 
     assign read_enable = (read_pointer != write_pointer) &
                          (buffer_count + (PLACE_BITS+1)'(read_arriving) < (PLACE_BITS+1)'(PLACES));
-    assign seed_fill   = ~seed_valid & (buffer_count != '0);
     assign head_load   = seed_fill | (seed_pop & (buffer_count != '0));
 
-    // The pop comes from the header compares of the matcher, a path too
+    // The pop comes from the module compares of the matcher, a path too
     // long for a gate enable, so the head's gate opens whenever the matcher
     // may take the head seed, and the load itself is selected at the flop
     assign head_open   = seed_fill | (seed_taking & seed_valid);
@@ -264,20 +270,37 @@ module seed_queue (
         assign select_drop[place] = head_drop == PLACE_BITS'(place);
     end
 
+    // The places that hold a seed in the next cycle: those held now or
+    // arriving, less the head on a step and the places younger than the
+    // drop count on a drop. Registered, they keep the age compare off the
+    // summary's count.
+    for (genvar place = 0; place < PLACES; place++) begin : g_valid
+        assign valid_stay[place] = {1'b0, place_age[place]} < count_arrive;
+        assign valid_step[place] = valid_stay[place] & ~head_select[place];
+        assign valid_drop[place] = valid_stay[place] & ({1'b0, place_age[place]} >= drop_places);
+    end
+
     always_comb begin
-        head_next   = buffer_head;
-        select_next = head_select;
-        count_next  = count_arrive;
+        head_next        = buffer_head;
+        select_next      = head_select;
+        count_next       = count_arrive;
+        place_valid_next = valid_stay;
         if (drop_many) begin
-            head_next   = head_drop;
-            select_next = select_drop;
-            count_next  = count_drop;
+            head_next        = head_drop;
+            select_next      = select_drop;
+            count_next       = count_drop;
+            place_valid_next = valid_drop;
         end else if (head_load) begin
-            head_next   = head_step;
-            select_next = select_step;
-            count_next  = count_step;
+            head_next        = head_step;
+            select_next      = select_step;
+            count_next       = count_step;
+            place_valid_next = valid_step;
         end
     end
+
+    // The fill of the next cycle is registered, so that the unit gate
+    // enables of the queue and the matcher take it from a register
+    assign valid_next = head_load | (seed_valid & ~seed_pop);
 
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -289,6 +312,8 @@ module seed_queue (
             head_select   <= PLACES'(1);
             buffer_tail   <= '0;
             seed_valid    <= 1'b0;
+            seed_fill     <= 1'b0;
+            place_valid   <= '0;
         end else begin
             read_arriving <= read_enable;
             if (read_enable) begin
@@ -305,7 +330,9 @@ module seed_queue (
                 pop_pointer <= pop_step;
             end
             buffer_count <= count_next;
-            seed_valid   <= head_load | (seed_valid & ~seed_pop);
+            seed_valid   <= valid_next;
+            seed_fill    <= ~valid_next & (count_next != '0);
+            place_valid  <= place_valid_next;
         end
     end
 
@@ -346,9 +373,11 @@ module seed_queue (
         assign place_equal[place]  = stored[63:52] == summary_module;
         assign place_above[place]  = stored[63:52] > summary_module;
         assign place_age[place]    = PLACE_BITS'(place) - buffer_head;
-        assign place_valid[place]  = {1'b0, place_age[place]} < buffer_count;
         assign place_inside[place] = inside_window(stored[51:43], summary_row_low) &
                                      inside_window(stored[39:31], summary_column_low);
+
+        // For the check that the registered place flags are current
+        assign valid_from_pointers[place] = {1'b0, place_age[place]} < buffer_count;
     end
 
     // ------------------------------------------------------------------
@@ -432,9 +461,10 @@ module seed_queue (
         end
     end
 
-    // Column slope and track of the seed that moves up next
-    assign seed_advance  = head_load;
-    assign next_seed_key = buffer_first[19:0];
+    // Module, column slope and track of the seed that moves up next
+    assign seed_advance     = head_load;
+    assign next_seed_key    = buffer_first[19:0];
+    assign next_seed_module = buffer_first[63:52];
 
     // ------------------------------------------------------------------
     // Unit clock enable
@@ -460,6 +490,13 @@ module seed_queue (
 
     head_select_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
         head_select == PLACES'(1) << buffer_head);
+
+    // The registered fill and place flags equal those of the pointers
+    fill_registered : assert property (@(posedge clk) disable iff (!rst_n)
+        seed_fill == (~seed_valid & (buffer_count != '0)));
+
+    places_registered : assert property (@(posedge clk) disable iff (!rst_n)
+        place_valid == valid_from_pointers);
 
     // Flags that a drop or the summary acts on were made in the cycle just
     // before, for the same header's module and window
