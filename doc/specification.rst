@@ -130,6 +130,17 @@ keep the match step short:
   module's seeds would overflow the candidate window, so that evictions
   happen as before.
 
+The matcher's own module compares (the head seed's module and the held
+entries' module against the window's, and the marker test of the header)
+are registers, made a cycle ahead against the module that the window has in
+the next cycle: the header store's arriving read data in the cycle in which
+the header register loads, and the header register otherwise. The head
+seed's compare is made both for the seed that moves up next and for the
+seed at the head, and the pop only selects between them. The pop, and with
+it the load of the queue's head register and the matcher's entry gates,
+then starts from registers beside the matcher rather than from the header
+register's wires and a 12-bit compare. This changes no cycle count.
+
 Seeds of the module's other windows therefore cost nothing when they follow
 the window's own seeds, as they do in window order, and seeds of the module
 that arrive ahead of the window's own cost one cycle each.
@@ -337,7 +348,12 @@ missed its budget (run r05: ``sd_valid`` at -1.0 ns, ``pc_ready`` at
 -0.8 ns). No unit gate's enable depends on a port. The output unit's gate
 opens for an order push from registers alone, a dispatch in flight or a
 paired marker, since the event compare behind the push is too long a path
-for a gate enable.
+for a gate enable. The output's spare register and the register block's
+event register also sit behind gates below the root, whose enables no
+longer take ``pc_ready``: the spare opens on every take while a word is
+offered, and the event register whenever a word is offered, and the
+registers themselves load only what the handshake gives. The matcher's unit
+gate and the seed queue's take the queue's fill from a register.
 
 5.2 Port budgets
 ----------------

@@ -1108,6 +1108,55 @@ ns). With ``early_next`` taken in the first collect cycle too,
 ``backpressure`` runs, among eleven failing. These copies are not part of
 CI.
 
+7.8 Module compares a cycle ahead
+---------------------------------
+
+Commit ``d3fb391`` changes timing only: the matcher's module compares and
+marker test become registers made a cycle ahead (specification, section
+3), the seed queue registers its fill and its place flags from the next
+pointers, and the output's spare gate and the register block's event gate
+no longer take ``pc_ready`` in their enables (specification, section 5.1).
+The checks that CI runs were run with ``.ci/run`` on a clean clone of that
+commit, with an empty HOME, and all passed:
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+``bench``       Pass, 16 of 16, with every figure as in section 7.7
+                (``module_windows_latency_cycles`` 41,
+                ``seeds_ahead_latency_cycles`` 40, ``seeds_ahead_extra_cycles``
+                3, ``latency_cycles`` 37, ``cluster_interval_cycles`` 15.2).
+``coverage``    Pass. 99.19% of lines (732 of 738) and 99.08% of branches (323
+                of 326), with the same three places unreached.
+``mutants``     Pass. 28 of 30 over all modules and 19 of 20 in control logic,
+                with the three survivors of section 7.5.
+``xcheck``      Pass. The copy with a lost reset fails with 797 unknown samples.
+==============  ==============================================================
+
+Five assertions hold the new registers to what they replace:
+``head_compares_current`` and ``seed_compares_current`` (the registered
+compares equal the header register's compares wherever the matcher reads
+them), ``fill_registered`` and ``places_registered`` (the queue's fill and
+place flags equal those of its pointers) and ``output_counts_offered``
+(piece and event words count only while a word is offered, inside the
+event gate's enable). Five copies of the RTL, made outside the repository
+and each run once with ``signoff run signoff/cluster_splitter.toml --only
+design,bench``, show that each fires:
+
+============================================================  ==========================
+Copy                                                          Assertion that fails
+============================================================  ==========================
+Next cycle's window module from the header register alone     ``head_compares_current``
+Head seed's compare made on the head seed at a head load      ``seed_compares_current``
+Head kept among the next valid places on a step               ``places_registered``
+Fill register loaded from the present pointers                ``fill_registered``
+Register block's ``output_valid`` tied low                    ``output_counts_offered``
+============================================================  ==========================
+
+Each copy fails the same eleven runs (``workload``, ``latency``,
+``backpressure``, ``limits``, ``markers``, ``registers``, ``split``, the
+three reset runs and ``seeds``) on its assertion. These copies are not part of CI.
+
 8. Checks on the layout
 =======================
 
