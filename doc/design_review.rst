@@ -134,8 +134,8 @@ ID     Failing case                                                        Sever
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 C1     The outline was sized for two engines: 42.6% at the start against   minor     Core of 2,734.24 x 1,822.40 um, macro and pin positions by the      Floorplan check (starting utilization 45% within one point,
        the 45% starting utilization, on a 5.27 mm2 core.                             same rules. The floorplan check holds the starting utilization to   read from the floorplan database): fails r06 at 42.9%, passes
-                                                                                     45% within one point. The netlist with 32 read-ahead places misses  r07 at 45.3%, reports r29 as a listed miss and fails it when
-                                                                                     it (46.9% in run r29), and a core for 45% would put the die over    the row is taken out. Goal ``die_area_um2`` in sign-off
+                                                                                     45% within one point. The netlist with 32 read-ahead places misses  r07 at 45.3%, reports r30 as a listed miss and fails it when
+                                                                                     it (47.0% in run r30), and a core for 45% would put the die over    the row is taken out. Goal ``die_area_um2`` in sign-off
                                                                                      its 5.10 mm2 limit, so the miss is listed in sign-off's pending
                                                                                      list and reported by the check.
 C2     Registers passed zero, one or two gates and SRAM pins none, so      serious   Equal gate levels with ``clkbuf_4`` stand-ins, trunks from the      Clock structure trials and the tree stage of run r07; clock

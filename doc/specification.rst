@@ -409,9 +409,9 @@ swap and 0.052 mm2 of taps, so the core needs (1.898 + 0.293 + 0.052) /
 0.45 = 4.98 mm2. At 3:2 on the site and row grid this is 5,944 sites by 670
 rows, 2,734.24 x 1,822.40 um, and with 10 um margins the die is 2,754.48 x
 1,844.16 um (5.08 mm2, within the 5.10 mm2 goal). The 32 read-ahead places
-of the seed queue raise the cells after the scan swap to 0.391 mm2, with
-0.049 mm2 of taps, so the starting utilization on this outline is 46.9%
-(run r29), a miss against 45% within one point. At 45% the core would need
+of the seed queue raise the cells after the scan swap to 0.394 mm2, with
+0.049 mm2 of taps, so the starting utilization on this outline is 47.0%
+(run r30), a miss against 45% within one point. At 45% the core would need
 about 5.20 mm2, more than the 5.10 mm2 die goal allows even without
 margins, so the outline stays and the miss is listed: the floorplan check
 holds the starting utilization to 45% within one point and reports this
