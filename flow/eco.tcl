@@ -119,7 +119,39 @@ foreach inst [$block getInsts] { dict set cells [$inst getName] [cell_state $ins
 set connections [dict create]
 foreach net [signal_nets $block] { dict set connections [$net getName] [net_pins $net] }
 
+# Rebuffering reads the trees of the global routes, and a net that the
+# router or a diode changed in an earlier round has a route to only some of
+# its pins: its repair then stops with RSZ-0074 (run r06, second round) or
+# GRT-0703 (run r07, second round). The moves up to the failing one stand,
+# and setup repair goes on without buffering.
+proc repair_setup {} {
+    if {![catch { repair_timing_helper -setup } message]} return
+    if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
+    puts "ECO: setup repair stopped at a net without complete global route ($code),\
+        repeated without buffering"
+    # Without buffering the repair can still stop there (trial t26, round 3,
+    # after 40 trim stages): the moves up to it stand, and the round goes on
+    if {![catch { repair_timing_helper -setup -skip_buffering } message]} return
+    if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
+    puts "ECO: setup repair without buffering stopped again ($code); the moves up to it stand,\
+        repeated with sizing and pin swaps alone"
+    # Removing a buffer, cloning a gate and buffering read or merge the
+    # global routes; sizing and pin swaps read none
+    repair_timing_helper -setup -sequence "sizeup,swap"
+}
 log_cmd global_route -start_incremental
+
+# Setup is repaired first on the round's database as it stands. In runs
+# r29 and r30 every repair after the clock trim, the leaf splits,
+# repair_design and the net splits stopped with GRT-0703 at or near its
+# first move, so that those rounds repaired almost no setup path; the same
+# repair of run r30's routed database without those changes ran to the end
+# (-1.233 to +0.003 ns in a trial session). The repair after them (below)
+# stays, for what the changes cost.
+if {[dict get $before setup] < 0} {
+    repair_setup
+    set before [report_round $stem eco_${round}_setup]
+}
 
 # The clock trim plan for this round (flow/clock_trim.tcl, written by
 # eco.mk from the last round's database and slow-corner parasitics)
@@ -273,22 +305,6 @@ if {$round == 1} {
     split_long_nets $reports/eco_${round}_measured_split.rpt sky130_fd_sc_hd__buf_8
 }
 
-# Rebuffering reads the trees of the global routes, and a net that the
-# router or a diode changed in an earlier round has a route to only some of
-# its pins: its repair then stops with RSZ-0074 (run r06, second round) or
-# GRT-0703 (run r07, second round). The moves up to the failing one stand,
-# and setup repair goes on without buffering.
-proc repair_setup {} {
-    if {![catch { repair_timing_helper -setup } message]} return
-    if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
-    puts "ECO: setup repair stopped at a net without complete global route ($code),\
-        repeated without buffering"
-    # Without buffering the repair can still stop there (trial t26, round 3,
-    # after 40 trim stages): the moves up to it stand, and the round goes on
-    if {![catch { repair_timing_helper -setup -skip_buffering } message]} return
-    if {![regexp {RSZ-0074|GRT-0703} $message code]} { error $message }
-    puts "ECO: setup repair without buffering stopped again ($code); the moves up to it stand"
-}
 if {[dict get $before setup] < 0} { repair_setup }
 if {[dict get $before hold] < 0}  { repair_timing_helper -hold }
 
