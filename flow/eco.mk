@@ -12,6 +12,16 @@ ECO_CORES      ?= 8
 ECO_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_SPEF       ?=
 
+# ECO_FROM = K continues the rounds from round K, on the database and
+# parasitics of round K-1 of an earlier run of this target, whose rounds
+# stay. The rounds of a continuation repair only: they plan no clock trim
+# and no leaf split, so that the clock of the rounds before stays as it is.
+# In run r30 each round's trim raised the mean register arrival by up to
+# 0.2 ns and moved SRAM clock pins, and the routed result of rounds 1 to 4
+# stayed between -0.06 and -0.32 ns although each round's first repair
+# reached 0 ns by its estimate.
+ECO_FROM       ?= 0
+
 # The rounds repair at the flow's two corners and at typical, where
 # sign-off of run r08 after the ECO found the one hold miss
 ECO_CORNERS    := slow typical fast
@@ -27,7 +37,7 @@ ECO_STAMP = $(ECO_RESULTS)/eco.stamp
 
 eco:
 	@mkdir -p $(ECO_RESULTS)
-	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/clock_slew.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_ROUNDS) cores $(ECO_CORES)"; \
+	@{ cat $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/clock_slew.tcl $(FLOW_ROOT)/flow/eco.mk; echo "rounds $(ECO_FROM) to $(ECO_ROUNDS) cores $(ECO_CORES)"; \
 	  md5sum < $(FLOW_RESULTS)/6_final.odb; } | md5sum > $(ECO_STAMP).new
 	@if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && [ -f $(ECO_RESULTS)/6_final.odb ]; then \
 	  echo "eco: $(ECO_VARIANT) is current"; rm -f $(ECO_STAMP).new; \
@@ -42,10 +52,20 @@ eco:
 # is over the clock slew target, or at a round that the router leaves with
 # violations, whose database is not used.
 eco-rounds:
-	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && rm -f $(ECO_RESULTS)/eco_*
-	@input=$(FLOW_RESULTS)/6_final.odb; [ -f $$input ] || input=$(FLOW_RESULTS)/6_1_fill.odb; \
-	sdc=$(FLOW_RESULTS)/6_1_fill.sdc; spef="$(ECO_SPEF)"; \
-	for round in $$(seq 0 $(ECO_ROUNDS)); do \
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	@if [ $(ECO_FROM) -eq 0 ]; then \
+	  rm -f $(ECO_RESULTS)/eco_*; \
+	  input=$(FLOW_RESULTS)/6_final.odb; [ -f $$input ] || input=$(FLOW_RESULTS)/6_1_fill.odb; \
+	  sdc=$(FLOW_RESULTS)/6_1_fill.sdc; spef="$(ECO_SPEF)"; \
+	else \
+	  last=$$(( $(ECO_FROM) - 1 )); input=$(ECO_RESULTS)/eco_$$last.odb; sdc=$(ECO_RESULTS)/eco_$$last.sdc; \
+	  spef=$(ECO_RESULTS)/eco_$$last; \
+	  if [ ! -f $$input ] || [ ! -f $$sdc ] || [ ! -f $$spef.slow.spef ]; then \
+	    echo "eco: round $$last has no database, constraints or parasitics to continue from"; exit 1; \
+	  fi; \
+	  echo "eco: continuing from round $(ECO_FROM) on $$input"; \
+	fi; \
+	for round in $$(seq $(ECO_FROM) $(ECO_ROUNDS)); do \
 	  start=$$(date +%s); \
 	  ECO_INPUT=$$input ECO_ROUND=$$round ECO_SPEF=$$spef \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round || exit 1; \
@@ -64,7 +84,7 @@ eco-rounds:
 	    input=$(ECO_RESULTS)/eco_$$round.odb; sdc=$(ECO_RESULTS)/eco_$$round.sdc; \
 	  fi; \
 	  trims=0; leaves=0; \
-	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
+	  if [ $$round -lt $(ECO_ROUNDS) ] && [ $(ECO_FROM) -eq 0 ]; then \
 	    next=$$((round + 1)); \
 	    if TRIM_DB=$$input TRIM_SPEF=$$spef.slow.spef TRIM_PLAN=$(ECO_RESULTS)/eco_$$next.trim \
 	       TRIM_REPORT=$(ECO_LOGS)/eco_$${next}_trim.rpt openroad -exit -no_init -threads 1 \
