@@ -13,13 +13,15 @@ in ``r16_eco_split.rst``, r17 in ``r17_rebuild.rst``, trial t25 and run r18
 in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
 ``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``, run
 r24 in ``r24_signoff.rst``, runs r25 and r26 and trial t28 in
-``r25_module_windows.rst``, runs r28 and r29 in ``r28_stale_flags.rst``).
+``r25_module_windows.rst``, runs r28 and r29 in ``r28_stale_flags.rst``,
+run r30 in ``r30_compares_ahead.rst``).
 Runs r20 to r22, r25, r26 and r28 were stopped at the stage named, and their
 figures are the flow's repair log at that stage (r25's slack after the tree,
 its overflow after 35 of 100 global-route iterations, r28's slack at the
 last logged iteration of the repair after global routing). Run r23's are the ECO's own measure after
 its fourth and last round, with no sign-off, and run r29's the same measure
-after its second round, where it was stopped. Run r24 is the ECO and
+after its second round, where it was stopped, and run r30's the same
+measure after its seventh and last round. Run r24 is the ECO and
 sign-off of run r23's routed database with the ECO scripts of ``22761e6``. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
@@ -63,4 +65,5 @@ r25    ``fb69c63``   global route         -1.90     --          --        2,513 
 r26    ``707e66b``   global route         -9.14     --          --        0         --     --              50,087
 r28    ``560288a``   global route         -3.60     --          --        0         --     --              50,668
 r29    ``1c42e00``   GDS, ECO round 2     -1.56     --          -0.011    0         0      --              51,108
+r30    ``d3fb391``   GDS, ECO round 7     -0.32     --          +0.007    0         0      --              51,602
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

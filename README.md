@@ -7,73 +7,90 @@ with track seeds by module and position, splits every cluster that two or
 more seeds cross, and sends one 64-bit word per piece with its charge,
 charge-weighted row and column sums and pixel count.
 
-![Routed block, run r24 after the ECO](runs/r24_eco_route.png)
+![Routed block, run r30 after ECO round 7](runs/r30_eco_route.png)
 
-**The current RTL is not signed off.** The RTL changed twice after run r24.
-Commit `c2bf8e1` made the seed queue read 32 seeds ahead instead of 16, and
-the matcher rank a window once those seeds show a later module and none of
-the window's module inside it, so that the first window of a module meets
-44 cycles with up to 16 seeds of its module and 16 of earlier modules
-queued (bench run `seeds`, phase 3: 41 cycles). Commits `560288a` and
-`1c42e00` mend a fault of that change: after a marker pair the queue
+**The current RTL is not signed off.** The RTL changed four times after
+run r24. Commit `c2bf8e1` made the seed queue read 32 seeds ahead instead
+of 16, and the matcher rank a window once those seeds show a later module
+and none of the window's module inside it, so that the first window of a
+module meets 44 cycles with up to 16 seeds of its module and 16 of earlier
+modules queued (bench run `seeds`, phase 3: 41 cycles). Commits `560288a`
+and `1c42e00` mend a fault of that change: after a marker pair the queue
 dropped on stale flags and lost seeds of the next window's module (design
 review, row N13; phase 4 of `seeds` fails on the RTL before and passes
-now). They also shorten the paths that run r28 and trial t28 found.
+now). Commit `d3fb391` changes timing only: the matcher's module compares
+are registers made a cycle ahead, the queue registers its fill and place
+flags, and two gate enables no longer take `pc_ready` (verification plan,
+section 7.8).
 
-That RTL has no closed layout. Run r25 (`fb69c63`) and run r26 (`707e66b`)
-are recorded in `runs/r25_module_windows.rst`, and runs r28 (`560288a`) and
-r29 (`1c42e00`) in `runs/r28_stale_flags.rst`. Run r29, `make signoff
-SIGNOFF_ARGS=--record` of `1c42e00` on 14 threads, routed without
-global-route overflow and without detailed-route violations, and its ECO
-reached -1.563 ns setup and -0.011 ns hold with no pin over the slew limit
-after round 2 of 4 (the ECO's own measure). It was stopped in round 3, so
-the current RTL has no sign-off result, and `make signoff` of the current
-main is expected to fail timing.
+Run r30 laid out `d3fb391` (`runs/r30_compares_ahead.rst`): `make signoff
+SIGNOFF_ARGS=--record` on a clean clone on 13 threads, flow to GDS in
+1 h 26 min without global-route overflow or detailed-route violations, then
+ECO rounds 0 to 4 at `5d0d760` and repair-only rounds 5 to 7 at `908ea25`
+(`ECO_FROM=5 ECO_ROUNDS=7`), all routed without violations. Setup stays at
+-0.319 ns after round 7 (the ECO's own measure; hold +0.007 ns, no pin over
+its slew or capacitance limit). The binding path runs from the header
+macro's read data, which its view launches from the falling edge, through
+about 2.7 ns of wire and the new compares into `held_below`: half a cycle
+is too short for it, and each ECO round's repair reached 0 ns by its
+placement estimate but came back at about -0.32 ns once routed.
+`make signoff` ended with status 1. `signoff run` gave `SIGNOFF FAIL
+cluster_splitter (not signed off): 28 passed; failed: slack`: setup
+-0.322 ns at ss in mode `func` (2 of 13,234 endpoints, worst from
+`u_header_store.u_sram.u_macro/dout1[23]` to `u_matcher.held_below`); drc,
+lvs, antenna, ir, clocks, electrical, equiv, gatesim, bench, mutants and
+coverage among the checks that passed. Of the project's checks, the core
+clock skew failed at ss (0.943 ns against 0.6 ns; 0.378 ns at ff); the
+off-list count, scan check, floorplan check (with its listed miss),
+four-state simulation, scan shift simulation and idle power (10.7%)
+passed.
 
 The last signed-off layout is run r24 of commit `22761e6`, whose RTL is that
 of `d1c4928` with 16 read-ahead places: `make signoff SIGNOFF_ARGS=--record`
 ended with status 0 and `SIGNOFF PASS cluster_splitter: 29 passed`, and the
 release run at `772487e` ended `SIGNOFF PASS cluster_splitter: 30 passed`
-(`runs/r24_signoff.rst`). The layout figures, picture, hand-off views,
-power reports and integration notes below are run r24's and describe that
-RTL, not the current one. The ECO scripts (`flow/eco.mk`, `flow/eco.tcl`,
-`flow/eco_split.tcl`, `flow/clock_trim.tcl`, `flow/clock_slew.tcl`) are
-those that ran at `22761e6` for r24, and every `make signoff` runs them.
+(`runs/r24_signoff.rst`). The hand-off views, power reports and
+integration notes below are run r24's and describe that RTL, not the
+current one.
+
+The ECO scripts changed for run r30: each round repairs setup first on its
+database as it stands (in runs r29 and r30 every repair after the round's
+clock changes stopped with GRT-0703 at or near its first move), and
+`ECO_FROM=K` continues an ECO from round K with repair-only rounds.
 
 ## Targets and measured results
 
 Bench figures (latency and engine cycles) are those of the current RTL,
-from `signoff run signoff/cluster_splitter.toml --only
-lock,design,bench,mutants,coverage` at commit `1c42e00` (verification
-plan, section 7.7). The starting utilization is that of the current RTL in
-run r29's floorplan. Every layout figure comes from run r24's sign-off and
-project checks, of the earlier RTL, with its record in `runs/r24_signoff.rst`
-and its sign-off figures in `runs/signoff.csv`. SRAM timing rests on the
+from `.ci/run` at commit `d3fb391` (verification plan, section 7.8). Layout
+figures are those of the current RTL in run r30's sign-off and project
+checks after ECO round 7, which failed (`runs/r30_compares_ahead.rst`);
+run r24's figures, of the earlier RTL and signed off, are in
+`runs/r24_signoff.rst` and `runs/signoff.csv`. SRAM timing rests on the
 macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
 path is an estimate.
 
-| Target | Limit | Measured (bench: `1c42e00`; layout: run r24 of the earlier RTL) |
+| Target | Limit | Measured (bench: `d3fb391`; layout: run r30 of `d3fb391`, not signed off) |
 |---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | met: +0.020 ns at ss, +2.859 at tt, +3.739 at ff |
-| Hold | 0 ns or better | met: +0.039 ns at ff, +0.101 at tt, +0.264 at ss |
-| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +1.908 ns setup at ss; `scan_en` +23.806 ns and `scan_en_reg` +27.467 ns setup at ss |
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **not met**: -0.322 ns at ss (2 endpoints, the header macro's read data into `held_below`), +2.229 at tt, +3.328 at ff (run r24 of the earlier RTL: +0.020 at ss) |
+| Hold | 0 ns or better | met: +0.013 ns at ff, +0.006 at tt, +0.067 at ss |
+| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +0.701 ns setup at ss in mode `shift`; the enable paths were not read apart for run r30 |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) |
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | met: 37 cycles with none ahead, 40 with 16 (3 extra) |
 | Latency, first window of a module with up to 16 seeds of its module queued | at most 44 cycles, with up to 16 earlier-module seeds ahead | met with the module's seeds in window order: 38 cycles with none ahead, 41 with 8 or 16 (phase 3 of `seeds`) |
 | The same, seeds of the module that miss the window queued ahead of its own | at most 44 cycles | **not met**: 52 cycles with 12 such seeds and 16 ahead (probe, reverse window order); pending row |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,108 instances after synthesis, of which 7 SRAM macros (6,326 flip-flops, run r29); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
-| Starting utilization | 45% (requirements), within one point | **not met**: 46.9% on the fixed outline (current RTL, run r29's floorplan; 45.3% in run r24); 45% needs a die over the 5.10 mm2 limit; pending row |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,602 instances after synthesis, of which 7 SRAM macros (6,364 flip-flops, run r30); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
+| Starting utilization | 45% (requirements), within one point | **not met**: 47.0% on the fixed outline (run r30's floorplan; 45.3% in run r24); 45% needs a die over the 5.10 mm2 limit; pending row |
 | Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 |
-| Global route overflow | 0 | 0 (run r23) |
-| Slew and capacitance | 1.0 ns, Liberty limits | none over at any corner (worst 0.796 ns at ss, an SRAM address pin) |
-| Clock slew | 150 ps at tt | met: 129.84 ps, 0 of 5,186 register clock pins over |
-| Clock skew (core), every sink of `clk` | 0.6 ns | 0.500 ns at ss, 0.258 ns at ff |
-| Port skew | 0.5 ns | 0.284 ns at ss (`clk`, mode `func`) |
-| Idle standard-cell power | at most 15% | 11.7% |
-| Static IR drop | 3% per rail | 0.200% on VDD, 0.201% on VSS |
+| Global route overflow | 0 | 0 |
+| Slew and capacitance | 1.0 ns, Liberty limits | none over at any corner (sign-off `electrical`) |
+| Clock slew | 150 ps at tt | met: 134.66 ps, 0 of 6,364 register clock pins over |
+| Clock skew (core), every sink of `clk` | 0.6 ns | **not met**: 0.943 ns at ss, 0.378 ns at ff (run r24: 0.500 and 0.258) |
+| Port skew | 0.5 ns | 0.274 ns at ss (`clk`, mode `func`) |
+| Idle standard-cell power | at most 15% | 10.7% |
+| Static IR drop | 3% per rail | 0.226% on VDD, 0.225% on VSS |
 | DRC, LVS, antennas | clean | clean |
-| Scan chains | 8, every flip-flop | 8 chains, 5,186 registers shift |
+| Scan chains | 8, every flip-flop | 8 chains, 6,364 scan registers on them; the scan shift simulation passed |
 
 ## Status
 
@@ -88,30 +105,38 @@ Closed:
   earlier-module seeds, at `c2bf8e1` 32 read-ahead places with ranking from
   their module summary (design review, row N12), and at `560288a` the drop
   on stale flags after a marker pair (row N13), with the timing changes of
-  `560288a` and `1c42e00`. Bench 16 of 16, among them the held-request sweep
-  of `reset_core`, phase 3 of `seeds`, which fails on the RTL of `1d74cd8`
-  with 52 cycles, and phase 4 of `seeds`, which fails on the RTL of
-  `3558e63`. Coverage 99.16% of lines, mutants 28 of 30 and 19 of 20,
-  four-state reset simulation passing, the read-data load copies of the
-  seed queue still failing. Three surviving mutants are listed in the
-  verification plan.
+  `560288a`, `1c42e00` and `d3fb391`. Bench 16 of 16, among them the
+  held-request sweep of `reset_core`, phase 3 of `seeds`, which fails on the
+  RTL of `1d74cd8` with 52 cycles, and phase 4 of `seeds`, which fails on the
+  RTL of `3558e63`. Coverage 99.19% of lines, mutants 28 of 30 and 19 of
+  20, four-state reset simulation passing, the read-data load copies of the
+  seed queue still failing (checks of `d3fb391`, verification plan, section
+  7.8). Three surviving mutants are listed in the verification plan.
 - The floorplan check holds the starting utilization to 45% within one
   point again, and reports the listed miss below.
 - Layout, sign-off, hand-off views and power reports of the earlier RTL, run
   r24 (`runs/r24_signoff.rst`).
+- Layout of the current RTL to a clean route, with every sign-off check
+  but slack passing, run r30 (`runs/r30_compares_ahead.rst`); the project's
+  core clock skew check failed there (see Open).
 
 Open:
-- Layout of the current RTL. Run r29 (`1c42e00`) routed cleanly but stood at
-  -2.86 ns setup in the flow's final report and at -1.563 ns setup and
-  -0.011 ns hold after ECO round 2, when it was stopped
-  (`runs/r28_stale_flags.rst`). The binding path runs from the header
-  store's `header_data` through the matcher's module compares and the pop
-  into the seed queue's head register; the matcher's unit gate enable
-  follows. A compare of the next head seed's module made a cycle ahead was
-  not tried. No sign-off, hand-off view, power report or integration figure
-  exists for the current RTL.
-- Starting utilization: 46.9% on the fixed outline against 45% within one
-  point (run r29's floorplan: 391,202 um2 of cells after the scan swap and
+- Timing closure and sign-off of the current RTL. Run r30 (`d3fb391`)
+  routed cleanly and its ECO left -0.319 ns setup after round 7, on the
+  header macro's read data into the matcher's new `held_below` compare
+  (half a cycle, since the macro's view launches read data from the falling
+  edge). A next RTL step that makes the compares from `header_data` in a
+  new state `HEAD_LOAD` (one cycle more per window: latency 38, 41 with 16
+  ahead, 42 for the module windows) and tests the places' window against
+  both bounds was run on the bench and CI checks on branch `summary-bounds`
+  and not laid out (`runs/r30_compares_ahead.rst`). No hand-off view, power
+  report or integration figure exists for the current RTL.
+- Core clock skew: 0.943 ns at ss in run r30 against the 0.6 ns target
+  (`u_seed_queue.taking_before` latest, `u_registers.g_counter[8]`
+  earliest; 0.378 ns at ff). The ECO's trim windows spanned 0.95 to 1.15 ns
+  in its rounds 1 to 4.
+- Starting utilization: 47.0% on the fixed outline against 45% within one
+  point (run r30's floorplan: 393,733 um2 of cells after the scan swap and
   49,177 um2 of taps with 1,897,943 um2 of SRAM). 45% would need a core of
   about 5.20 mm2, more than the 5.10 mm2 die limit allows even without
   margins. Listed in `signoff/pending` as `project:floorplan:starting_utilization`;
@@ -123,7 +148,15 @@ Open:
   each leaves this case at 51 or 52 cycles.
 - Root clock gate enables. The unit gates sit in one column at the clock
   root, so their enables are the binding paths. In run r24 the worst setup
-  path (+0.020 ns at ss) is the register file's unit gate enable.
+  path (+0.020 ns at ss) is the register file's unit gate enable; in run r30
+  the register file's and the header store's unit gate enables and the
+  pixel banks' read gates were among the failing endpoints after ECO rounds
+  1, 3 and 4 (OpenSTA at ss on those rounds' databases).
+- The ECO's clock trim raised the mean register arrival by up to its limit
+  of 0.2 ns in each of run r30's rounds 1 to 4 and moved SRAM clock pins,
+  which took back what each round's setup repair gained; and the repair
+  after a round's clock changes stops with GRT-0703 (sizing and pin swaps
+  then go on alone).
 - Repeatability of global routing at a fixed thread count was not shown,
   and run r18's differing checksums were not looked into.
 - Macro read data after the next rising edge has no timing arc in the kit
@@ -196,6 +229,11 @@ took 89 minutes on 8 threads, the ECO with its final report and GDS 38, and
 the checks with sign-off 32 (2 h 39 min in all). For run r23 the flow took
 1 h 49 min. For run r24 on r23's routed database, the ECO took 86 minutes
 (four rounds), its final report and GDS 4, and the checks with sign-off 37.
+For run r30 on 13 threads the flow took 1 h 26 min, ECO rounds 0 to 4 about
+72 minutes and the repair-only rounds 5 to 7 26, and the checks with
+sign-off about 45. `make signoff ECO_FROM=K ECO_ROUNDS=N` continues an ECO
+from round K with repair-only rounds; run r30's result needs both commands
+of its record.
 Each stage runs again only when its inputs change in content. Other
 targets: `make bench`, `make synth`, `make floorplan`, `make place`, `make
 cts`, `make route`, `make final`, `make xcheck`, `make power-sources`,
