@@ -43,7 +43,7 @@ bench:
 	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,faults,mutants,coverage --out $(BUILD)/signoff/ci
 
 # ------------------------------------------------------------------
 # Sign-off of the whole block

@@ -290,7 +290,8 @@ Run               Traffic                 Checks                                
                                           one-word clusters with four seeds
 ``backpressure``  30 % gaps, 40 % stalls  Seed queue full at 512 seeds and pixel buffer full at 256       R3
                   and long stalls         windows, read from ``STATUS``
-``limits``        10 % gaps, 20 % stalls  Eviction, overflow and window limits against the model          R1, R7, R8
+``limits``        10 % gaps, 20 % stalls  Eviction, overflow and window limits against the model, and     R1, R7, R8
+                                          the momentum list of a full candidate window
 ``markers``       5 % gaps, 10 % stalls   Seed stream an event ahead, lost markers, event wrap            R2, S1, S2
 ``registers``     10 % gaps, 10 % stalls  Access during traffic, engine toggles, all-disabled stall,      R3
                                           settings between phases, read-only and unmapped addresses
@@ -588,6 +589,61 @@ five of 104 for two windows of module 104. The pairs are judged only by the
 output words against the model, like every phase. One seed ahead with one
 seed of the window's module cannot show a drop of too many places, since
 the marker follows it, so no pair has that shape.
+
+3.8 Momentum list
+-----------------
+
+The last event of the ``limits`` case checks the momentum order of a full
+candidate window. The matcher keeps its entries in a list ranked by momentum
+and places each new seed in it. Its sixteenth place is filled only when a
+seed loads into a window that then holds 16 entries, as the sixteenth seed or
+by an eviction. Each of modules 700 to 705 queues 16 to 20 seeds whose
+column slopes give every seed a known place on arrival. The seed under test
+is the one that ranks last when the module's windows are dispatched. Its
+crossing lies in a corner pixel of three or four windows, which it matches
+alone or with one or two other seeds of the module. Each of those seeds
+crosses a pixel of its own, two rows from any other, so every matched seed
+owns a piece, and a seed missing from the list or listed twice changes the
+output words. The first window of each module also holds the last seed to
+arrive, so that it cannot be dispatched before the list is complete.
+
+The table gives each module's arrival order, with seeds numbered from 0 in
+arrival order.
+
+======  =====  ==============================================  ======  ======================
+Module  Seeds  Arrival order                                   Tested  Others in its windows
+======  =====  ==============================================  ======  ======================
+700     16     Each seed ahead of every held one               0       15; none; 1, 2; 7, 11
+701     16     As 700, then seed 15 in place 14, ahead of      0       15; none; 1
+               seed 0 at the same absolute slope by its
+               lower track
+702     16     As 700, then seed 15 in place 7                 0       15; none; 1, 14
+703     20     Each seed behind every held one, then four      15      19; none; 13, 14
+               evictions of places 0 to 3, new seed first
+704     18     Each seed ahead of every held one, two          2       17; none; 3, 10; 15, 16
+               evictions of place 15
+705     17     As 700 to seed 14, seed 15 last, then an        15      16; none; 1
+               eviction of place 14 with the new seed in
+               place 7
+======  =====  ==============================================  ======  ======================
+
+The patch ``tests/faults/rank_order_last.patch`` (``patch -p1`` from the
+project root) is a deliberate test bug in ``seed_matcher``, listed as a
+planted fault in the sign-off configuration, whose ``faults`` check (run by
+``make ci``) requires the ``limits`` run to fail with it. It fills the last
+place of the list from place 13 of the list that the new seed enters, instead
+of place 14, so the seed that should rank last is lost and another is listed
+twice. With it applied, the other eleven runs pass and the ``limits`` run
+fails at the first window of module 700, after the 135 words of the case
+ahead of this event have matched:
+
+.. code-block:: text
+
+   BENCH FAIL limits case at 22161.838 ns: output word 135: expected 8af333ee68000000, got 8af333ee28000000
+
+The cluster word shows one piece where the model gives three, because seed 0
+is missing. A case that holds only one of the six modules also fails the
+patched run at that module's first window, for each of the six.
 
 4. Figures
 ==========

@@ -499,6 +499,78 @@ def blob(rng, size, starts=None):
     return charge_profile(rng, cells, starts)
 
 
+# Momentum lists, one module each: column-slope magnitudes in arrival order,
+# tracks that differ from a draw, the seed under test and the other seeds in
+# each of its windows.  The first window holds the last seed to arrive, so
+# the whole list is built before any window of the module leaves.
+MOMENTUM_LISTS = [
+    # each seed ahead of all held ones
+    (list(range(128, 0, -8)), {}, 0, [(15,), (), (1, 2), (7, 11)]),
+
+    # sixteenth seed in place 14, ahead of seed 0 by its lower track
+    (list(range(120, 0, -8)) + [120], {0: 3000, 15: 1000}, 0,
+     [(15,), (), (1,)]),
+
+    # sixteenth seed in place 7
+    (list(range(120, 0, -8)) + [60], {}, 0, [(15,), (), (1, 14)]),
+
+    # each seed behind all held ones, then four evictions, each new seed first
+    (list(range(8, 136, 8)) + [6, 4, 2, 0], {}, 15, [(19,), (), (13, 14)]),
+
+    # eighteen seeds, each ahead of all held ones, two evictions of the last
+    # place
+    ([127 - 7 * k for k in range(18)], {}, 2, [(17,), (), (3, 10), (15, 16)]),
+
+    # sixteenth seed last, then an eviction from place 14 and a seed in place 7
+    (list(range(120, 0, -8)) + [128, 60], {}, 15, [(16,), (), (1,)]),
+]
+MOMENTUM_CORNERS = ((0, 0), (0, -7), (-7, 0), (-7, -7))
+
+
+def momentum_list_module(rng, traffic, module, magnitudes, tracks, target,
+                         groups):
+    """Seeds of module with the given column-slope magnitudes, in arrival
+    order, and one window for each group, whose clusters are returned.
+
+    Every window has the crossing of seed target in a corner pixel and the
+    crossings of its group inside it, every one two rows from the others, so
+    that each matched seed keeps its own crossing pixel as a piece.  The
+    other seeds cross no window."""
+    row, column = rng.randint(8, 500), rng.randint(8, 500)
+    pixels = {target: (row, column)}
+    origins = []
+    for (row_step, column_step), group in zip(MOMENTUM_CORNERS, groups):
+        origins.append((row + row_step, column + column_step))
+        row_sign = -1 if row_step else 1
+        column_sign = -1 if column_step else 1
+        for rank, index in enumerate(group, 1):
+            pixels[index] = (row + 2 * rank * row_sign,
+                             column + rng.randint(2, 7) * column_sign)
+
+    for index, magnitude in enumerate(magnitudes):
+        if index in pixels:
+            crossing = tuple(8 * pixel + rng.randrange(8)
+                             for pixel in pixels[index])
+        else:
+            crossing = (rng.randrange(4096), rng.randrange(4096))
+            while not outside_every_window(crossing, origins):
+                crossing = (rng.randrange(4096), rng.randrange(4096))
+        sign = -1 if magnitude == 128 or rng.random() < 0.5 else 1
+        track = tracks.get(index, rng.randrange(4096))
+        traffic.add_seed(module, *crossing, rng.randint(-7, 7),
+                         sign * magnitude, track)
+
+    clusters = []
+    for origin, group in zip(origins, groups):
+        centres = [(pixels[index][0] - origin[0], pixels[index][1] - origin[1])
+                   for index in (target, *group)]
+        cells = grow_pixels(rng, centres, len(centres) + rng.randint(2, 10), [])
+        charges = [(r, c, 15 if (r, c) in centres else q)
+                   for r, c, q in charge_profile(rng, cells, centres)]
+        clusters.append(Cluster(module, *origin, rng.randrange(4), charges))
+    return clusters
+
+
 def limits_case():
     rng = random.Random(1005)
     traffic = Traffic(rng, junk=True)
@@ -568,7 +640,15 @@ def limits_case():
     # claimed pixels whose residual differs from their charge (dense splits)
     shape = EventShape(modules=(6, 6), clusters_per_module=(1, 2),
                        pixels=DENSE_PIXELS, seeds=DENSE_SEEDS, empty_slots=0.1)
-    random_events(rng, traffic, shape, 12, first_event=47)
+    event = random_events(rng, traffic, shape, 12, first_event=47)
+
+    # momentum list at the sixteenth seed and while full
+    clusters = []
+    for module, arrangement in enumerate(MOMENTUM_LISTS, 700):
+        clusters += momentum_list_module(rng, traffic, module, *arrangement)
+    for cluster in clusters:
+        traffic.add_cluster(cluster)
+    traffic.add_markers(event)
     return [Phase(traffic, DEFAULTS)]
 
 

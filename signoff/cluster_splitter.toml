@@ -130,6 +130,16 @@ stage  = "layout"
 reason = "scan flip-flops are swapped and stitched by location after global placement"
 
 # ------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------
+
+# A seed that loads into a window of 16 entries fills the last place of the
+# momentum list from the wrong place
+[[fault]]
+patch = "tests/faults/rank_order_last.patch"
+fails = "bench:run/test=limits"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
