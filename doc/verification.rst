@@ -1257,6 +1257,15 @@ Since commit ``e8f7e3c`` the skew script also prints the spread with the
 SRAM clock pins counted, which it does not judge (review entry M2): on run
 r16 after the ECO it is 2.039 ns at ss and 0.690 ns at ff.
 
+A corner whose spread is over the limit can be listed in ``signoff/pending``
+as ``project:clock_skew:CORNER`` with its figure. The script then reports
+that corner as ``CLOCK SKEW MISS`` and passes, but fails a listed corner that
+meets the limit, so that the row is removed with the miss. The broken copy
+ignores the list. On run r32's routed database before its ECO (1.729 ns at
+ss, 0.568 ns at ff) the script passed with the slow corner listed, and
+failed with both corners listed (fast met), with neither listed and with the
+list file missing.
+
 Before the flow stitched chain 7 to ``scan_en_reg``, the scan shift
 simulation was run on the placed database of the CI flow (``make
 flow-ci``, ``3_3_place_gp.odb`` of variant ``ci``), whose flow then still

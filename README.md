@@ -125,12 +125,10 @@ Open:
   routed cleanly and its ECO left -0.319 ns setup after round 7, on the
   header macro's read data into the matcher's new `held_below` compare
   (half a cycle, since the macro's view launches read data from the falling
-  edge). A next RTL step that makes the compares from `header_data` in a
-  new state `HEAD_LOAD` (one cycle more per window: latency 38, 41 with 16
-  ahead, 42 for the module windows) and tests the places' window against
-  both bounds was run on the bench and CI checks on branch `summary-bounds`
-  and not laid out (`runs/r30_compares_ahead.rst`). No hand-off view, power
-  report or integration figure exists for the current RTL.
+  edge). Making the compares from `header_data` in a state of their own,
+  one cycle more per window, is the RTL step that run r30's record
+  proposes; it is not in the repository. No hand-off view, power report or
+  integration figure exists for the current RTL.
 - Core clock skew: 0.943 ns at ss in run r30 against the 0.6 ns target
   (`u_seed_queue.taking_before` latest, `u_registers.g_counter[8]`
   earliest; 0.378 ns at ff). The ECO's trim windows spanned 0.95 to 1.15 ns
@@ -214,7 +212,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the cell-list, model and case checks, `signoff run
-signoff/cluster_splitter.toml --only lock,design,bench,mutants,coverage`, the
+signoff/cluster_splitter.toml --only lock,design,bench,faults,mutants,coverage`, the
 four-state reset simulation, the flow through global placement with the
 off-list count, the floorplan and scan check and `signoff run --early`.
 
