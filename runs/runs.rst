@@ -14,7 +14,7 @@ in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
 ``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``, run
 r24 in ``r24_signoff.rst``, runs r25 and r26 and trial t28 in
 ``r25_module_windows.rst``, runs r28 and r29 in ``r28_stale_flags.rst``,
-run r30 in ``r30_compares_ahead.rst``).
+run r30 in ``r30_compares_ahead.rst``, run r32 in ``r32_record.rst``).
 Runs r20 to r22, r25, r26 and r28 were stopped at the stage named, and their
 figures are the flow's repair log at that stage (r25's slack after the tree,
 its overflow after 35 of 100 global-route iterations, r28's slack at the
@@ -26,10 +26,10 @@ sign-off of run r23's routed database with the ECO scripts of ``22761e6``. Trial
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
 hold at the fast corner, from the flow's report of the last stage reached,
-except for runs r06, r07, r08, r10, r13, r14, r16, r17, t25, r18, r19 and
-r24, whose figures are sign-off's (r08, r10, r13, r14, r16, r17, r18, r19
-and r24 after their ECO, hold at the worst corner: tt for r08 and r13, ff
-for r14, r16, r17, t25, r18, r19 and r24). Cells are those of
+except for runs r06, r07, r08, r10, r13, r14, r16, r17, t25, r18, r19,
+r24 and r32, whose figures are sign-off's (r08, r10, r13, r14, r16, r17,
+r18, r19, r24 and r32 after their ECO, hold at the worst corner: tt for
+r08, r13 and r32, ff for r14, r16, r17, t25, r18, r19 and r24). Cells are those of
 synthesis. A dash marks a figure that the stage does not give.
 
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======
@@ -66,4 +66,5 @@ r26    ``707e66b``   global route         -9.14     --          --        0     
 r28    ``560288a``   global route         -3.60     --          --        0         --     --              50,668
 r29    ``1c42e00``   GDS, ECO round 2     -1.56     --          -0.011    0         0      --              51,108
 r30    ``d3fb391``   GDS, ECO round 7     -0.32     --          +0.007    0         0      --              51,602
+r32    ``554adf6``   GDS, ECO, sign-off   -0.32     -0.51       +0.006    0         0      592,187         51,602
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

@@ -7,7 +7,7 @@ with track seeds by module and position, splits every cluster that two or
 more seeds cross, and sends one 64-bit word per piece with its charge,
 charge-weighted row and column sums and pixel count.
 
-![Routed block, run r30 after ECO round 7](runs/r30_eco_route.png)
+![Routed block, run r32 after ECO round 4](runs/r32_eco_route.png)
 
 **The current RTL is not signed off.** The RTL changed four times after
 run r24. Commit `c2bf8e1` made the seed queue read 32 seeds ahead instead
@@ -23,27 +23,23 @@ are registers made a cycle ahead, the queue registers its fill and place
 flags, and two gate enables no longer take `pc_ready` (verification plan,
 section 7.8).
 
-Run r30 laid out `d3fb391` (`runs/r30_compares_ahead.rst`): `make signoff
-SIGNOFF_ARGS=--record` on a clean clone on 13 threads, flow to GDS in
-1 h 26 min without global-route overflow or detailed-route violations, then
-ECO rounds 0 to 4 at `5d0d760` and repair-only rounds 5 to 7 at `908ea25`
-(`ECO_FROM=5 ECO_ROUNDS=7`), all routed without violations. Setup stays at
--0.319 ns after round 7 (the ECO's own measure; hold +0.007 ns, no pin over
-its slew or capacitance limit). The binding path runs from the header
-macro's read data, which its view launches from the falling edge, through
-about 2.7 ns of wire and the new compares into `held_below`: half a cycle
-is too short for it, and each ECO round's repair reached 0 ns by its
-placement estimate but came back at about -0.32 ns once routed.
-`make signoff` ended with status 1. `signoff run` gave `SIGNOFF FAIL
-cluster_splitter (not signed off): 28 passed; failed: slack`: setup
--0.322 ns at ss in mode `func` (2 of 13,234 endpoints, worst from
-`u_header_store.u_sram.u_macro/dout1[23]` to `u_matcher.held_below`); drc,
-lvs, antenna, ir, clocks, electrical, equiv, gatesim, bench, mutants and
-coverage among the checks that passed. Of the project's checks, the core
-clock skew failed at ss (0.943 ns against 0.6 ns; 0.378 ns at ff); the
-off-list count, scan check, floorplan check (with its listed miss),
-four-state simulation, scan shift simulation and idle power (10.7%)
-passed.
+Run r32 laid out that RTL and recorded its figures in `runs/signoff.csv`
+(`runs/r32_record.rst`): the flow to GDS and ECO rounds 0 to 4 of commit
+`554adf6` on a clean clone on 13 threads (1 h 09 min and 62 min, no
+global-route overflow, no detailed-route violations), then `make signoff
+"SIGNOFF_ARGS=--record -j 13" FLOW_CORES=13 ECO_CORES=13` at `98559fa`,
+which changes no input of the flow or the ECO. `make signoff` ended with
+status 0 and `SIGNOFF OPEN cluster_splitter (not signed off): 29 passed;
+open: slack`. Setup misses by 0.320 ns at ss in mode `func` (5 of 13,234
+endpoints, worst from `u_header_store.u_sram.u_macro/dout1[23]` to
+`u_matcher.held_below`), a listed miss: the macro's view launches read
+data from the falling edge, and the read, three buffers and the module
+compare take 5.59 ns of the 5.27 ns that the half cycle leaves. Of the
+project's checks, the core clock skew is 0.942 ns at ss against 0.6 ns, a
+listed miss (0.380 ns at ff); the off-list count, scan check, floorplan
+check (with its listed miss), four-state simulation, scan shift simulation
+and idle power (10.7%) passed. Run r30 (`runs/r30_compares_ahead.rst`) gave
+the same setup figures through its round 4.
 
 The last signed-off layout is run r24 of commit `22761e6`, whose RTL is that
 of `d1c4928` with 16 read-ahead places: `make signoff SIGNOFF_ARGS=--record`
@@ -61,32 +57,32 @@ clock changes stopped with GRT-0703 at or near its first move), and
 ## Targets and measured results
 
 Bench figures (latency and engine cycles) are those of the current RTL,
-from `.ci/run` at commit `d3fb391` (verification plan, section 7.8). Layout
-figures are those of the current RTL in run r30's sign-off and project
-checks after ECO round 7, which failed (`runs/r30_compares_ahead.rst`);
-run r24's figures, of the earlier RTL and signed off, are in
-`runs/r24_signoff.rst` and `runs/signoff.csv`. SRAM timing rests on the
+from `.ci/run` at commit `d3fb391` (verification plan, section 7.8), and
+run r32's sign-off gave the same. Layout figures are those of the current
+RTL in run r32's sign-off and project checks after ECO round 4
+(`runs/r32_record.rst`, recorded in `runs/signoff.csv`); run r24's
+figures, of the earlier RTL and signed off, are in `runs/r24_signoff.rst`. SRAM timing rests on the
 macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
 path is an estimate.
 
-| Target | Limit | Measured (bench: `d3fb391`; layout: run r30 of `d3fb391`, not signed off) |
+| Target | Limit | Measured (bench: `d3fb391`; layout: run r32 of `d3fb391`, not signed off) |
 |---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **not met**: -0.322 ns at ss (2 endpoints, the header macro's read data into `held_below`), +2.229 at tt, +3.328 at ff (run r24 of the earlier RTL: +0.020 at ss) |
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **not met**: -0.320 ns at ss (5 endpoints, the header macro's read data into `held_below`), +2.239 at tt, +3.334 at ff (run r24 of the earlier RTL: +0.020 at ss); pending row |
 | Hold | 0 ns or better | met: +0.013 ns at ff, +0.006 at tt, +0.067 at ss |
-| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +0.701 ns setup at ss in mode `shift`; the enable paths were not read apart for run r30 |
+| Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +0.701 ns setup at ss in mode `shift`; the enable paths were not read apart for run r32 |
 | Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) |
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | met: 37 cycles with none ahead, 40 with 16 (3 extra) |
 | Latency, first window of a module with up to 16 seeds of its module queued | at most 44 cycles, with up to 16 earlier-module seeds ahead | met with the module's seeds in window order: 38 cycles with none ahead, 41 with 8 or 16 (phase 3 of `seeds`) |
 | The same, seeds of the module that miss the window queued ahead of its own | at most 44 cycles | **not met**: 52 cycles with 12 such seeds and 16 ahead (probe, reverse window order); pending row |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,602 instances after synthesis, of which 7 SRAM macros (6,364 flip-flops, run r30); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
-| Starting utilization | 45% (requirements), within one point | **not met**: 47.0% on the fixed outline (run r30's floorplan; 45.3% in run r24); 45% needs a die over the 5.10 mm2 limit; pending row |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,602 instances after synthesis, of which 7 SRAM macros (6,364 flip-flops, runs r30 and r32); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
+| Starting utilization | 45% (requirements), within one point | **not met**: 47.0% on the fixed outline (runs r30 and r32; 45.3% in run r24); 45% needs a die over the 5.10 mm2 limit; pending row |
 | Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 |
 | Global route overflow | 0 | 0 |
 | Slew and capacitance | 1.0 ns, Liberty limits | none over at any corner (sign-off `electrical`) |
 | Clock slew | 150 ps at tt | met: 134.66 ps, 0 of 6,364 register clock pins over |
-| Clock skew (core), every sink of `clk` | 0.6 ns | **not met**: 0.943 ns at ss, 0.378 ns at ff (run r24: 0.500 and 0.258) |
-| Port skew | 0.5 ns | 0.274 ns at ss (`clk`, mode `func`) |
+| Clock skew (core), every sink of `clk` | 0.6 ns | **not met**: 0.942 ns at ss, 0.380 ns at ff (run r24: 0.500 and 0.258); pending row |
+| Port skew | 0.5 ns | 0.275 ns at ss (`clk`, mode `func`) |
 | Idle standard-cell power | at most 15% | 10.7% |
 | Static IR drop | 3% per rail | 0.226% on VDD, 0.225% on VSS |
 | DRC, LVS, antennas | clean | clean |
@@ -112,27 +108,35 @@ Closed:
   20, four-state reset simulation passing, the read-data load copies of the
   seed queue still failing (checks of `d3fb391`, verification plan, section
   7.8). Three surviving mutants are listed in the verification plan.
+- The `limits` run checks the matcher's momentum list of a full candidate
+  window (verification plan, section 3.8). The fault
+  `tests/faults/rank_order_last.patch`, which no run caught before, is
+  planted by sign-off's `faults` check in `make ci` and fails that run.
 - The floorplan check holds the starting utilization to 45% within one
   point again, and reports the listed miss below.
 - Layout, sign-off, hand-off views and power reports of the earlier RTL, run
   r24 (`runs/r24_signoff.rst`).
 - Layout of the current RTL to a clean route, with every sign-off check
-  but slack passing, run r30 (`runs/r30_compares_ahead.rst`); the project's
-  core clock skew check failed there (see Open).
+  but slack passing and its figures recorded, run r32
+  (`runs/r32_record.rst`). The setup miss at ss and the core clock skew
+  miss at ss are rows of `signoff/pending` (see Open), so `make signoff`
+  ends with status 0 and `SIGNOFF OPEN`.
 
 Open:
-- Timing closure and sign-off of the current RTL. Run r30 (`d3fb391`)
-  routed cleanly and its ECO left -0.319 ns setup after round 7, on the
-  header macro's read data into the matcher's new `held_below` compare
-  (half a cycle, since the macro's view launches read data from the falling
-  edge). Making the compares from `header_data` in a state of their own,
+- Timing closure and sign-off of the current RTL. Setup misses by 0.320
+  ns at ss in run r32 (row `cluster_splitter:slack:setup/func/ss_100C_1v60`
+  of `signoff/pending`), on the header macro's read data into the matcher's
+  `held_below` compare (half a cycle, since the macro's view launches read
+  data from the falling edge). Run r30's repair-only rounds 5 to 7 left it
+  at -0.32 ns too. Making the compares from `header_data` in a state of their own,
   one cycle more per window, is the RTL step that run r30's record
   proposes; it is not in the repository. No hand-off view, power report or
   integration figure exists for the current RTL.
-- Core clock skew: 0.943 ns at ss in run r30 against the 0.6 ns target
+- Core clock skew: 0.942 ns at ss in run r32 against the 0.6 ns target
   (`u_seed_queue.taking_before` latest, `u_registers.g_counter[8]`
-  earliest; 0.378 ns at ff). The ECO's trim windows spanned 0.95 to 1.15 ns
-  in its rounds 1 to 4.
+  earliest; 0.380 ns at ff), row `project:clock_skew:slow` of
+  `signoff/pending`, which the skew script reports as a listed miss. In run
+  r30 the ECO's trim windows spanned 0.95 to 1.15 ns in its rounds 1 to 4.
 - Starting utilization: 47.0% on the fixed outline against 45% within one
   point (run r30's floorplan: 393,733 um2 of cells after the scan swap and
   49,177 um2 of taps with 1,897,943 um2 of SRAM). 45% would need a core of
@@ -227,11 +231,10 @@ took 89 minutes on 8 threads, the ECO with its final report and GDS 38, and
 the checks with sign-off 32 (2 h 39 min in all). For run r23 the flow took
 1 h 49 min. For run r24 on r23's routed database, the ECO took 86 minutes
 (four rounds), its final report and GDS 4, and the checks with sign-off 37.
-For run r30 on 13 threads the flow took 1 h 26 min, ECO rounds 0 to 4 about
-72 minutes and the repair-only rounds 5 to 7 26, and the checks with
-sign-off about 45. `make signoff ECO_FROM=K ECO_ROUNDS=N` continues an ECO
-from round K with repair-only rounds; run r30's result needs both commands
-of its record.
+For run r32 on 13 threads the flow took 1 h 09 min, ECO rounds 0 to 4 62
+minutes, and the checks with sign-off 33 (`make signoff FLOW_CORES=13
+ECO_CORES=13` rebuilds its result). `make signoff ECO_FROM=K ECO_ROUNDS=N`
+continues an ECO from round K with repair-only rounds.
 Each stage runs again only when its inputs change in content. Other
 targets: `make bench`, `make synth`, `make floorplan`, `make place`, `make
 cts`, `make route`, `make final`, `make xcheck`, `make power-sources`,
