@@ -756,6 +756,10 @@ reset synchronizer has no bench check, because its effect on ``rg_ack``
 timing depends on the handshake synchronizers, which the specification does
 not time.
 
+Neither draw holds the fault of section 3.8 in the matcher's momentum list.
+It is planted by sign-off's ``faults`` check and caught by the ``limits``
+run.
+
 The compare mutant changes only the latency. When its place holds a seed
 whose module lies less than 64 below a window's module with bit 6 set, the
 drop of earlier-module seeds stops at that place, and the window takes one
@@ -781,7 +785,7 @@ Run               Verdict  Wall time  Simulated   Figures
 ``idle``          pass     0.10 s     75 us       ``idle_start_ns`` 13807, ``idle_end_ns`` 63704
 ``latency``       pass     0.25 s     178 us      ``latency_cycles`` 37
 ``backpressure``  pass     0.31 s     132 us
-``limits``        pass     0.05 s     28 us
+``limits``        pass     0.03 s     32 us
 ``markers``       pass     0.08 s     40 us
 ``registers``     pass     0.41 s     231 us
 ``split``         pass     0.35 s     206 us
@@ -793,7 +797,9 @@ Run               Verdict  Wall time  Simulated   Figures
                                                   ``seeds_ahead_extra_cycles`` 3
 ================  =======  =========  ==========  ==========================================
 
-The twelve runs take 4.7 s together. Sign-off counted 5.2 s for all twelve
+The ``limits`` row was measured again in the bench of ``.ci/run`` at commit
+``3ea3c1f``, after the event of section 3.8 was added to its case. The
+twelve runs take 4.7 s together. Sign-off counted 5.2 s for all twelve
 (three at a time, on a shared machine) against the 40 s allowed, and most of
 that is the event sweep of ``reset_core``. The workload gives 15.2 engine
 cycles per cluster against the limit of 32, and the latency run gives 37

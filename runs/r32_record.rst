@@ -107,4 +107,13 @@ listed miss; at ff it is 0.380 ns and passes:
    CLOCK SKEW MISS slow: listed in signoff/pending
    CLOCK SKEW PASS fast: spread 0.380 ns, limit 0.600 ns (registers only 0.380 ns)
 
+After the figures were committed, ``make signoff-run FLOW_VARIANT=base_eco
+"SIGNOFF_ARGS=-j 7 --out build/signoff/verify"`` ran on the same result in
+the clone at ``3ea3c1f``, without ``--record``:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF OPEN cluster_splitter (not signed off): 30 passed; open: slack; not applicable: frozen, rebuilt, levels
+
 Not run on this result: ``make views`` and ``make power-reports``.

@@ -38,8 +38,11 @@ compare take 5.59 ns of the 5.27 ns that the half cycle leaves. Of the
 project's checks, the core clock skew is 0.942 ns at ss against 0.6 ns, a
 listed miss (0.380 ns at ff); the off-list count, scan check, floorplan
 check (with its listed miss), four-state simulation, scan shift simulation
-and idle power (10.7%) passed. Run r30 (`runs/r30_compares_ahead.rst`) gave
-the same setup figures through its round 4.
+and idle power (10.7%) passed. A second `signoff run` on the same result
+at `3ea3c1f`, without `--record`, compared the recorded figures and ended
+`SIGNOFF OPEN cluster_splitter (not signed off): 30 passed; open: slack`.
+Run r30 (`runs/r30_compares_ahead.rst`) gave the same setup figures through
+its round 4.
 
 The last signed-off layout is run r24 of commit `22761e6`, whose RTL is that
 of `d1c4928` with 16 read-ahead places: `make signoff SIGNOFF_ARGS=--record`
