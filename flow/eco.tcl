@@ -306,7 +306,10 @@ if {$round == 1} {
 }
 
 if {[dict get $before setup] < 0} { repair_setup }
-if {[dict get $before hold] < 0}  { repair_timing_helper -hold }
+# The hold repair goes without the iteration limit that global_route.tcl
+# puts on the repairs: in run r32's first round it took 360 iterations for
+# 354 endpoints
+if {[dict get $before hold] < 0}  { repair_timing_helper_stock -hold }
 
 # A repair can take a buffer out of its nets and leave the cell (run r19:
 # place12711, a buf_2 with both pins unconnected, failed sign-off's

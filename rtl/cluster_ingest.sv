@@ -27,6 +27,7 @@ module cluster_ingest (
     output logic [8:0]       header_pointer,
     output logic [8:0]       written_pointer,
     input  logic [8:0]       free_pointer,
+    output logic [11:0]      written_module,
 
     output logic             cluster_increment
 );
@@ -159,6 +160,13 @@ module cluster_ingest (
     assign header_write_enable = header_word;
     assign header_write_slot   = header_pointer[7:0];
     assign header_write_data   = {input_data[63:52], input_data[51:43], input_data[42:34], input_data[33:32]};
+
+    // Module of the last header written, for the matcher's fetch of it
+    always_ff @(posedge clk_unit) begin
+        if (header_word) begin
+            written_module <= input_data[63:52];
+        end
+    end
 
     // ------------------------------------------------------------------
     // Staging register

@@ -85,7 +85,6 @@ module cluster_splitter #(
     logic                           header_read_enable;
     logic [7:0]                     header_read_slot;
     logic [31:0]                    header_data;
-    logic [11:0]                    arriving_module;
 
     logic                           pixel_write_enable;
     logic [8:0]                     pixel_write_address;
@@ -100,6 +99,7 @@ module cluster_splitter #(
 
     logic [8:0]                     header_pointer;
     logic [8:0]                     written_pointer;
+    logic [11:0]                    written_module;
     logic [8:0]                     free_pointer;
     logic [8:0]                     window_count;
 
@@ -181,6 +181,7 @@ module cluster_splitter #(
         .header_pointer      (header_pointer),
         .written_pointer     (written_pointer),
         .free_pointer        (free_pointer),
+        .written_module      (written_module),
         .cluster_increment   (cluster_increment)
     );
 
@@ -206,8 +207,7 @@ module cluster_splitter #(
         .write_data      (header_write_data),
         .read_enable     (header_read_enable),
         .read_slot       (header_read_slot),
-        .header_data     (header_data),
-        .arriving_module (arriving_module)
+        .header_data     (header_data)
     );
 
     assign window_count = header_pointer - free_pointer;
@@ -250,11 +250,11 @@ module cluster_splitter #(
         .test_enable                 (test_enable),
         .header_pointer              (header_pointer),
         .written_pointer             (written_pointer),
+        .written_module              (written_module),
         .free_pointer                (free_pointer),
         .header_read_enable          (header_read_enable),
         .header_read_slot            (header_read_slot),
         .header_data                 (header_data),
-        .arriving_module             (arriving_module),
         .rows_read_enable            (rows_read_enable),
         .rows_read_possible          (rows_read_possible),
         .rows_read_address           (rows_read_address),

@@ -15,8 +15,7 @@ module header_store (
     // matcher read, registered
     input  logic        read_enable,
     input  logic [7:0]  read_slot,
-    output logic [31:0] header_data,
-    output logic [11:0] arriving_module
+    output logic [31:0] header_data
 );
 
     // ------------------------------------------------------------------
@@ -58,11 +57,6 @@ module header_store (
         .read_address  (read_slot),
         .read_data     (read_data)
     );
-
-    // The module field of the header that header_data takes at the next
-    // edge, valid in the cycle after a read, so that the matcher can make
-    // its module compares for the new window a cycle ahead
-    assign arriving_module = read_data[31:20];
 
     // ------------------------------------------------------------------
     // Read register

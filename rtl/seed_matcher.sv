@@ -13,12 +13,12 @@ module seed_matcher #(
     input  logic [8:0]               header_pointer,
     input  logic [8:0]               written_pointer,
     output logic [8:0]               free_pointer,
+    input  logic [11:0]              written_module,
 
     // header store read
     output logic                     header_read_enable,
     output logic [7:0]               header_read_slot,
     input  logic [31:0]              header_data,
-    input  logic [11:0]              arriving_module,
 
     // pixel buffer read and row delivery
     output logic                     rows_read_enable,
@@ -85,6 +85,7 @@ module seed_matcher #(
     typedef enum logic [2:0] {
         HEAD_IDLE,
         HEAD_READ,
+        HEAD_LOAD,
         HEAD_START,
         HEAD_COLLECT,
         HEAD_MARKER
@@ -286,23 +287,34 @@ module seed_matcher #(
     // ------------------------------------------------------------------
 
     // The pop of a seed depends on how the head seed's module and the held
-    // entries' module compare with the window's. Made on the header
-    // register, those compares put the header's wires and a 12-bit compare
-    // in front of the pop, which selects the load of the queue's head
-    // register and the matcher's entry gates in the same cycle. They are
-    // made a cycle ahead instead, against the module that the window has
-    // in the next cycle: the arriving header's in HEAD_READ, in which
-    // header_data loads, and the header register's otherwise. The head
-    // seed's compare is made both for the seed that moves up next and for
-    // the seed at the head now, and the late head load only selects, as
-    // the held entries' compare is selected by the load of a seed. The
-    // unit clock runs whenever any of these inputs can change: in every
-    // state but HEAD_IDLE, and at each head load (head_load_in_unit).
+    // entries' module compare with the window's. Made combinationally, those
+    // compares put the header's wires and a 12-bit compare in front of the
+    // pop, which selects the load of the queue's head register and the
+    // matcher's entry gates in the same cycle. They are registers instead,
+    // made a cycle ahead against the module that the window has in the next
+    // cycle. The header macro drives its read data only after the falling
+    // edge, so that module must come from a register. A fetch of the header
+    // written last, as in an idle block, takes its module from the ingest's
+    // copy (recent_module), and the window starts after HEAD_READ. Any other
+    // fetch waits for the header register in HEAD_LOAD. The head seed's
+    // compare is made both for the seed that moves up next and for the seed
+    // at the head now, and the late head load only selects, as the held
+    // entries' compare is selected by the load of a seed. The unit clock
+    // runs whenever any of these inputs can change: in every state but
+    // HEAD_IDLE, and at each head load (head_load_in_unit).
     logic        held_below;
     logic        held_equal;
+    logic        fetch_recent;
+    logic [11:0] recent_module;
     logic [11:0] window_module_next;
 
-    assign window_module_next = (head_state == HEAD_READ) ? arriving_module : head_module;
+    always_ff @(posedge clk_unit) begin
+        if (head_state == HEAD_IDLE) begin
+            recent_module <= written_module;
+        end
+    end
+
+    assign window_module_next = (head_state == HEAD_READ) ? recent_module : head_module;
 
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -736,6 +748,7 @@ module seed_matcher #(
     always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
             head_state       <= HEAD_IDLE;
+            fetch_recent     <= 1'b0;
             fetch_pointer    <= 9'd0;
             head_pointer     <= 9'd0;
             head_even_issued <= 1'b0;
@@ -748,6 +761,13 @@ module seed_matcher #(
                     end
                 end
                 HEAD_READ: begin
+                    if (fetch_recent) begin
+                        head_state <= HEAD_START;
+                    end else begin
+                        head_state <= HEAD_LOAD;
+                    end
+                end
+                HEAD_LOAD: begin
                     head_state <= HEAD_START;
                 end
                 HEAD_START: begin
@@ -773,6 +793,10 @@ module seed_matcher #(
                     head_state <= HEAD_IDLE;
                 end
             endcase
+
+            if (head_state == HEAD_IDLE) begin
+                fetch_recent <= header_pointer == fetch_pointer + 9'd1;
+            end
 
             if (fetch) begin
                 fetch_pointer    <= fetch_pointer + 9'd1;
@@ -995,6 +1019,11 @@ module seed_matcher #(
         !((head_state == HEAD_START) || (head_state == HEAD_COLLECT) || marker_phase) ||
         (head_marker == &head_module &&
          held_below == (candidate_module < head_module) && held_equal == (candidate_module == head_module)));
+
+    // A fetch of the last header written starts the window from the
+    // ingest's copy of its module
+    recent_module_current : assert property (@(posedge clk) disable iff (!rst_n)
+        !((head_state == HEAD_START) && $past(head_state == HEAD_READ)) || (recent_module == head_module));
 
     seed_compares_current : assert property (@(posedge clk) disable iff (!rst_n)
         !(seed_taking && seed_valid) ||

@@ -426,12 +426,15 @@ module seed_queue (
 
     // The unit clock stops between windows, and the registers above then
     // keep the flags of the last cycle in which the matcher took seeds,
-    // which may belong to another header. taking_before is on the free
-    // clock, so it is high only when the matcher took seeds in the cycle
-    // just before, which is when the unit clock ran and the flags were
-    // made for the same header: the matcher leaves a header only through
-    // HEAD_IDLE and HEAD_READ, where it takes no seed.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // which may belong to another header. taking_before is high only when
+    // the matcher took seeds in the cycle just before, which is when the
+    // unit clock ran and the flags were made for the same header: the
+    // matcher leaves a header only through HEAD_IDLE, HEAD_READ and
+    // HEAD_LOAD, where it takes no seed. It is on the unit clock, which
+    // runs while seed_taking or taking_before is high, so that it clears
+    // in the cycle after the last one in which seeds were taken
+    // (taking_before_current).
+    always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
             taking_before <= 1'b0;
         end else begin
@@ -473,7 +476,10 @@ module seed_queue (
     // The gate is open in reset, so that a reset held low from power-up
     // still reaches every register on a clock edge. Pops and head loads
     // happen only while the matcher may take the head seed, or as a fill.
-    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_fill | seed_taking;
+    // taking_before keeps it open for the cycle after the matcher took
+    // seeds, so that taking_before clears.
+    assign unit_enable = ~rst_n | input_valid | read_enable | read_arriving | seed_fill | seed_taking |
+                         taking_before;
 
     // ------------------------------------------------------------------
     // Assertions
@@ -502,6 +508,10 @@ module seed_queue (
     // before, for the same header's module and window
     drop_flags_current : assert property (@(posedge clk) disable iff (!rst_n)
         !drop_many || ($past(seed_taking) && $past(drop_module) == drop_module));
+
+    // taking_before is seed_taking of the cycle before, as on a free clock
+    taking_before_current : assert property (@(posedge clk) disable iff (!rst_n)
+        taking_before == $past(seed_taking));
 
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
         occupancy <= 10'd512);
