@@ -110,11 +110,11 @@ N12    The latency condition left out the seeds of the window's module     serio
                                                                                      the module that misses the window and is queued ahead of one that
                                                                                      matches it still costs one cycle (listed as open).
 N13    The seed queue's drop flags are registered on its unit clock,       serious   A drop acts on the flags only when the matcher took seeds in the    Bench run ``seeds``, phase 4 (eight pairs of events, output
-       which stops between windows. The first window after a marker pair,            cycle just before, which a register on the free clock shows. The    words against the model; fails on ``3558e63``); the
-       with no seed moved since, dropped on the marker phase's flags,                places' summary is compared against the queue's copy of the         assertions, seen to fire on copies with the old timing
-       where module 4095 marks every held seed as below, so seeds of its             window's module and corners and is read from the second collect     (verification plan, section 7.7)
-       own module were lost and the pieces were wrong.                               cycle on. Assertions hold both (drop_flags_current,
-                                                                                     summary_current).
+       which stops between windows. The first window after a marker pair,            cycle just before, which a register on the queue's unit clock       words against the model; fails on ``3558e63``); the
+       with no seed moved since, dropped on the marker phase's flags,                shows (its gate stays open for the cycle after). The places'        assertions, seen to fire on copies with the old timing
+       where module 4095 marks every held seed as below, so seeds of its             summary is compared against the queue's copy of the window's        (verification plan, section 7.7)
+       own module were lost and the pieces were wrong.                               module and corners and is read from the second collect cycle on.
+                                                                                     Assertions hold both (drop_flags_current, summary_current).
 =====  ==================================================================  ========  ==================================================================  ==============================================================
 
 

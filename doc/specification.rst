@@ -114,8 +114,9 @@ keep the match step short:
   of earlier modules therefore add at most three cycles. The queue's unit
   clock stops between windows, and its registered flags then still describe
   the last header under which the matcher took seeds, so a drop acts on them
-  only when the matcher took seeds in the cycle just before (a register on
-  the free clock), which is always under the same header.
+  only when the matcher took seeds in the cycle just before, which is
+  always under the same header. That flag is a register on the queue's unit
+  clock, whose gate stays open for the cycle after the matcher took seeds.
 - Each read-ahead place compares its seed's module with the window's and its
   crossing with the window. Once the places hold a seed of a later module (or
   the seed marker) and no seed of the window's module inside the window, the
@@ -131,15 +132,21 @@ keep the match step short:
   happen as before.
 
 The matcher's own module compares (the head seed's module and the held
-entries' module against the window's, and the marker test of the header)
-are registers, made a cycle ahead against the module that the window has in
-the next cycle: the header store's arriving read data in the cycle in which
-the header register loads, and the header register otherwise. The head
-seed's compare is made both for the seed that moves up next and for the
-seed at the head, and the pop only selects between them. The pop, and with
-it the load of the queue's head register and the matcher's entry gates,
-then starts from registers beside the matcher rather than from the header
-register's wires and a 12-bit compare. This changes no cycle count.
+entries' module against the window's, and the marker test of the header) are
+registers, made a cycle ahead against the module that the window has in the
+next cycle. The header macro drives its read data only after the falling
+edge, so that module is taken from a register. When the matcher fetches the
+header written last, as in an idle block, the ingest's copy of that header's
+module serves, and the window starts in the cycle after the read. A header
+with later headers written behind it waits one cycle more (``HEAD_LOAD``)
+for the header register, which raises the workload's cluster interval from
+15.2 to 15.3 cycles. The head seed's compare is made both for the seed that
+moves up next and for the seed at the head, and the pop only selects between
+them. The pop, and with it the load of the queue's head register and the
+matcher's entry gates, then starts from registers beside the matcher rather
+than from the header register's wires and a 12-bit compare. Every read of a
+macro goes straight into a register (the header register, the pixel rows and
+the read-ahead places), with no logic in the half cycle after the fall.
 
 Seeds of the module's other windows therefore cost nothing when they follow
 the window's own seeds, as they do in window order, and seeds of the module

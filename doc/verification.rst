@@ -1164,8 +1164,8 @@ inverting the new slot compare is caught), and ``xcheck``.
 
 Two copies of the RTL, made outside the repository and run once with the
 same command, show that the new assertions fire. With ``taking_before`` on
-the unit clock again, ``drop_flags_current`` fails in phase 4 (at 585,633
-ns). With ``early_next`` taken in the first collect cycle too,
+the unit clock and without it in that clock's enable, ``drop_flags_current``
+fails in phase 4 (at 585,633 ns). With ``early_next`` taken in the first collect cycle too,
 ``summary_current`` fails in the ``workload``, ``latency`` and
 ``backpressure`` runs, among eleven failing. These copies are not part of
 CI.
@@ -1218,6 +1218,80 @@ Register block's ``output_valid`` tied low                    ``output_counts_of
 Each copy fails the same eleven runs (``workload``, ``latency``,
 ``backpressure``, ``limits``, ``markers``, ``registers``, ``split``, the
 three reset runs and ``seeds``) on its assertion. These copies are not part of CI.
+
+7.9 Header module from a register
+----------------------------------
+
+Commit ``836b59e`` takes every module compare of the matcher from a
+register (specification, section 3). At a fetch the matcher registers the
+ingest's copy of the last header's module and whether the fetched header is
+that one, and compares against the copy in ``HEAD_READ``. Any other fetch
+goes through ``HEAD_LOAD`` and compares against the header register. The
+seed queue's ``taking_before`` moves to the queue's unit clock, whose enable
+takes it as well. The checks that CI runs were run on the RTL of that
+commit with ``signoff run signoff/cluster_splitter.toml --only
+lock,design,bench,faults,mutants,coverage`` and ``make xcheck``:
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+``bench``       Pass, 16 of 16. ``latency_cycles`` 37,
+                ``seeds_ahead_latency_cycles`` 40, ``seeds_ahead_extra_cycles``
+                3, ``module_windows_latency_cycles`` 41, as in section 7.8.
+                ``cluster_interval_cycles`` is 15.3 (15.2 before), because
+                a window whose header has later ones behind it takes the load
+                cycle.
+``coverage``    Pass. 99.20% of lines (746 of 752) and 99.10% of branches (332
+                of 335), with the same three places unreached.
+``mutants``     Pass. 28 of 30 over all modules and 19 of 20 in control logic,
+                with the three survivors of section 7.5.
+``faults``      Pass. ``rank_order_last`` fails ``limits`` at output word 135.
+``xcheck``      Pass. The copy with a lost reset fails with 797 unknown samples.
+==============  ==============================================================
+
+Two assertions hold the new registers: ``recent_module_current`` (a window
+entered straight from ``HEAD_READ`` has the copy's module in its header
+register) and ``taking_before_current`` (``taking_before`` equals
+``seed_taking`` of the cycle before, as on the free clock). Copies of the
+RTL made outside the repository, each run once with ``signoff run
+signoff/cluster_splitter.toml --only design,bench``, gave the following.
+
+==============================================  ============================================
+Copy                                            Result
+==============================================  ============================================
+``fetch_recent`` loaded with 1 at every fetch   ``recent_module_current`` fails in ten runs
+                                                (all but ``idle`` and ``latency``)
+``taking_before`` without its term in the       ``taking_before_current`` fails in eleven
+queue's unit clock enable                       runs (all but ``idle``)
+``fetch_recent`` loaded with 0 at every fetch   Bench passes, with every latency one cycle
+                                                longer (38, 41, 3, 42)
+==============================================  ============================================
+
+The last copy is a weakness of the bench: a fault that sends every fetch
+through ``HEAD_LOAD`` costs a cycle in every window and stays within the
+44-cycle limits. Sign-off's record comparison of the latency figures was
+not run on it. The first and last copies were made from a version whose
+RTL differs from that of ``836b59e`` only in how the ``HEAD_READ`` branch
+is written (a conditional operator, which Icarus rejects, in place of the
+``if``), and the second from the first version described below, whose seed
+queue is that of ``836b59e``.
+
+The three header copies of section 2.2 (``scripts/read_load_copy.py``) were
+run again on the same RTL and fail as listed there: 12, 11 and 11 of 12 runs
+on ``header_load_on_arrival``, ``header_load_only_after_read`` and
+``header_load_after_read``.
+
+The two probes of section 7.6 were run again on the version with the
+conditional operator. With the seeds of module M in reverse window order,
+first windows take 41 to 52 cycles and every window meets ``41 + n``
+(latency less ``n`` at most 40). With them shuffled, first windows take 40
+to 52 cycles and every window meets ``41 + n``, five of them exactly
+(latency less ``n`` at most 41). On the bench's own 44-cycle check both
+probes fail the ``seeds`` run with seven windows over 44, up to 52 cycles
+with 12 such seeds, which is the listed case of the interface specification,
+section 3.4. A first version of the change, with every window through
+``HEAD_LOAD``, took one cycle more everywhere and missed ``41 + n`` by one
+cycle on five windows of the shuffled probe.
 
 8. Checks on the layout
 =======================
