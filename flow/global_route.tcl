@@ -44,11 +44,12 @@ if {![info exists ::env(ECO_ROUND)]} {
 }
 
 # Every timing repair of the session stops after 600 iterations. Run r33's
-# repair after global routing went on past 1,300 of them with all of its
-# 338 failing endpoints left and its worst slack between -1.6 and -2.0 ns
-# (the engine's owner_row, behind seed registers placed 650 um from the
-# engine's logic), where run r32's had ended in 416. The ECO rounds, which
-# source this file, had needed at most 150.
+# repair after global routing went on past 1,300 of them with its worst
+# slack between -1.6 and -2.0 ns (the engine's owner_row, behind seed
+# registers placed 650 um from the engine's logic), where run r32's had
+# ended in 416. The setup repairs of the ECO rounds, which source this
+# file, had needed at most 150, and their hold repair goes without the
+# limit (flow/eco.tcl).
 if {[info procs ::repair_timing_helper_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_helper_stock
     proc ::repair_timing_helper {args} {

@@ -14,14 +14,16 @@ in ``r18_route_margin.rst``, trials t26 and t27 and run r19 in
 ``r19_sram_gates.rst``, runs r20 to r23 in ``r22_seed_read_ahead.rst``, run
 r24 in ``r24_signoff.rst``, runs r25 and r26 and trial t28 in
 ``r25_module_windows.rst``, runs r28 and r29 in ``r28_stale_flags.rst``,
-run r30 in ``r30_compares_ahead.rst``, run r32 in ``r32_record.rst``).
+run r30 in ``r30_compares_ahead.rst``, run r32 in ``r32_record.rst``, run
+r33 in ``r33_header_register.rst``).
 Runs r20 to r22, r25, r26 and r28 were stopped at the stage named, and their
 figures are the flow's repair log at that stage (r25's slack after the tree,
 its overflow after 35 of 100 global-route iterations, r28's slack at the
 last logged iteration of the repair after global routing). Run r23's are the ECO's own measure after
 its fourth and last round, with no sign-off, and run r29's the same measure
 after its second round, where it was stopped, and run r30's the same
-measure after its seventh and last round. Run r24 is the ECO and
+measure after its seventh and last round, and run r33's the same measure
+at round 0 (its round 1 was stopped in detailed routing). Run r24 is the ECO and
 sign-off of run r23's routed database with the ECO scripts of ``22761e6``. Trial t26's figures are its ECO's own measurement
 after its last round, and trial t27's are sign-off's timing (hold at ss)
 without an ECO. Slack is at the slow corner in mode ``func`` and
@@ -67,4 +69,5 @@ r28    ``560288a``   global route         -3.60     --          --        0     
 r29    ``1c42e00``   GDS, ECO round 2     -1.56     --          -0.011    0         0      --              51,108
 r30    ``d3fb391``   GDS, ECO round 7     -0.32     --          +0.007    0         0      --              51,602
 r32    ``554adf6``   GDS, ECO, sign-off   -0.32     -0.51       +0.006    0         0      592,187         51,602
+r33    ``836b59e``   GDS, ECO round 0     -4.15     --          -3.252    0         0      --              51,666
 =====  ============  ===================  ========  ==========  ========  ========  =====  ==============  ======

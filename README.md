@@ -7,42 +7,48 @@ with track seeds by module and position, splits every cluster that two or
 more seeds cross, and sends one 64-bit word per piece with its charge,
 charge-weighted row and column sums and pixel count.
 
-![Routed block, run r32 after ECO round 4](runs/r32_eco_route.png)
+![Routed block, run r33 before its ECO](runs/r33_route.png)
 
-**The current RTL is not signed off.** The RTL changed four times after
-run r24. Commit `c2bf8e1` made the seed queue read 32 seeds ahead instead
-of 16, and the matcher rank a window once those seeds show a later module
-and none of the window's module inside it, so that the first window of a
-module meets 44 cycles with up to 16 seeds of its module and 16 of earlier
-modules queued (bench run `seeds`, phase 3: 41 cycles). Commits `560288a`
-and `1c42e00` mend a fault of that change: after a marker pair the queue
-dropped on stale flags and lost seeds of the next window's module (design
-review, row N13; phase 4 of `seeds` fails on the RTL before and passes
-now). Commit `d3fb391` changes timing only: the matcher's module compares
-are registers made a cycle ahead, the queue registers its fill and place
-flags, and two gate enables no longer take `pc_ready` (verification plan,
-section 7.8).
+**The current RTL is not signed off, and its layout misses timing.** The
+RTL changed five times after run r24. Commit `c2bf8e1` made the seed queue
+read 32 seeds ahead instead of 16, and the matcher rank a window once those
+seeds show a later module and none of the window's module inside it, so
+that the first window of a module meets 44 cycles with up to 16 seeds of
+its module and 16 of earlier modules queued (bench run `seeds`, phase 3: 41
+cycles). Commits `560288a` and `1c42e00` mend a fault of that change: after
+a marker pair the queue dropped on stale flags and lost seeds of the next
+window's module (design review, row N13). Commit `d3fb391` made the
+matcher's module compares registers, made a cycle ahead. Commit `836b59e`
+takes those compares from registers only: the ingest's copy of the last
+header's module, or the header register after a new state `HEAD_LOAD`, so
+that no macro read data feeds logic in the half cycle after the falling
+edge that launches it. It also moves the seed queue's `taking_before` from
+the free clock to the queue's unit clock, and puts an iteration limit on
+the flow's timing repairs (specification, section 3; verification plan,
+section 7.9). The bench's latency figures are unchanged by `836b59e`, and
+the workload's cluster interval rose from 15.2 to 15.3 cycles.
 
-Run r32 laid out that RTL and recorded its figures in `runs/signoff.csv`
-(`runs/r32_record.rst`): the flow to GDS and ECO rounds 0 to 4 of commit
-`554adf6` on a clean clone on 13 threads (1 h 09 min and 62 min, no
-global-route overflow, no detailed-route violations), then `make signoff
-"SIGNOFF_ARGS=--record -j 13" FLOW_CORES=13 ECO_CORES=13` at `98559fa`,
-which changes no input of the flow or the ECO. `make signoff` ended with
-status 0 and `SIGNOFF OPEN cluster_splitter (not signed off): 29 passed;
-open: slack`. Setup misses by 0.320 ns at ss in mode `func` (5 of 13,234
-endpoints, worst from `u_header_store.u_sram.u_macro/dout1[23]` to
-`u_matcher.held_below`), a listed miss: the macro's view launches read
-data from the falling edge, and the read, three buffers and the module
-compare take 5.59 ns of the 5.27 ns that the half cycle leaves. Of the
-project's checks, the core clock skew is 0.942 ns at ss against 0.6 ns, a
-listed miss (0.380 ns at ff); the off-list count, scan check, floorplan
-check (with its listed miss), four-state simulation, scan shift simulation
-and idle power (10.7%) passed. A second `signoff run` on the same result
-at `3ea3c1f`, without `--record`, compared the recorded figures and ended
-`SIGNOFF OPEN cluster_splitter (not signed off): 30 passed; open: slack`.
-Run r30 (`runs/r30_compares_ahead.rst`) gave the same setup figures through
-its round 4.
+Run r33 laid out `836b59e` from a clean clone on 12 threads
+(`runs/r33_header_register.rst`). Its placement put the engine's seed
+registers above pixel bank 3, up to 650 um from the engine's logic right of
+that bank, and global routing needed 59 extra iterations to remove its
+overflow (run r32: 19). After detailed routing (no violations) setup was
+-4.151 ns and hold -3.252 ns at the ECO's round 0, and the registers' clock
+arrivals at ss spread over 4.25 ns. The header macro's read data now reach
+only `header_data`, with +4.42 ns at ss (run r32: -0.320 ns into
+`held_below`), and `taking_before` arrives at 6.07 ns, among the other
+registers. ECO round 1 found no clock trim plan, brought setup to -0.667
+ns by its own estimate after its leaf splits and inserted 418 hold
+buffers, and its detailed routing was stopped in its seventh iteration at
+about 3,400 violations, so the round gave no routed result. No sign-off
+ran on run r33.
+
+Run r32 (`runs/r32_record.rst`) laid out the RTL of `d3fb391` and is the
+last run with sign-off figures. `make signoff` ended with status 0 and
+`SIGNOFF OPEN cluster_splitter (not signed off): 29 passed; open: slack`,
+with setup at ss 0.320 ns short on the half-cycle path that `836b59e`
+removes, and the core clock skew at ss 0.942 ns. Its figures are in
+`runs/signoff.csv`, and the layout column of the table below gives them.
 
 The last signed-off layout is run r24 of commit `22761e6`, whose RTL is that
 of `d1c4928` with 16 read-ahead places: `make signoff SIGNOFF_ARGS=--record`
@@ -55,36 +61,40 @@ current one.
 The ECO scripts changed for run r30: each round repairs setup first on its
 database as it stands (in runs r29 and r30 every repair after the round's
 clock changes stopped with GRT-0703 at or near its first move), and
-`ECO_FROM=K` continues an ECO from round K with repair-only rounds.
+`ECO_FROM=K` continues an ECO from round K with repair-only rounds. No ECO
+script or metal change belongs to one layout alone, so none is set aside.
 
 ## Targets and measured results
 
 Bench figures (latency and engine cycles) are those of the current RTL,
-from `.ci/run` at commit `d3fb391` (verification plan, section 7.8), and
-run r32's sign-off gave the same. Layout figures are those of the current
-RTL in run r32's sign-off and project checks after ECO round 4
-(`runs/r32_record.rst`, recorded in `runs/signoff.csv`); run r24's
-figures, of the earlier RTL and signed off, are in `runs/r24_signoff.rst`. SRAM timing rests on the
-macros' typical-only Liberty with a 10% derate, so every figure on an SRAM
-path is an estimate.
+from `signoff run --only lock,design,bench,faults,mutants,coverage` on the
+RTL of commit `836b59e` (verification plan, section 7.9), which `.ci/run`
+gave again at `5ec5dcb`. Layout figures are run r32's sign-off and project
+checks after its ECO round 4, of the RTL of `d3fb391` (`runs/r32_record.rst`,
+recorded in `runs/signoff.csv`), where run r33 of the current RTL has no
+sign-off. Run r33's own figures, from OpenSTA at ss on its routed database,
+are named as such. Run r24's figures, of the earlier RTL and signed off,
+are in `runs/r24_signoff.rst`. SRAM timing rests on the macros'
+typical-only Liberty with a 10% derate, so every figure on an SRAM path is
+an estimate.
 
-| Target | Limit | Measured (bench: `d3fb391`; layout: run r32 of `d3fb391`, not signed off) |
+| Target | Limit | Measured (bench: `836b59e`; layout: run r32 of `d3fb391`, not signed off) |
 |---|---|---|
-| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **not met**: -0.320 ns at ss (5 endpoints, the header macro's read data into `held_below`), +2.239 at tt, +3.334 at ff (run r24 of the earlier RTL: +0.020 at ss); pending row |
+| Core clock, setup | 80.16 MHz (12.475 ns) at ss | **not met**: -0.320 ns at ss (5 endpoints, the header macro's read data into `held_below`), +2.239 at tt, +3.334 at ff; run r33 of `836b59e`: -4.151 ns at ss before its ECO, worst in the engine behind its seed registers, with the header path at +4.42 ns (run r24 of the earlier RTL: +0.020 at ss); pending row |
 | Hold | 0 ns or better | met: +0.013 ns at ff, +0.006 at tt, +0.067 at ss |
 | Scan shift (mode `shift`) | 20 MHz, 20 ns enable budgets | met: +0.701 ns setup at ss in mode `shift`; the enable paths were not read apart for run r32 |
-| Engine cycles per cluster | at most 32 | 15.2 (workload), 32.0 (31-word clusters, four seeds) |
+| Engine cycles per cluster | at most 32 | 15.3 (workload), 32.0 (31-word clusters, four seeds) |
 | Latency | at most 44 cycles, with up to 16 earlier-module seeds ahead | met: 37 cycles with none ahead, 40 with 16 (3 extra) |
 | Latency, first window of a module with up to 16 seeds of its module queued | at most 44 cycles, with up to 16 earlier-module seeds ahead | met with the module's seeds in window order: 38 cycles with none ahead, 41 with 8 or 16 (phase 3 of `seeds`) |
-| The same, seeds of the module that miss the window queued ahead of its own | at most 44 cycles | **not met**: 52 cycles with 12 such seeds and 16 ahead (probe, reverse window order); pending row |
-| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,602 instances after synthesis, of which 7 SRAM macros (6,364 flip-flops, runs r30 and r32); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
+| The same, seeds of the module that miss the window queued ahead of its own | at most 44 cycles | **not met**: 52 cycles with 12 such seeds and 16 ahead (probe, reverse window order), within the interface's 41 + n in both probes (verification plan, section 7.9); pending row |
+| Standard cells | about 38,000 (requirements); 44,700 planned at one engine | current RTL: 51,666 instances after synthesis, of which 7 SRAM macros (run r33); RTL of `d3fb391`: 51,602 (6,364 flip-flops, runs r30 and r32); run r24: 43,375 and 41,495 cells at sign-off, buffers and ties aside |
 | Starting utilization | 45% (requirements), within one point | **not met**: 47.0% on the fixed outline (runs r30 and r32; 45.3% in run r24); 45% needs a die over the 5.10 mm2 limit; pending row |
 | Off-list instances | 0 at every stage | 0 at every stage and after the ECO |
 | Die area | at most 5.10 mm2 | 5.080 mm2 |
 | Global route overflow | 0 | 0 |
 | Slew and capacitance | 1.0 ns, Liberty limits | none over at any corner (sign-off `electrical`) |
 | Clock slew | 150 ps at tt | met: 134.66 ps, 0 of 6,364 register clock pins over |
-| Clock skew (core), every sink of `clk` | 0.6 ns | **not met**: 0.942 ns at ss, 0.380 ns at ff (run r24: 0.500 and 0.258); pending row |
+| Clock skew (core), every sink of `clk` | 0.6 ns | **not met**: 0.942 ns at ss, 0.380 ns at ff; run r33: register arrivals over 4.25 ns at ss before its ECO (OpenSTA, not the skew script) (run r24: 0.500 and 0.258); pending row |
 | Port skew | 0.5 ns | 0.275 ns at ss (`clk`, mode `func`) |
 | Idle standard-cell power | at most 15% | 10.7% |
 | Static IR drop | 3% per rail | 0.226% on VDD, 0.225% on VSS |
@@ -104,13 +114,19 @@ Closed:
   earlier-module seeds, at `c2bf8e1` 32 read-ahead places with ranking from
   their module summary (design review, row N12), and at `560288a` the drop
   on stale flags after a marker pair (row N13), with the timing changes of
-  `560288a`, `1c42e00` and `d3fb391`. Bench 16 of 16, among them the
+  `560288a`, `1c42e00`, `d3fb391` and `836b59e`. Bench 16 of 16, among them the
   held-request sweep of `reset_core`, phase 3 of `seeds`, which fails on the
   RTL of `1d74cd8` with 52 cycles, and phase 4 of `seeds`, which fails on the
-  RTL of `3558e63`. Coverage 99.19% of lines, mutants 28 of 30 and 19 of
-  20, four-state reset simulation passing, the read-data load copies of the
-  seed queue still failing (checks of `d3fb391`, verification plan, section
-  7.8). Three surviving mutants are listed in the verification plan.
+  RTL of `3558e63`. Coverage 99.20% of lines and 99.10% of branches,
+  mutants 28 of 30 and 19 of 20, the planted fault caught, four-state reset
+  simulation passing, the header read-data load copies still failing
+  (checks of `836b59e`, verification plan, section 7.9). Three surviving
+  mutants are listed in the verification plan.
+- No macro read data feeds logic in the half cycle after the falling edge
+  (commit `836b59e`): every macro read goes straight into a register, and
+  the matcher's module compares come from the ingest's copy of the last
+  header's module or from the header register. Run r33's routed database
+  gives the header macro's read data +4.42 ns at ss.
 - The `limits` run checks the matcher's momentum list of a full candidate
   window (verification plan, section 3.8). The fault
   `tests/faults/rank_order_last.patch`, which no run caught before, is
@@ -119,27 +135,37 @@ Closed:
   point again, and reports the listed miss below.
 - Layout, sign-off, hand-off views and power reports of the earlier RTL, run
   r24 (`runs/r24_signoff.rst`).
-- Layout of the current RTL to a clean route, with every sign-off check
-  but slack passing and its figures recorded, run r32
-  (`runs/r32_record.rst`). The setup miss at ss and the core clock skew
-  miss at ss are rows of `signoff/pending` (see Open), so `make signoff`
-  ends with status 0 and `SIGNOFF OPEN`.
+- Layout of the RTL of `d3fb391` to a clean route, with every sign-off
+  check but slack passing and its figures recorded, run r32
+  (`runs/r32_record.rst`).
 
 Open:
-- Timing closure and sign-off of the current RTL. Setup misses by 0.320
-  ns at ss in run r32 (row `cluster_splitter:slack:setup/func/ss_100C_1v60`
-  of `signoff/pending`), on the header macro's read data into the matcher's
-  `held_below` compare (half a cycle, since the macro's view launches read
-  data from the falling edge). Run r30's repair-only rounds 5 to 7 left it
-  at -0.32 ns too. Making the compares from `header_data` in a state of their own,
-  one cycle more per window, is the RTL step that run r30's record
-  proposes; it is not in the repository. No hand-off view, power report or
-  integration figure exists for the current RTL.
+- Timing closure and sign-off of the current RTL (`836b59e`). Run r33
+  routed it without violations, but setup was -4.151 ns and hold -3.252 ns
+  at ss before its ECO, worst in the engine's predictor and `owner_row`
+  registers, behind seed registers that the placer put above pixel bank 3,
+  up to 650 um from the engine's logic (`runs/r33_header_register.rst`).
+  Its ECO round 1 did not route to a clean result and was stopped. The
+  next run has to keep those registers by the engine,
+  judged at placement and global routing before detailed routing. Rows
+  `cluster_splitter:slack:setup/func/ss_100C_1v60` and
+  `project:clock_skew:slow` of `signoff/pending` stay, with run r32's
+  sign-off figures and run r33's, since neither target is met. No hand-off
+  view, power report or integration figure exists for the current RTL.
 - Core clock skew: 0.942 ns at ss in run r32 against the 0.6 ns target
-  (`u_seed_queue.taking_before` latest, `u_registers.g_counter[8]`
-  earliest; 0.380 ns at ff), row `project:clock_skew:slow` of
-  `signoff/pending`, which the skew script reports as a listed miss. In run
-  r30 the ECO's trim windows spanned 0.95 to 1.15 ns in its rounds 1 to 4.
+  (`u_seed_queue.taking_before` latest; 0.380 ns at ff). In run r33
+  `taking_before`, now on the queue's unit clock, arrives at 6.07 ns among
+  the other registers, but the register arrivals spread over 4.25 ns at ss
+  before the ECO (latest `u_matcher.g_entry[9].cross_column[7]` at 10.12
+  ns), read with OpenSTA and not with the skew script.
+- The iteration limit of 600 on the flow's timing repairs
+  (`flow/global_route.tcl`) also bounds the hold repair after global
+  routing, which in run r33 inserted 12 buffers for 1,113 failing
+  endpoints. Whether the limit or the failing setup stopped it was not
+  found. The ECO's hold repair goes without the limit.
+- A fault that sends every header fetch through `HEAD_LOAD` passes the
+  bench: each latency grows by one cycle and stays within 44 (verification
+  plan, section 7.9).
 - Starting utilization: 47.0% on the fixed outline against 45% within one
   point (run r30's floorplan: 393,733 um2 of cells after the scan swap and
   49,177 um2 of taps with 1,897,943 um2 of SRAM). 45% would need a core of
@@ -150,7 +176,8 @@ Open:
   its own seeds: one cycle for each, 52 cycles in a probe with the seeds in
   reverse window order (interface specification, section 3.4; row in
   `signoff/pending`). Three designs were run (`runs/r25_module_windows.rst`);
-  each leaves this case at 51 or 52 cycles.
+  each leaves this case at 51 or 52 cycles. On `836b59e` both probes meet
+  the interface's 41 + n, the shuffled one on five windows exactly.
 - Root clock gate enables. The unit gates sit in one column at the clock
   root, so their enables are the binding paths. In run r24 the worst setup
   path (+0.020 ns at ss) is the register file's unit gate enable; in run r30
@@ -236,8 +263,11 @@ the checks with sign-off 32 (2 h 39 min in all). For run r23 the flow took
 (four rounds), its final report and GDS 4, and the checks with sign-off 37.
 For run r32 on 13 threads the flow took 1 h 09 min, ECO rounds 0 to 4 62
 minutes, and the checks with sign-off 33 (`make signoff FLOW_CORES=13
-ECO_CORES=13` rebuilds its result). `make signoff ECO_FROM=K ECO_ROUNDS=N`
-continues an ECO from round K with repair-only rounds.
+ECO_CORES=13` rebuilds its result). For run r33 on 12 threads synthesis
+to the tree took about 35 minutes, global routing with its repairs and
+antenna diodes 1 h 45 min and detailed routing 56 minutes. `make
+signoff ECO_FROM=K ECO_ROUNDS=N` continues an ECO from round K with
+repair-only rounds.
 Each stage runs again only when its inputs change in content. Other
 targets: `make bench`, `make synth`, `make floorplan`, `make place`, `make
 cts`, `make route`, `make final`, `make xcheck`, `make power-sources`,
